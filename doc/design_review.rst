@@ -1,0 +1,232 @@
+Design review
+=============
+
+The architecture was reviewed twice before its RTL. The first review worked
+from the requirements and the plan alone. It took concrete cases through the
+plan step by step, recomputed the area, pin and timing budgets, and reported
+only faults that it could show with a failing case. The plan was changed for
+each of them. The second review covered the architecture as changed, in the
+same way, and found four more cases.
+
+Severity is high where the fault breaks a requirement, loses data or hangs,
+medium where it misses a target or would cost a redesign later, and low
+otherwise. The last column names the testbench run, model or flow run that
+covers the case. The testbench runs are listed in the specification, section
+Verification.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Four merged page reads fill all 16 slots. Admission counted buffered
+       sectors, so no prefetch was issued again. A demand fill found no
+       victim, because only prefetched sectors could be evicted. A queued hit
+       held no lock, so a fill could overwrite the slot it was about to read.
+     - high
+     - A slot is locked from the lookup hit to its second bank read, for
+       queued hits and replays too. The victim is a free slot, else the
+       unlocked complete sector with the earliest deadline. Admission counts
+       locked, filling and expected sectors. The bound of 12 locked slots
+       given with this fix did not hold (S1).
+     - +test=pressure (16 slots filled by prefetch, then more hints, slot
+       reuse with host_rsp_ready stalled), +test=full_load, the lookup
+       pipeline model
+   * - R2
+     - A prefetch read ends and its DONE is on the way when a miss sends
+       SUSPEND. No SUSPENDED comes, the demand read never goes out and the die
+       hangs. A CANCELLED for a stray CANCEL could retire the die's next read.
+     - high
+     - A final completion ends any SUSPEND or CANCEL wait, and no RESUME
+       follows. The sequencer ignores SUSPEND, RESUME and CANCEL with no
+       matching read and keeps the order of a channel's commands. The die
+       number is the read's tag.
+     - the read life cycle model (SUSPEND and CANCEL each crossing DONE),
+       +test=suspend_cancel
+   * - R3
+     - Clock gate enables were chained through flops behind their parent
+       gates. From idle each level opened one cycle after its parent, so the
+       first hit beat came in cycle 6 or 7 against 5, a hint taken while idle
+       reached stages with no clock, and the gated core half of the ring
+       crossing never acknowledged.
+     - high
+     - Every hierarchical enable is a flop on the ungated clock, fed from the
+       port handshakes and the units' pending work. Bank enables come from
+       the line bits of the request. The core half of the ring crossings runs
+       on the ungated clock.
+     - +test=rates (hit_first_beat_cycles and a hint from idle), +test=idle
+       (ring read while idle)
+   * - R4
+     - Under full load every die queue holds 8 prefetch entries, so a miss
+       had no entry. Dropping it left its tag unanswered, and holding the
+       port blocked every hit for the length of a page read.
+     - high
+     - A demand replaces the die's lowest-priority queued prefetch entry. If
+       every entry is a demand, the waiter retries at its next replay and the
+       port is not held.
+     - +test=pressure (12 misses to one die under full load)
+   * - R5
+     - A pick is registered and a hint for another sector of the page merges
+       one cycle later. The READ leaves without that sector and the hint is
+       lost.
+     - high
+     - An entry is closed to merges from the cycle its pick is registered.
+       Later hints refresh sectors already in its mask or take a new entry.
+     - +test=pressure (a hint for the picked page in each cycle around the
+       pick), mutants
+   * - R6
+     - A core reset alone broke the credit link. Completions in the FIFO
+       lost their credits, the channel counters restarted full while
+       commands were still queued, and fill beats of a read from before the
+       reset were taken as a new read's data.
+     - high
+     - The sequencers' link logic and the decoder's output stage are reset
+       with core_rst_n (integration notes). The testbench's partner models
+       obey this and assert that nothing from before the reset arrives.
+     - +test=resets (core reset alone in mid-traffic at minimum length, and
+       the first access after it)
+   * - R7
+     - A core reset alone returned the shadows to their defaults while the
+       ring kept the written values. A core reset of 16 cycles (18.8 ns) ended
+       before the ring side saw it, so a counter read was served from cleared
+       counters with status OK.
+     - high
+     - Each reset is synchronized into the other domain and clears both
+       halves of every crossing. The minimum length is 8 ring cycles (80 ns).
+       A full configuration copy follows every core reset, and the ports stay
+       not ready until it lands.
+     - +test=resets (each reset alone and both together at minimum length,
+       in each cycle of a crossing transfer, from a random start state)
+   * - R8
+     - A suspended read kept its in-flight entry. With all 32 in use a demand
+       read had no entry, and a 33rd live read overflowed the 5-bit tag and
+       the 32 comparators.
+     - high
+     - A suspended read returns to its queue entry. The in-flight entry is
+       per die and is reused by the demand read, then by RESUME.
+     - the read life cycle model, +test=suspend_cancel (suspend under full
+       load)
+   * - R9
+     - A host request attaches to a read whose CANCEL is on the way. The
+       CANCELLED mask leaves out the request's sector, which never fills, and
+       the request waits forever.
+     - high
+     - A read with a CANCEL outstanding counts as a miss. Waiters replay when
+       the read retires and become demand reads if the sector is still
+       missing.
+     - the lookup pipeline model, +test=suspend_cancel (cancel against hit)
+   * - R10
+     - With vertical M9 straps under a checkerboard of bumps, a column of
+       bumps alternates VDD and VSS, so half the bumps have no strap of their
+       own net at their centre. Scaled to the bank row's 1.2 W/mm2, centre
+       feeds give about 4% drop against 2.4%.
+     - medium
+     - VDD and VSS straps interleave on M8 and M9 at a pitch below the 20 um
+       pad. Each bump is fed where its own net's M9 straps cross its pad. An
+       early drop estimate is made at placement.
+     - early IR estimate after placement, sign-off IR on +test=full_load
+   * - R11
+     - Entry flops alone were 14,600 (256 entries of 57 bits). The 9,000 um2
+       then planned for cells left 1,800 um2 for 30,000 other cells, and the
+       west region could not hold the die queues at a workable density.
+     - medium
+     - Unit budgets are checked against flop bits. The outline comes from the
+       measured area (estimate 11,500 um2, core about 408 x 163 um). The die
+       queues take the west band and the north-west corner. ENTRIES_PER_DIE
+       is set from the measured count.
+     - first synthesis (cells and flops per unit), placement density map
+   * - R12
+     - Hold at the SRAM inputs and on scan had no budget. The 2,276 fakeram
+       inputs need 50 ps of hold at the fast corner against about 35 ps of
+       clock-to-output, and scan adds its own. 10,000 to 17,000 hold buffers
+       would pass the repair limit and crowd the channels.
+     - medium
+     - SRAM clock pins are fed ahead of their input registers by at least
+       30 ps at the fast corner. Hold buffers are counted by class and kept
+       within the channel budget. Delay cells are allowed where needed.
+     - first clock tree run (hold buffers by class), hold at the fast corner
+       at sign-off
+   * - R13
+     - ready comes from a flop and a miss is known one cycle after the
+       request, so a request taken behind a miss that held the port had
+       nowhere to go.
+     - medium
+     - The port is held only on the lock count, with a margin of two
+       requests. Misses never hold the port, because every tag has its own
+       pending entry.
+     - +test=pressure (back-to-back requests at the lock threshold)
+   * - R14
+     - The kit's fakeram Verilog models OR each write into the old word, so
+       slot reuse in simulation reads back mixed data.
+     - medium
+     - The project has its own behavioural models of both macros, named in
+       the sign-off configuration.
+     - +test=pressure and +test=full_load on those models
+   * - R15
+     - Sign-off adds the SRAM power figures to the macros' own Liberty power,
+       so the SRAM power in the IR analysis is above the 4.0 and 1.5 mW
+       estimates.
+     - low
+     - None. The figure errs on the safe side by at most the Liberty clock
+       power of a gated bank, and the IR report says so.
+     - note in the IR report
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - One read with 32 waiters retires while host_rsp_ready is low. Replays
+       do not pass the port, so they lock all 16 slots, and the next fill
+       finds no victim. The bound of 12 locked slots does not hold.
+     - high
+     - A fill waits at a sector's first beat, with fill_tready low, until a
+       victim exists. Locked slots drain through the response port without
+       needing a fill. The 12-slot bound is removed from the specification.
+     - the lookup pipeline model, +test=pressure (32 waiters with
+       host_rsp_ready low and a fill behind them)
+   * - S2
+     - SUSPEND and then CANCEL are outstanding for one die. The sequencer
+       answers SUSPENDED and the demand read goes out. The CANCELLED that
+       follows names only the die, so it ends the demand read, whose data is
+       then stored under the wrong read.
+     - high
+     - A die has at most one SUSPEND or CANCEL outstanding. A CANCEL is held
+       until the SUSPEND is answered, and a suspended read is resumed before
+       it can be cancelled.
+     - the read life cycle model, +test=suspend_cancel
+   * - S3
+     - A read ends in ERROR without a requested sector. Its waiter replays,
+       misses and makes a demand read, which fails the same way. The read is
+       retried forever and the host gets no response.
+     - high
+     - Waiters on requested sectors missing from an ERROR mask are answered
+       READ_FAILED. The die's other waiters replay.
+     - +test=errors, the read life cycle model
+   * - S4
+     - A core reset alone arrives while a read is accepted, suspended or
+       being decoded. After the reset its completion or fill beats arrive
+       and are stored as a sector of a new read.
+     - high
+     - Integration requirement: core_rst_n makes the sequencers and the
+       decoder abandon every accepted, suspended or decoding read and send
+       nothing of it after the reset. The testbench's partner models keep
+       their die operations running across a link reset and assert that
+       nothing stale is sent.
+     - +test=resets
