@@ -1,0 +1,580 @@
+// Queue entries, picker, expiry scan and command source of one NAND die.
+module frs_die_queue
+  import frs_pkg::*;
+#(
+  parameter int ENTRIES = 8
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic [TIME_BITS-1:0] now,
+  input  logic                 cfg_suspend_enable,
+  input  logic                 cfg_cancel_enable,
+
+  // SHARED UPDATE BUS
+  input  logic [PAGE_BITS-1:0] bus_page,
+  input  logic [1:0]           bus_sector,
+  input  logic [3:0]           bus_priority,
+  input  logic [TIME_BITS-1:0] bus_deadline,
+
+  // HINT PATH
+  input  logic                 hint_apply,
+  output logic                 hint_refreshed,
+  output logic                 hint_merged,
+  output logic                 hint_allocated,
+  output logic [3:0]           hint_entry,
+  input  logic                 clear_request,
+  input  logic [3:0]           clear_entry,
+
+  // DEMAND ENQUEUE
+  input  logic                 victim_search,
+  output logic                 victim_found,
+  output logic [3:0]           victim_entry,
+  input  logic                 demand_apply,
+  input  logic                 victim_valid,
+  input  logic [3:0]           victim_index,
+  output logic                 demand_accepted,
+  output logic                 demand_refused,
+  output logic                 demand_retry,
+  output logic                 demand_marked_issued,
+  output logic [2:0]           demand_dropped_count,
+
+  // COMMAND SOURCE
+  output logic                 cmd_valid,
+  output logic [1:0]           cmd_op,
+  output logic [PAGE_BITS-1:0] cmd_page,
+  output logic [3:0]           cmd_mask,
+  output logic                 cmd_prefetch,
+  output logic [3:0]           cmd_priority,
+  input  logic                 cmd_grant,
+  input  logic                 cmd_event,
+  input  logic                 cmd_event_sent,
+  input  logic [1:0]           cmd_event_op,
+
+  // READ LIFE CYCLE
+  input  logic                 inflight_cancellable,
+  input  logic                 inflight_cancel,
+  input  logic                 retire_event,
+  input  logic                 suspended_event,
+  input  logic                 pressure_cancel,
+  output logic [TIME_BITS-1:0] issued_deadline,
+
+  // HINT COUNTS
+  output logic [2:0]           expired_count,
+  output logic [2:0]           cancel_expired_count,
+  output logic [2:0]           cancel_pressure_count,
+
+  output logic                 busy
+);
+
+  localparam int RANK_BITS = $clog2(ENTRIES);
+  localparam int LEAVES = 1 << RANK_BITS;
+  localparam int KEY_BITS = 6 + RANK_BITS;
+  localparam logic [ENTRIES-1:0] LOWEST = {{(ENTRIES-1){1'b0}}, 1'b1};
+
+  // ENTRY FLOPS
+  logic [1:0]           entry_state    [ENTRIES];
+  logic [ENTRIES-1:0]   entry_closed;
+  logic [ENTRIES-1:0]   entry_demand;
+  logic [PAGE_BITS-1:0] entry_page     [ENTRIES];
+  logic [3:0]           entry_mask     [ENTRIES];
+  logic [3:0]           entry_priority [ENTRIES];
+  logic [RANK_BITS-1:0] entry_rank     [ENTRIES];  // 0 is the oldest
+  logic [TIME_BITS-1:0] entry_deadline [ENTRIES];
+  logic [2:0]           entry_count    [ENTRIES];
+
+  // DIE FLOPS
+  logic               pick_valid;
+  logic [ENTRIES-1:0] pick_onehot;
+  logic               cmd_taken;          // the channel arbiter holds this die's command
+  logic               resume_wait;        // suspended, the next read has not retired yet
+  logic               resume_due;
+  logic               cancel_request;
+  logic               cancel_for_pressure;
+  logic [ENTRIES-1:0] scan_onehot;
+
+  // ENTRY STATUS
+  logic [ENTRIES-1:0] is_free;
+  logic [ENTRIES-1:0] is_queued;
+  logic [ENTRIES-1:0] is_issued;
+  logic [ENTRIES-1:0] is_suspended;
+  logic [ENTRIES-1:0] mask_nonzero;
+  logic [ENTRIES-1:0] count_single;
+  logic [ENTRIES-1:0] has_sector;
+  logic [ENTRIES-1:0] page_match;
+  logic [ENTRIES-1:0] clear_hit;
+  logic [ENTRIES-1:0] victim_hit;
+  logic [3:0]         sector_onehot;
+
+  function automatic logic [ENTRIES-1:0] first_one(input logic [ENTRIES-1:0] vector);
+    return vector & (~vector + LOWEST);
+  endfunction
+
+  function automatic logic [3:0] onehot_index(input logic [ENTRIES-1:0] onehot);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (onehot[i]) begin
+        index = index | 4'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // Maximum key of the leaves; the lower index wins a tie.
+  function automatic logic [RANK_BITS+KEY_BITS-1:0] tree_max(input logic [LEAVES-1:0][KEY_BITS-1:0] keys);
+    logic [LEAVES-1:0][KEY_BITS-1:0]  level_key;
+    logic [LEAVES-1:0][RANK_BITS-1:0] level_index;
+    level_key = keys;
+    for (int i = 0; i < LEAVES; i++) begin
+      level_index[i] = RANK_BITS'(i);
+    end
+    for (int width = LEAVES / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        if (level_key[2*i+1] > level_key[2*i]) begin
+          level_key[i] = level_key[2*i+1];
+          level_index[i] = level_index[2*i+1];
+        end else begin
+          level_key[i] = level_key[2*i];
+          level_index[i] = level_index[2*i];
+        end
+      end
+    end
+    return {level_index[0], level_key[0]};
+  endfunction
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      is_free[i] = entry_state[i] == ENTRY_FREE;
+      is_queued[i] = entry_state[i] == ENTRY_QUEUED;
+      is_issued[i] = entry_state[i] == ENTRY_ISSUED;
+      is_suspended[i] = entry_state[i] == ENTRY_SUSPENDED;
+      mask_nonzero[i] = entry_mask[i] != '0;
+      count_single[i] = entry_count[i] == 3'd1;
+      has_sector[i] = entry_mask[i][bus_sector];
+      page_match[i] = !is_free[i] && (entry_page[i] == bus_page);
+      clear_hit[i] = clear_request && (clear_entry == 4'(i));
+      victim_hit[i] = victim_valid && (victim_index == 4'(i));
+    end
+  end
+
+  assign sector_onehot = 4'b0001 << bus_sector;
+
+  // MATCH CLASSES
+  logic [ENTRIES-1:0] in_flight_vector;
+  logic [ENTRIES-1:0] picked_vector;
+  logic [ENTRIES-1:0] suspended_vector;
+  logic [ENTRIES-1:0] open_vector;
+  logic [ENTRIES-1:0] free_target;
+
+  assign in_flight_vector = page_match & has_sector & is_issued;
+  assign picked_vector = page_match & has_sector & is_queued & entry_closed;
+  assign suspended_vector = page_match & has_sector & is_suspended;
+  assign open_vector = page_match & is_queued & ~entry_closed & mask_nonzero;
+  assign free_target = first_one(is_free);
+
+  // HINT RULES
+  logic [ENTRIES-1:0] hint_refresh_vector;
+  logic               hint_refresh;
+  logic               hint_merge;
+  logic               hint_alloc;
+  logic [ENTRIES-1:0] hint_target;
+
+  assign hint_refresh_vector = (in_flight_vector & {ENTRIES{!inflight_cancel}}) | picked_vector | suspended_vector;
+  assign hint_refresh = hint_apply && (hint_refresh_vector != '0);
+  assign hint_merge = hint_apply && !hint_refresh && (open_vector != '0);
+  assign hint_alloc = hint_apply && !hint_refresh && !hint_merge && (is_free != '0);
+  assign hint_target = hint_refresh ? first_one(hint_refresh_vector) : first_one(open_vector);
+
+  assign hint_refreshed = hint_refresh;
+  assign hint_merged = hint_merge;
+  assign hint_allocated = hint_alloc;
+  assign hint_entry = hint_apply ? onehot_index(hint_merge ? hint_target : free_target) : 4'd0;
+
+  // DEMAND RULES
+  logic [ENTRIES-1:0] demand_first_vector;
+  logic               demand_first;
+  logic               demand_merge;
+  logic               demand_suspended;
+  logic               demand_alloc;
+  logic               demand_replace;
+  logic               demand_unplaced;
+  logic               victim_usable;
+  logic [ENTRIES-1:0] demand_mark_onehot;
+  logic [ENTRIES-1:0] demand_merge_onehot;
+
+  assign demand_first_vector = in_flight_vector | picked_vector;
+  assign demand_first = demand_apply && (demand_first_vector != '0);
+  assign demand_merge = demand_apply && !demand_first && (open_vector != '0);
+  assign demand_suspended = demand_apply && !demand_first && !demand_merge && (suspended_vector != '0);
+  assign demand_alloc = demand_apply && !demand_first && !demand_merge && !demand_suspended && (is_free != '0);
+  assign demand_unplaced = demand_apply && !demand_first && !demand_merge && !demand_suspended && (is_free == '0);
+  assign victim_usable = ((victim_hit & is_queued & ~entry_closed & ~entry_demand) != '0) && !retire_event;
+  assign demand_replace = demand_unplaced && victim_valid && victim_usable;
+
+  assign demand_mark_onehot = demand_first ? demand_first_vector : (demand_suspended ? suspended_vector : '0);
+  assign demand_merge_onehot = demand_merge ? first_one(open_vector) : '0;
+
+  assign demand_accepted = demand_first || demand_merge || demand_suspended || demand_alloc || demand_replace;
+  assign demand_refused = demand_unplaced && !victim_valid;
+  assign demand_retry = demand_unplaced && victim_valid && !victim_usable;
+  assign demand_marked_issued = demand_first && ((in_flight_vector) != '0);
+
+  // SELECTED ENTRY
+  // The scan and the hint path share one deadline comparator, so the scan
+  // pauses in a cycle that applies a hint to this die.
+  logic [ENTRIES-1:0]   select_onehot;
+  logic [TIME_BITS-1:0] selected_deadline;
+  logic [3:0]           selected_priority;
+  logic [2:0]           selected_count;
+  logic [TIME_BITS-1:0] minuend;
+  logic [TIME_BITS-1:0] distance;
+  logic                 deadline_later;
+  logic                 scan_expired;
+  logic                 priority_higher;
+  logic [2:0]           count_next;
+
+  assign select_onehot = hint_apply ? hint_target : scan_onehot;
+
+  always_comb begin
+    selected_deadline = '0;
+    selected_priority = '0;
+    selected_count = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (select_onehot[i]) begin
+        selected_deadline = selected_deadline | entry_deadline[i];
+        selected_priority = selected_priority | entry_priority[i];
+        selected_count = selected_count | entry_count[i];
+      end
+    end
+  end
+
+  assign minuend = hint_apply ? bus_deadline : now;
+  assign distance = minuend - selected_deadline;
+  assign deadline_later = !distance[TIME_BITS-1];
+  assign scan_expired = (distance != '0) && !distance[TIME_BITS-1];
+  assign priority_higher = bus_priority > selected_priority;
+  assign count_next = (selected_count == 3'd7) ? 3'd7 : selected_count + 3'd1;
+
+  // EXPIRY SCAN
+  logic scan_enable;
+  logic scan_queued;
+  logic scan_issued;
+  logic scan_demand;
+  logic scan_mask_nonzero;
+  logic scan_picked;
+  logic scan_free_empty;
+  logic scan_free_expired;
+  logic scan_free;
+  logic scan_cancel;
+
+  assign scan_enable = !(hint_apply || demand_apply || retire_event || suspended_event);
+  assign scan_queued = (scan_onehot & is_queued) != '0;
+  assign scan_issued = (scan_onehot & is_issued) != '0;
+  assign scan_demand = (scan_onehot & entry_demand) != '0;
+  assign scan_mask_nonzero = (scan_onehot & mask_nonzero) != '0;
+  assign scan_picked = pick_valid && ((scan_onehot & pick_onehot) != '0);
+  assign scan_free_empty = scan_enable && scan_queued && !scan_mask_nonzero && !scan_picked;
+  assign scan_free_expired = scan_enable && scan_queued && scan_mask_nonzero && !scan_demand && scan_expired && !(scan_picked && (cmd_taken || cmd_grant));
+  assign scan_free = scan_free_empty || scan_free_expired;
+  assign scan_cancel = scan_enable && scan_issued && scan_expired && cfg_cancel_enable && inflight_cancellable && !cancel_request;
+
+  // PICKER
+  // In a victim search the same tree looks for the lowest-priority open prefetch entry.
+  logic [ENTRIES-1:0]                eligible_pick;
+  logic [ENTRIES-1:0]                eligible_victim;
+  logic [LEAVES-1:0][KEY_BITS-1:0]   keys;
+  logic [RANK_BITS+KEY_BITS-1:0]     best;
+  logic [RANK_BITS-1:0]              best_index;
+  logic                              best_valid;
+  logic                              best_demand;
+  logic [ENTRIES-1:0]                best_onehot;
+  logic                              pick_demand;
+  logic                              pick_load;
+
+  assign eligible_pick = is_queued & mask_nonzero & ~clear_hit;
+  assign eligible_victim = is_queued & ~entry_closed & ~entry_demand;
+
+  always_comb begin
+    keys = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (victim_search) begin
+        if (eligible_victim[i]) begin
+          keys[i] = {1'b1, 1'b0, ~entry_priority[i], ~entry_rank[i]};
+        end
+      end else begin
+        if (eligible_pick[i]) begin
+          keys[i] = {1'b1, entry_demand[i], entry_priority[i], ~entry_rank[i]};
+        end
+      end
+    end
+  end
+
+  assign best = tree_max(keys);
+  assign best_index = best[RANK_BITS+KEY_BITS-1:KEY_BITS];
+  assign best_valid = best[KEY_BITS-1];
+  assign best_demand = best[KEY_BITS-2];
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      best_onehot[i] = best_index == RANK_BITS'(i);
+    end
+  end
+
+  assign pick_demand = (pick_onehot & entry_demand) != '0;
+  assign pick_load = best_valid && !victim_search && !hint_apply && !demand_apply && !scan_free && !cmd_taken && (!pick_valid || (!pick_demand && best_demand));
+
+  assign victim_found = victim_search && best_valid;
+  assign victim_entry = victim_search ? 4'(best_index) : 4'd0;
+
+  // COMMAND SOURCE
+  logic               has_issued;
+  logic               has_suspended;
+  logic               queued_demand;
+  logic               offer_cancel;
+  logic               offer_suspend;
+  logic               offer_resume;
+  logic               offer_read;
+  logic [ENTRIES-1:0] cmd_select;
+  logic               selected_demand;
+
+  assign has_issued = is_issued != '0;
+  assign has_suspended = is_suspended != '0;
+  assign queued_demand = (is_queued & entry_demand & mask_nonzero) != '0;
+
+  assign offer_cancel = has_issued && inflight_cancellable && cancel_request;
+  assign offer_suspend = has_issued && inflight_cancellable && cfg_suspend_enable && queued_demand && !has_suspended && !cancel_request;
+  assign offer_resume = !has_issued && resume_due;
+  assign offer_read = !has_issued && !resume_due && pick_valid && (!resume_wait || pick_demand);
+
+  assign cmd_valid = !cmd_taken && (offer_cancel || offer_suspend || offer_resume || offer_read);
+
+  always_comb begin
+    if (offer_cancel) begin
+      cmd_op = OP_CANCEL;
+    end else if (offer_suspend) begin
+      cmd_op = OP_SUSPEND;
+    end else if (offer_resume) begin
+      cmd_op = OP_RESUME;
+    end else begin
+      cmd_op = OP_READ;
+    end
+  end
+
+  assign cmd_select = (offer_cancel || offer_suspend) ? is_issued : (offer_resume ? is_suspended : pick_onehot);
+
+  always_comb begin
+    cmd_page = '0;
+    cmd_mask = '0;
+    cmd_priority = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (cmd_select[i]) begin
+        cmd_page = cmd_page | entry_page[i];
+        cmd_mask = cmd_mask | entry_mask[i];
+        cmd_priority = cmd_priority | entry_priority[i];
+      end
+    end
+  end
+
+  assign selected_demand = (cmd_select & entry_demand) != '0;
+  assign cmd_prefetch = !selected_demand;
+
+  // COMMAND EVENTS
+  logic       read_sent;
+  logic       resume_sent;
+  logic       cancel_event;
+  logic       cancel_sent;
+  logic [2:0] issued_count;
+
+  assign read_sent = cmd_event && cmd_event_sent && (cmd_event_op == OP_READ);
+  assign resume_sent = cmd_event && cmd_event_sent && (cmd_event_op == OP_RESUME);
+  assign cancel_event = cmd_event && (cmd_event_op == OP_CANCEL);
+  assign cancel_sent = cancel_event && cmd_event_sent;
+
+  always_comb begin
+    issued_count = '0;
+    issued_deadline = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (is_issued[i]) begin
+        issued_count = issued_count | entry_count[i];
+        issued_deadline = issued_deadline | entry_deadline[i];
+      end
+    end
+  end
+
+  assign cancel_expired_count = (cancel_sent && !cancel_for_pressure) ? issued_count : 3'd0;
+  assign cancel_pressure_count = (cancel_sent && cancel_for_pressure) ? issued_count : 3'd0;
+
+  // ALLOCATION AND FREEING
+  logic [ENTRIES-1:0]   alloc_onehot;
+  logic [ENTRIES-1:0]   free_onehot;
+  logic [ENTRIES-1:0]   merge_onehot;
+  logic [ENTRIES-1:0]   clear_onehot;
+  logic                 free_any;
+  logic [RANK_BITS-1:0] free_rank;
+  logic [RANK_BITS:0]   occupancy;
+  logic [RANK_BITS-1:0] alloc_rank;
+
+  assign alloc_onehot = ((hint_alloc || demand_alloc) ? free_target : '0) | (demand_replace ? victim_hit : '0);
+  assign free_onehot = (retire_event ? is_issued : '0) | (scan_free ? scan_onehot : '0) | (demand_replace ? victim_hit : '0);
+  assign merge_onehot = (hint_merge ? hint_target : '0) | demand_merge_onehot;
+  assign clear_onehot = clear_hit & is_queued & ~entry_closed & ~entry_demand & count_single & ~merge_onehot & ~demand_mark_onehot & ~alloc_onehot;
+  assign free_any = free_onehot != '0;
+
+  always_comb begin
+    free_rank = '0;
+    occupancy = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (free_onehot[i]) begin
+        free_rank = free_rank | entry_rank[i];
+      end
+      if (!is_free[i]) begin
+        occupancy = occupancy + 1'b1;
+      end
+    end
+  end
+
+  assign alloc_rank = RANK_BITS'(occupancy - {{RANK_BITS{1'b0}}, free_any});
+
+  always_comb begin
+    demand_dropped_count = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (demand_replace && victim_hit[i]) begin
+        demand_dropped_count = demand_dropped_count | entry_count[i];
+      end
+    end
+  end
+
+  // ENTRY CONTROL
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        entry_state[i] <= ENTRY_FREE;
+        entry_mask[i] <= '0;
+        entry_rank[i] <= '0;
+        entry_count[i] <= '0;
+      end
+      entry_closed <= '0;
+      entry_demand <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (alloc_onehot[i]) begin
+          entry_state[i] <= ENTRY_QUEUED;
+        end else if (free_onehot[i]) begin
+          entry_state[i] <= ENTRY_FREE;
+        end else if (read_sent && pick_onehot[i]) begin
+          entry_state[i] <= ENTRY_ISSUED;
+        end else if (resume_sent && is_suspended[i]) begin
+          entry_state[i] <= ENTRY_ISSUED;
+        end else if (suspended_event && is_issued[i]) begin
+          entry_state[i] <= ENTRY_SUSPENDED;
+        end
+
+        if (alloc_onehot[i]) begin
+          entry_closed[i] <= 1'b0;
+        end else if (pick_load && best_onehot[i]) begin
+          entry_closed[i] <= 1'b1;
+        end
+
+        if (alloc_onehot[i]) begin
+          entry_demand[i] <= demand_apply;
+        end else if (demand_mark_onehot[i] || demand_merge_onehot[i]) begin
+          entry_demand[i] <= 1'b1;
+        end
+
+        if (alloc_onehot[i]) begin
+          entry_mask[i] <= sector_onehot;
+        end else if (merge_onehot[i]) begin
+          entry_mask[i] <= entry_mask[i] | sector_onehot;
+        end else if (clear_onehot[i]) begin
+          entry_mask[i] <= '0;
+        end
+
+        if (alloc_onehot[i]) begin
+          entry_count[i] <= hint_apply ? 3'd1 : 3'd0;
+        end else if (hint_merge && hint_target[i]) begin
+          entry_count[i] <= count_next;
+        end
+
+        if (alloc_onehot[i]) begin
+          entry_rank[i] <= alloc_rank;
+        end else if (free_any && (entry_rank[i] > free_rank)) begin
+          entry_rank[i] <= entry_rank[i] - 1'b1;
+        end
+      end
+    end
+  end
+
+  // ENTRY DATA
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (alloc_onehot[i]) begin
+        entry_page[i] <= bus_page;
+      end
+      if (alloc_onehot[i] || (hint_merge && hint_target[i] && priority_higher)) begin
+        entry_priority[i] <= bus_priority;
+      end
+      if (alloc_onehot[i] || (hint_apply && hint_target[i] && deadline_later)) begin
+        entry_deadline[i] <= bus_deadline;
+      end
+    end
+  end
+
+  // DIE CONTROL
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pick_valid <= 1'b0;
+      pick_onehot <= '0;
+      cmd_taken <= 1'b0;
+      resume_wait <= 1'b0;
+      resume_due <= 1'b0;
+      cancel_request <= 1'b0;
+      cancel_for_pressure <= 1'b0;
+      scan_onehot <= LOWEST;
+      expired_count <= '0;
+    end else begin
+      if (read_sent || (scan_free && scan_picked)) begin
+        pick_valid <= 1'b0;
+      end else if (pick_load) begin
+        pick_valid <= 1'b1;
+        pick_onehot <= best_onehot;
+      end
+
+      if (cmd_grant) begin
+        cmd_taken <= 1'b1;
+      end else if (cmd_event) begin
+        cmd_taken <= 1'b0;
+      end
+
+      if (suspended_event && has_issued) begin
+        resume_wait <= 1'b1;
+      end else if (retire_event) begin
+        resume_wait <= 1'b0;
+      end
+
+      if (retire_event && resume_wait) begin
+        resume_due <= 1'b1;
+      end else if (resume_sent) begin
+        resume_due <= 1'b0;
+      end
+
+      if (retire_event || suspended_event || cancel_event) begin
+        cancel_request <= 1'b0;
+      end else if (scan_cancel) begin
+        cancel_request <= 1'b1;
+        cancel_for_pressure <= 1'b0;
+      end else if (pressure_cancel && has_issued && !cancel_request) begin
+        cancel_request <= 1'b1;
+        cancel_for_pressure <= 1'b1;
+      end
+
+      if (scan_enable) begin
+        scan_onehot <= {scan_onehot[ENTRIES-2:0], scan_onehot[ENTRIES-1]};
+      end
+
+      expired_count <= scan_free_expired ? selected_count : 3'd0;
+    end
+  end
+
+  assign busy = (is_free != '1) || cmd_taken || (expired_count != '0);
+
+endmodule
