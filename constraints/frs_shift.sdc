@@ -1,0 +1,13 @@
+# CLOCKS
+# The tester drives both clock ports from one 100 MHz source in phase, so paths between them are timed as synchronous.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+# Scan enable is high while the chains shift, which holds the SRAM enables low.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] frs_common.sdc]
+
+# PORTS
+set_port_budget core_clk 4000 {name !~ ring_* && name != core_clk}
+set_port_budget ring_clk 4000 {name =~ ring_* && name != ring_clk}
