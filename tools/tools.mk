@@ -1,0 +1,3 @@
+# Make include for the tools of each step: synthesis and equivalence, then layout.
+include tools/synth.mk
+include tools/layout.mk
