@@ -1,0 +1,70 @@
+# DESIGN
+export PLATFORM        = asap7
+export DESIGN_NAME     = frs
+export DESIGN_NICKNAME = frs
+
+FLOW_SCRIPTS := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(patsubst %/,%,$(dir $(FLOW_SCRIPTS)))
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/frs.v
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/frs_func.sdc
+
+# LIBRARIES AND CORNERS
+# The first flavour gives taps, ties and fill, and matches the clock-gate wrapper.
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform assigns DONT_USE_CELLS after this file, so the list is an override.
+# DFFHQx4 and DFFLQx4 have Q and no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+# FLOORPLAN
+# The die is 5:2, and its core holds the standard cells after scan insertion and the macros
+# at 53%. The cell area is entered here at RTL freeze and the outline follows from it.
+CELL_AREA_UM2   = 11500
+MACRO_AREA_UM2  = 23750
+UTILIZATION     = 0.53
+CORE_MARGIN_UM  = 2.16
+
+# The die is 1.35 n by 0.54 n, which keeps it 5:2 and on the site and row grid. n is the
+# smallest count whose core, inside the margin, reaches the target area.
+OUTLINE := $(shell awk 'BEGIN { \
+  area = ($(CELL_AREA_UM2) + $(MACRO_AREA_UM2)) / $(UTILIZATION); m = $(CORE_MARGIN_UM); \
+  a = 1.35 * 0.54; b = -2 * m * (1.35 + 0.54); c = 4 * m * m - area; \
+  n = int((-b + sqrt(b * b - 4 * a * c)) / (2 * a)) + 1; \
+  printf "%.3f %.3f %.3f %.3f", 1.35 * n, 0.54 * n, 1.35 * n - m, 0.54 * n - m }')
+export DIE_AREA  = 0 0 $(word 1,$(OUTLINE)) $(word 2,$(OUTLINE))
+export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) $(word 3,$(OUTLINE)) $(word 4,$(OUTLINE))
+
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS     = $(FLOW_SCRIPTS)/pins.tcl
+
+# MACROS AND TAPS
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_PLACE_HALO    = 2.16 2.16
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 2.16
+# Taps are placed by floorplan.tcl with the macros; the tap stage then only trims rows.
+export TAPCELL_TCL         =
+
+# POWER GRID
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# PLACEMENT
+# The target density sits a fifth of the way from the netlist's own density to full.
+export PLACE_DENSITY_LB_ADDON         = 0.2
+export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# ROUTING
+# Signals stay on M2 to M7, because M1 is left to the cell pins. M8 and M9 carry only power.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
