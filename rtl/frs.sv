@@ -2,7 +2,7 @@
 module frs
   import frs_pkg::*;
 #(
-  parameter int ENTRIES_PER_DIE = 8,
+  parameter int ENTRIES_PER_DIE = 6,
   parameter logic [3:0] RING_NODE_ID = 4'h1
 ) (
   // FLASH COMPLETIONS

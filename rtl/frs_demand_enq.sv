@@ -8,8 +8,6 @@ module frs_demand_enq (
   input  logic       bus_busy,             // the hint path owns the update bus
 
   // DIE RESULTS
-  input  logic       victim_found,
-  input  logic [3:0] victim_entry,
   input  logic       die_accepted,
   input  logic       die_refused,
   input  logic       die_retry,
@@ -18,8 +16,6 @@ module frs_demand_enq (
   // DIE CONTROL
   output logic       search,
   output logic       apply,
-  output logic       victim_valid,
-  output logic [3:0] victim_index,
 
   // ANSWER AND IN-FLIGHT MARK
   output logic       demand_enq_ack,
@@ -46,13 +42,12 @@ module frs_demand_enq (
 
   // The sequence runs on the ungated clock, so that a request that arrives
   // while the queue unit is gated off is searched in the cycle after it, as
-  // with the clock running. The victim is searched one cycle before the
-  // enqueue is applied, and the die checks again that it is still an open
+  // with the clock running. The die registers its own victim one cycle before
+  // the enqueue is applied, and checks again that it is still an open
   // prefetch entry.
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= STATE_IDLE;
-      victim_valid <= 1'b0;
       demand_enq_ack <= 1'b0;
       demand_enq_accepted <= 1'b0;
       mark_valid <= 1'b0;
@@ -70,7 +65,6 @@ module frs_demand_enq (
           end
         end
         STATE_SEARCH: begin
-          victim_valid <= victim_found;
           state <= demand_enq_valid ? STATE_APPLY : STATE_IDLE;
         end
         STATE_APPLY: begin
@@ -90,9 +84,6 @@ module frs_demand_enq (
   end
 
   always_ff @(posedge clk_queue) begin
-    if (search) begin
-      victim_index <= victim_entry;
-    end
     if (apply) begin
       mark_die <= demand_enq_die;
     end

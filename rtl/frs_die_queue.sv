@@ -2,7 +2,7 @@
 module frs_die_queue
   import frs_pkg::*;
 #(
-  parameter int ENTRIES = 8
+  parameter int ENTRIES = 6
 ) (
   input  logic                 clk,
   input  logic                 reset,
@@ -27,11 +27,7 @@ module frs_die_queue
 
   // DEMAND ENQUEUE
   input  logic                 victim_search,
-  output logic                 victim_found,
-  output logic [3:0]           victim_entry,
   input  logic                 demand_apply,
-  input  logic                 victim_valid,
-  input  logic [3:0]           victim_index,
   output logic                 demand_accepted,
   output logic                 demand_refused,
   output logic                 demand_retry,
@@ -66,9 +62,7 @@ module frs_die_queue
   output logic                 busy
 );
 
-  localparam int RANK_BITS = $clog2(ENTRIES);
-  localparam int LEAVES = 1 << RANK_BITS;
-  localparam int KEY_BITS = 6 + RANK_BITS;
+  localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
   localparam logic [ENTRIES-1:0] LOWEST = {{(ENTRIES-1){1'b0}}, 1'b1};
 
   // ENTRY FLOPS
@@ -78,13 +72,14 @@ module frs_die_queue
   logic [PAGE_BITS-1:0] entry_page     [ENTRIES];
   logic [3:0]           entry_mask     [ENTRIES];
   logic [3:0]           entry_priority [ENTRIES];
-  logic [RANK_BITS-1:0] entry_rank     [ENTRIES];  // 0 is the oldest
   logic [TIME_BITS-1:0] entry_deadline [ENTRIES];
   logic [2:0]           entry_count    [ENTRIES];
 
   // DIE FLOPS
   logic               pick_valid;
   logic [ENTRIES-1:0] pick_onehot;
+  logic [ENTRIES-1:0] victim_onehot;      // result of the last victim search
+  logic [PAIRS-1:0]   pair_older;         // pair (i, j) with i < j: entry i is the older
   logic               cmd_taken;          // the channel arbiter holds this die's command
   logic               resume_wait;        // suspended, the next read has not retired yet
   logic               resume_due;
@@ -102,7 +97,6 @@ module frs_die_queue
   logic [ENTRIES-1:0] has_sector;
   logic [ENTRIES-1:0] page_match;
   logic [ENTRIES-1:0] clear_hit;
-  logic [ENTRIES-1:0] victim_hit;
   logic [3:0]         sector_onehot;
 
   function automatic logic [ENTRIES-1:0] first_one(input logic [ENTRIES-1:0] vector);
@@ -120,26 +114,8 @@ module frs_die_queue
     return index;
   endfunction
 
-  // Maximum key of the leaves; the lower index wins a tie.
-  function automatic logic [RANK_BITS+KEY_BITS-1:0] tree_max(input logic [LEAVES-1:0][KEY_BITS-1:0] keys);
-    logic [LEAVES-1:0][KEY_BITS-1:0]  level_key;
-    logic [LEAVES-1:0][RANK_BITS-1:0] level_index;
-    level_key = keys;
-    for (int i = 0; i < LEAVES; i++) begin
-      level_index[i] = RANK_BITS'(i);
-    end
-    for (int width = LEAVES / 2; width >= 1; width = width / 2) begin
-      for (int i = 0; i < width; i++) begin
-        if (level_key[2*i+1] > level_key[2*i]) begin
-          level_key[i] = level_key[2*i+1];
-          level_index[i] = level_index[2*i+1];
-        end else begin
-          level_key[i] = level_key[2*i];
-          level_index[i] = level_index[2*i];
-        end
-      end
-    end
-    return {level_index[0], level_key[0]};
+  function automatic int pair_bit(input int older, input int younger);
+    return older * ENTRIES - older * (older + 1) / 2 + younger - older - 1;
   endfunction
 
   always_comb begin
@@ -153,7 +129,6 @@ module frs_die_queue
       has_sector[i] = entry_mask[i][bus_sector];
       page_match[i] = !is_free[i] && (entry_page[i] == bus_page);
       clear_hit[i] = clear_request && (clear_entry == 4'(i));
-      victim_hit[i] = victim_valid && (victim_index == 4'(i));
     end
   end
 
@@ -198,6 +173,7 @@ module frs_die_queue
   logic               demand_alloc;
   logic               demand_replace;
   logic               demand_unplaced;
+  logic               victim_valid;
   logic               victim_usable;
   logic [ENTRIES-1:0] demand_mark_onehot;
   logic [ENTRIES-1:0] demand_merge_onehot;
@@ -208,8 +184,9 @@ module frs_die_queue
   assign demand_suspended = demand_apply && !demand_first && !demand_merge && (suspended_vector != '0);
   assign demand_alloc = demand_apply && !demand_first && !demand_merge && !demand_suspended && (is_free != '0);
   assign demand_unplaced = demand_apply && !demand_first && !demand_merge && !demand_suspended && (is_free == '0);
-  assign victim_usable = ((victim_hit & is_queued & ~entry_closed & ~entry_demand) != '0) && !retire_event;
-  assign demand_replace = demand_unplaced && victim_valid && victim_usable;
+  assign victim_valid = victim_onehot != '0;
+  assign victim_usable = ((victim_onehot & is_queued & ~entry_closed & ~entry_demand) != '0) && !retire_event;
+  assign demand_replace = demand_unplaced && victim_usable;
 
   assign demand_mark_onehot = demand_first ? demand_first_vector : (demand_suspended ? suspended_vector : '0);
   assign demand_merge_onehot = demand_merge ? first_one(open_vector) : '0;
@@ -279,52 +256,61 @@ module frs_die_queue
   assign scan_cancel = scan_enable && scan_issued && scan_expired && cfg_cancel_enable && inflight_cancellable && !cancel_request;
 
   // PICKER
-  // In a victim search the same tree looks for the lowest-priority open prefetch entry.
-  logic [ENTRIES-1:0]                eligible_pick;
-  logic [ENTRIES-1:0]                eligible_victim;
-  logic [LEAVES-1:0][KEY_BITS-1:0]   keys;
-  logic [RANK_BITS+KEY_BITS-1:0]     best;
-  logic [RANK_BITS-1:0]              best_index;
-  logic                              best_valid;
-  logic                              best_demand;
-  logic [ENTRIES-1:0]                best_onehot;
-  logic                              pick_demand;
-  logic                              pick_load;
+  // In a victim search the same filter looks for the lowest-priority open
+  // prefetch entry. The key is narrowed one bit at a time from the top, and
+  // the oldest of the remaining candidates wins.
+  logic [ENTRIES-1:0]      eligible_pick;
+  logic [ENTRIES-1:0]      eligible_victim;
+  logic [ENTRIES-1:0]      candidates;
+  logic [4:0][ENTRIES-1:0] key_bit;
+  logic [ENTRIES-1:0]      older_than [ENTRIES];
+  logic [ENTRIES-1:0]      best_onehot;
+  logic                    best_valid;
+  logic                    best_demand;
+  logic                    pick_demand;
+  logic                    pick_load;
 
-  assign eligible_pick = is_queued & mask_nonzero & ~clear_hit;
+  assign eligible_pick = is_queued & mask_nonzero;
   assign eligible_victim = is_queued & ~entry_closed & ~entry_demand;
 
   always_comb begin
-    keys = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (victim_search) begin
-        if (eligible_victim[i]) begin
-          keys[i] = {1'b1, 1'b0, ~entry_priority[i], ~entry_rank[i]};
-        end
-      end else begin
-        if (eligible_pick[i]) begin
-          keys[i] = {1'b1, entry_demand[i], entry_priority[i], ~entry_rank[i]};
-        end
+      key_bit[4][i] = entry_demand[i] && !victim_search;
+      for (int b = 0; b < 4; b++) begin
+        key_bit[b][i] = entry_priority[i][b] ^ victim_search;
       end
     end
   end
 
-  assign best = tree_max(keys);
-  assign best_index = best[RANK_BITS+KEY_BITS-1:KEY_BITS];
-  assign best_valid = best[KEY_BITS-1];
-  assign best_demand = best[KEY_BITS-2];
-
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      best_onehot[i] = best_index == RANK_BITS'(i);
+    candidates = victim_search ? eligible_victim : eligible_pick;
+    for (int b = 4; b >= 0; b--) begin
+      if ((candidates & key_bit[b]) != '0) begin
+        candidates = candidates & key_bit[b];
+      end
     end
   end
 
-  assign pick_demand = (pick_onehot & entry_demand) != '0;
-  assign pick_load = best_valid && !victim_search && !hint_apply && !demand_apply && !scan_free && !cmd_taken && (!pick_valid || (!pick_demand && best_demand));
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (j < i) begin
+          older_than[i][j] = pair_older[pair_bit(j, i)];
+        end else if (j > i) begin
+          older_than[i][j] = !pair_older[pair_bit(i, j)];
+        end else begin
+          older_than[i][j] = 1'b0;
+        end
+      end
+      best_onehot[i] = candidates[i] && ((candidates & older_than[i]) == '0);
+    end
+  end
 
-  assign victim_found = victim_search && best_valid;
-  assign victim_entry = victim_search ? 4'(best_index) : 4'd0;
+  assign best_valid = candidates != '0;
+  assign best_demand = (eligible_pick & entry_demand) != '0;
+
+  assign pick_demand = (pick_onehot & entry_demand) != '0;
+  assign pick_load = best_valid && !victim_search && !hint_apply && !demand_apply && !clear_request && !scan_free && !cmd_taken && (!pick_valid || (!pick_demand && best_demand));
 
   // COMMAND SOURCE
   logic               has_issued;
@@ -409,36 +395,16 @@ module frs_die_queue
   logic [ENTRIES-1:0]   free_onehot;
   logic [ENTRIES-1:0]   merge_onehot;
   logic [ENTRIES-1:0]   clear_onehot;
-  logic                 free_any;
-  logic [RANK_BITS-1:0] free_rank;
-  logic [RANK_BITS:0]   occupancy;
-  logic [RANK_BITS-1:0] alloc_rank;
 
-  assign alloc_onehot = ((hint_alloc || demand_alloc) ? free_target : '0) | (demand_replace ? victim_hit : '0);
-  assign free_onehot = (retire_event ? is_issued : '0) | (scan_free ? scan_onehot : '0) | (demand_replace ? victim_hit : '0);
+  assign alloc_onehot = ((hint_alloc || demand_alloc) ? free_target : '0) | (demand_replace ? victim_onehot : '0);
+  assign free_onehot = (retire_event ? is_issued : '0) | (scan_free ? scan_onehot : '0);
   assign merge_onehot = (hint_merge ? hint_target : '0) | demand_merge_onehot;
   assign clear_onehot = clear_hit & is_queued & ~entry_closed & ~entry_demand & count_single & ~merge_onehot & ~demand_mark_onehot & ~alloc_onehot;
-  assign free_any = free_onehot != '0;
-
-  always_comb begin
-    free_rank = '0;
-    occupancy = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (free_onehot[i]) begin
-        free_rank = free_rank | entry_rank[i];
-      end
-      if (!is_free[i]) begin
-        occupancy = occupancy + 1'b1;
-      end
-    end
-  end
-
-  assign alloc_rank = RANK_BITS'(occupancy - {{RANK_BITS{1'b0}}, free_any});
 
   always_comb begin
     demand_dropped_count = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (demand_replace && victim_hit[i]) begin
+      if (demand_replace && victim_onehot[i]) begin
         demand_dropped_count = demand_dropped_count | entry_count[i];
       end
     end
@@ -449,9 +415,6 @@ module frs_die_queue
     if (reset) begin
       for (int i = 0; i < ENTRIES; i++) begin
         entry_state[i] <= ENTRY_FREE;
-        entry_mask[i] <= '0;
-        entry_rank[i] <= '0;
-        entry_count[i] <= '0;
       end
       entry_closed <= '0;
       entry_demand <= '0;
@@ -480,33 +443,27 @@ module frs_die_queue
         end else if (demand_mark_onehot[i] || demand_merge_onehot[i]) begin
           entry_demand[i] <= 1'b1;
         end
-
-        if (alloc_onehot[i]) begin
-          entry_mask[i] <= sector_onehot;
-        end else if (merge_onehot[i]) begin
-          entry_mask[i] <= entry_mask[i] | sector_onehot;
-        end else if (clear_onehot[i]) begin
-          entry_mask[i] <= '0;
-        end
-
-        if (alloc_onehot[i]) begin
-          entry_count[i] <= hint_apply ? 3'd1 : 3'd0;
-        end else if (hint_merge && hint_target[i]) begin
-          entry_count[i] <= count_next;
-        end
-
-        if (alloc_onehot[i]) begin
-          entry_rank[i] <= alloc_rank;
-        end else if (free_any && (entry_rank[i] > free_rank)) begin
-          entry_rank[i] <= entry_rank[i] - 1'b1;
-        end
       end
     end
   end
 
   // ENTRY DATA
+  // The fields below are written when their entry is allocated and read only
+  // while it is in use, so they are not reset.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
+      if (alloc_onehot[i]) begin
+        entry_mask[i] <= sector_onehot;
+      end else if (merge_onehot[i]) begin
+        entry_mask[i] <= entry_mask[i] | sector_onehot;
+      end else if (clear_onehot[i]) begin
+        entry_mask[i] <= '0;
+      end
+      if (alloc_onehot[i]) begin
+        entry_count[i] <= hint_apply ? 3'd1 : 3'd0;
+      end else if (hint_merge && hint_target[i]) begin
+        entry_count[i] <= count_next;
+      end
       if (alloc_onehot[i]) begin
         entry_page[i] <= bus_page;
       end
@@ -515,6 +472,18 @@ module frs_die_queue
       end
       if (alloc_onehot[i] || (hint_apply && hint_target[i] && deadline_later)) begin
         entry_deadline[i] <= bus_deadline;
+      end
+    end
+  end
+
+  // AGE ORDER
+  // A new entry is younger than every other, so only its own pairs change.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = i + 1; j < ENTRIES; j++) begin
+        if (alloc_onehot[i] || alloc_onehot[j]) begin
+          pair_older[pair_bit(i, j)] <= alloc_onehot[j];
+        end
       end
     end
   end
@@ -530,8 +499,13 @@ module frs_die_queue
       cancel_request <= 1'b0;
       cancel_for_pressure <= 1'b0;
       scan_onehot <= LOWEST;
+      victim_onehot <= '0;
       expired_count <= '0;
     end else begin
+      if (victim_search) begin
+        victim_onehot <= best_onehot;
+      end
+
       if (read_sent || (scan_free && scan_picked)) begin
         pick_valid <= 1'b0;
       end else if (pick_load) begin

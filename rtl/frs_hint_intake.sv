@@ -2,7 +2,7 @@
 module frs_hint_intake
   import frs_pkg::*;
 #(
-  parameter int ENTRIES_PER_DIE = 8
+  parameter int ENTRIES_PER_DIE = 6
 ) (
   input  logic                             clk,        // ungated core clock
   input  logic                             clk_queue,  // queue unit clock
@@ -33,6 +33,7 @@ module frs_hint_intake
   // H2 TO THE DIE QUEUES
   output logic                             h2_valid,
   output logic                             h2_apply,
+  output logic [DIES-1:0]                  h2_apply_die,
   output logic [4:0]                       h2_die,
   output logic [PAGE_BITS-1:0]             h2_page,
   output logic [1:0]                       h2_sector,
@@ -44,8 +45,7 @@ module frs_hint_intake
   input  logic [3:0]                       die_entry,
 
   // REPLACEMENT
-  output logic                             clear_request,
-  output logic [4:0]                       clear_die,
+  output logic [DIES-1:0]                  clear_request_die,
   output logic [3:0]                       clear_entry,
 
   // COUNTER EVENTS
@@ -128,9 +128,13 @@ module frs_hint_intake
     if (reset) begin
       h2_valid <= 1'b0;
       slot_refresh_valid <= 1'b0;
+      h2_apply_die <= '0;
     end else begin
       h2_valid <= port_enabled;
       slot_refresh_valid <= port_enabled && (slot_hit != '0);
+      for (int d = 0; d < DIES; d++) begin
+        h2_apply_die[d] <= port_enabled && (slot_hit == '0) && (port_data[6:2] == 5'(d));
+      end
     end
   end
 
@@ -275,6 +279,7 @@ module frs_hint_intake
   // The check skips the entry that this hint or the next one has just
   // allocated, because its payload word is written only after the read.
   logic payload_match;
+  logic clear_request;
   logic own_allocation;
   logic next_allocation;
 
@@ -285,14 +290,17 @@ module frs_hint_intake
   always_ff @(posedge clk_queue) begin
     if (reset) begin
       clear_request <= 1'b0;
+      clear_request_die <= '0;
     end else begin
       clear_request <= replace_check && payload_match && !own_allocation && !next_allocation;
+      for (int d = 0; d < DIES; d++) begin
+        clear_request_die[d] <= replace_check && payload_match && !own_allocation && !next_allocation && (replace_die == 5'(d));
+      end
     end
   end
 
   always_ff @(posedge clk_queue) begin
     if (replace_check) begin
-      clear_die <= replace_die;
       clear_entry <= replace_entry;
     end
   end

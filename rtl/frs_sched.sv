@@ -2,7 +2,7 @@
 module frs_sched
   import frs_pkg::*;
 #(
-  parameter int ENTRIES_PER_DIE = 8
+  parameter int ENTRIES_PER_DIE = 6
 ) (
   input  logic                             clk,
   input  logic                             clk_queue,
@@ -98,6 +98,7 @@ module frs_sched
   logic [4:0]           replace_die;
   logic                 h2_valid;
   logic                 h2_apply;
+  logic [DIES-1:0]      h2_apply_die;
   logic [4:0]           h2_die;
   logic [PAGE_BITS-1:0] h2_page;
   logic [1:0]           h2_sector;
@@ -107,8 +108,7 @@ module frs_sched
   logic                 die_merged;
   logic                 die_allocated;
   logic [3:0]           die_entry;
-  logic                 clear_request;
-  logic [4:0]           clear_die;
+  logic [DIES-1:0]      clear_request_die;
   logic [3:0]           clear_entry;
   logic                 intake_busy;
 
@@ -136,6 +136,7 @@ module frs_sched
     .replace_die(replace_die),
     .h2_valid(h2_valid),
     .h2_apply(h2_apply),
+    .h2_apply_die(h2_apply_die),
     .h2_die(h2_die),
     .h2_page(h2_page),
     .h2_sector(h2_sector),
@@ -145,8 +146,7 @@ module frs_sched
     .die_merged(die_merged),
     .die_allocated(die_allocated),
     .die_entry(die_entry),
-    .clear_request(clear_request),
-    .clear_die(clear_die),
+    .clear_request_die(clear_request_die),
     .clear_entry(clear_entry),
     .ev_hint_accepted(ev_hint_accepted),
     .ev_hint_merged(ev_hint_merged),
@@ -158,10 +158,6 @@ module frs_sched
   // DEMAND ENQUEUE
   logic       demand_search;
   logic       demand_apply;
-  logic       victim_valid;
-  logic [3:0] victim_index;
-  logic       victim_found;
-  logic [3:0] victim_entry;
   logic       die_accepted;
   logic       die_refused;
   logic       die_retry;
@@ -177,16 +173,12 @@ module frs_sched
     .demand_enq_valid(demand_enq_valid),
     .demand_enq_die(demand_enq_die),
     .bus_busy(h2_apply),
-    .victim_found(victim_found),
-    .victim_entry(victim_entry),
     .die_accepted(die_accepted),
     .die_refused(die_refused),
     .die_retry(die_retry),
     .die_marked_issued(die_marked_issued),
     .search(demand_search),
     .apply(demand_apply),
-    .victim_valid(victim_valid),
-    .victim_index(victim_index),
     .demand_enq_ack(demand_enq_ack),
     .demand_enq_accepted(demand_enq_accepted),
     .mark_valid(mark_valid),
@@ -228,8 +220,6 @@ module frs_sched
   logic [DIES-1:0]           die_hint_merged;
   logic [DIES-1:0]           die_hint_allocated;
   logic [DIES-1:0][3:0]      die_hint_entry;
-  logic [DIES-1:0]           die_victim_found;
-  logic [DIES-1:0][3:0]      die_victim_entry;
   logic [DIES-1:0]           die_demand_accepted;
   logic [DIES-1:0]           die_demand_refused;
   logic [DIES-1:0]           die_demand_retry;
@@ -282,19 +272,15 @@ module frs_sched
       .bus_sector(bus_sector),
       .bus_priority(bus_priority),
       .bus_deadline(bus_deadline),
-      .hint_apply(h2_apply && (h2_die == 5'(d))),
+      .hint_apply(h2_apply_die[d]),
       .hint_refreshed(die_hint_refreshed[d]),
       .hint_merged(die_hint_merged[d]),
       .hint_allocated(die_hint_allocated[d]),
       .hint_entry(die_hint_entry[d]),
-      .clear_request(clear_request && (clear_die == 5'(d))),
+      .clear_request(clear_request_die[d]),
       .clear_entry(clear_entry),
       .victim_search(demand_search && (demand_enq_die == 5'(d))),
-      .victim_found(die_victim_found[d]),
-      .victim_entry(die_victim_entry[d]),
       .demand_apply(demand_apply && (demand_enq_die == 5'(d))),
-      .victim_valid(victim_valid),
-      .victim_index(victim_index),
       .demand_accepted(die_demand_accepted[d]),
       .demand_refused(die_demand_refused[d]),
       .demand_retry(die_demand_retry[d]),
@@ -330,8 +316,6 @@ module frs_sched
     die_merged = 1'b0;
     die_allocated = 1'b0;
     die_entry = '0;
-    victim_found = 1'b0;
-    victim_entry = '0;
     die_accepted = 1'b0;
     die_refused = 1'b0;
     die_retry = 1'b0;
@@ -341,8 +325,6 @@ module frs_sched
       die_merged = die_merged | die_hint_merged[d];
       die_allocated = die_allocated | die_hint_allocated[d];
       die_entry = die_entry | die_hint_entry[d];
-      victim_found = victim_found | die_victim_found[d];
-      victim_entry = victim_entry | die_victim_entry[d];
       die_accepted = die_accepted | die_demand_accepted[d];
       die_refused = die_refused | die_demand_refused[d];
       die_retry = die_retry | die_demand_retry[d];
