@@ -51,3 +51,21 @@ place: floorplan
 ir-early: place
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(abspath flow/ir_early.tcl) RUN_LOG_NAME_STEM=3_ir_early
 	cp $(LAYOUT_LOGS)/3_ir_early.log $(LAYOUT_WORK)/ir_early.log
+
+# PLACEMENT CHECKS
+# The checks read the project SDC afresh on the placed design. A name that matches nothing is a warning of the
+# timer, so the log is searched for those warnings as well.
+PLACE_CHECK_LOG = $(LAYOUT_LOGS)/3_place_checks.log
+PLACE_CHECK_PATTERN = not found\.|does nothing|is dropped|names nothing
+
+.PHONY: place-checks place-checks-reject
+place-checks:
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(abspath flow/place_checks.tcl) RUN_LOG_NAME_STEM=3_place_checks
+	! grep -E "$(PLACE_CHECK_PATTERN)" $(PLACE_CHECK_LOG)
+
+place-checks-reject:
+	if PLACE_CHECK_EXTRA_SDC=$(abspath tests/cases/unmatched.sdc) $(MAKE) --no-print-directory place-checks; then \
+	  echo "the placement checks passed a design with unmatched constraints"; exit 1; \
+	else \
+	  echo "the placement checks refused the unmatched constraints, as they must"; \
+	fi
