@@ -6,6 +6,10 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 # shift paths is repaired together with the functional paths.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # With scan enable free, the flow would time scan enable into the ring flops as a functional crossing. The
+  # shift constraints time it with the clocks in phase, so the flow leaves its setup to that mode.
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 source [file join [file dirname [info script]] frs_common.sdc]
