@@ -56,6 +56,8 @@
   "bench": {
     "top": "frs_tb",
     "files": [
+      "tb/frs_tb_pkg.sv",
+      "tb/frs_tb_flash.sv",
       "tb/frs_tb.sv"
     ],
     "inc": [],
@@ -65,7 +67,14 @@
       "+test=full_load",
       "+test=partial",
       "+test=idle",
-      "+test=rates"
+      "+test=rates",
+      "+test=resets +seed=14",
+      "+test=resets +seed=15",
+      "+test=suspend_cancel",
+      "+test=pressure",
+      "+test=errors",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
