@@ -47,9 +47,9 @@ module frs_cmd_link
 
   // COMMAND EVENTS TO THE DIES
   output logic                     cmd_event_valid,
-  output logic                     cmd_event_sent,
-  output logic [4:0]               cmd_event_die,
-  output logic [1:0]               cmd_event_op,
+  output logic [DIES-1:0]          cmd_event_die,    // one-hot, the die that offered the command
+  output logic                     cmd_event_resume, // a RESUME was sent
+  output logic                     cmd_event_cancel, // a CANCEL was sent or dropped
   output logic                     pressure_valid,
   output logic [4:0]               pressure_die,
 
@@ -184,26 +184,28 @@ module frs_cmd_link
     end
   end
 
+  // The event is decoded here per die and per op, because its fields would
+  // otherwise fan out to every entry of all 32 dies. The dies take READ and
+  // CANCEL sent from the counter events.
   always_ff @(posedge clk) begin
     if (reset) begin
       cmd_event_valid <= 1'b0;
-      cmd_event_sent <= 1'b0;
+      cmd_event_die <= '0;
+      cmd_event_resume <= 1'b0;
+      cmd_event_cancel <= 1'b0;
       ev_read_issued <= 1'b0;
       ev_suspend <= 1'b0;
       ev_cancel <= 1'b0;
     end else begin
       cmd_event_valid <= decide;
-      cmd_event_sent <= send;
+      for (int d = 0; d < DIES; d++) begin
+        cmd_event_die[d] <= decide && (selected_die == 5'(d));
+      end
+      cmd_event_resume <= send && (selected_op == OP_RESUME);
+      cmd_event_cancel <= decide && (selected_op == OP_CANCEL);
       ev_read_issued <= send && (selected_op == OP_READ);
       ev_suspend <= send && (selected_op == OP_SUSPEND);
       ev_cancel <= send && (selected_op == OP_CANCEL);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (decide) begin
-      cmd_event_die <= selected_die;
-      cmd_event_op <= selected_op;
     end
   end
 

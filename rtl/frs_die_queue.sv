@@ -32,7 +32,8 @@ module frs_die_queue
   output logic                 demand_refused,
   output logic                 demand_retry,
   output logic                 demand_marked_issued,
-  output logic [2:0]           demand_dropped_count,
+  output logic                 demand_replaced,
+  output logic [2:0]           victim_count,
 
   // COMMAND SOURCE
   output logic                 cmd_valid,
@@ -42,9 +43,11 @@ module frs_die_queue
   output logic                 cmd_prefetch,
   output logic [3:0]           cmd_priority,
   input  logic                 cmd_grant,
-  input  logic                 cmd_event,
-  input  logic                 cmd_event_sent,
-  input  logic [1:0]           cmd_event_op,
+  input  logic                 cmd_event,        // this die's command was taken
+  input  logic                 event_read,       // a READ was sent
+  input  logic                 event_resume,     // a RESUME was sent
+  input  logic                 event_cancel,     // a CANCEL was sent or dropped
+  input  logic                 event_cancel_sent,
 
   // READ LIFE CYCLE
   input  logic                 inflight_cancellable,
@@ -371,10 +374,10 @@ module frs_die_queue
   logic       cancel_sent;
   logic [2:0] issued_count;
 
-  assign read_sent = cmd_event && cmd_event_sent && (cmd_event_op == OP_READ);
-  assign resume_sent = cmd_event && cmd_event_sent && (cmd_event_op == OP_RESUME);
-  assign cancel_event = cmd_event && (cmd_event_op == OP_CANCEL);
-  assign cancel_sent = cancel_event && cmd_event_sent;
+  assign read_sent = cmd_event && event_read;
+  assign resume_sent = cmd_event && event_resume;
+  assign cancel_event = cmd_event && event_cancel;
+  assign cancel_sent = cmd_event && event_cancel_sent;
 
   always_comb begin
     issued_count = '0;
@@ -401,14 +404,18 @@ module frs_die_queue
   assign merge_onehot = (hint_merge ? hint_target : '0) | demand_merge_onehot;
   assign clear_onehot = clear_hit & is_queued & ~entry_closed & ~entry_demand & count_single & ~merge_onehot & ~demand_mark_onehot & ~alloc_onehot;
 
+  // The victim's hint count is given in every apply and counted only if the
+  // replacement happens, so that it does not wait for the page compare.
   always_comb begin
-    demand_dropped_count = '0;
+    victim_count = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (demand_replace && victim_onehot[i]) begin
-        demand_dropped_count = demand_dropped_count | entry_count[i];
+      if (demand_apply && victim_onehot[i]) begin
+        victim_count = victim_count | entry_count[i];
       end
     end
   end
+
+  assign demand_replaced = demand_replace;
 
   // ENTRY CONTROL
   always_ff @(posedge clk) begin

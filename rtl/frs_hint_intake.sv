@@ -32,13 +32,14 @@ module frs_hint_intake
 
   // H2 TO THE DIE QUEUES
   output logic                             h2_valid,
-  output logic                             h2_apply,
   output logic [DIES-1:0]                  h2_apply_die,
   output logic [4:0]                       h2_die,
-  output logic [PAGE_BITS-1:0]             h2_page,
-  output logic [1:0]                       h2_sector,
-  output logic [3:0]                       h2_priority,
-  output logic [TIME_BITS-1:0]             h2_deadline,
+  input  logic [PAGE_BITS-1:0]             demand_page,
+  input  logic [1:0]                       demand_sector,
+  output logic [PAGE_BITS-1:0]             bus_page,
+  output logic [1:0]                       bus_sector,
+  output logic [3:0]                       bus_priority,
+  output logic [TIME_BITS-1:0]             bus_deadline,
   input  logic                             die_refreshed,
   input  logic                             die_merged,
   input  logic                             die_allocated,
@@ -121,8 +122,12 @@ module frs_hint_intake
     end
   end
 
-  logic       h2_buffered;
-  logic [7:0] h2_id;
+  logic                 h2_buffered;
+  logic [7:0]           h2_id;
+  logic [PAGE_BITS-1:0] h2_page;
+  logic [1:0]           h2_sector;
+  logic [3:0]           h2_priority;
+  logic [TIME_BITS-1:0] h2_deadline;
 
   always_ff @(posedge clk_queue) begin
     if (reset) begin
@@ -143,29 +148,65 @@ module frs_hint_intake
       h2_buffered <= slot_hit != '0;
       slot_refresh_index <= slot_index;
       h2_die <= port_data[6:2];
-      h2_page <= port_data[35:7];
-      h2_sector <= port_data[1:0];
       h2_id <= port_data[43:36];
-      h2_priority <= port_data[47:44];
-      h2_deadline <= now + {1'b0, port_data[63:48]};
     end
   end
 
+  // The H2 fields are the die queues' update bus. Outside H2 they carry the
+  // pending demand enqueue, which may use the bus in any cycle but H2. A
+  // demand's deadline is therefore the time unit of the cycle before it is
+  // applied.
+  always_ff @(posedge clk_queue) begin
+    if (port_valid) begin
+      h2_page <= port_data[35:7];
+      h2_sector <= port_data[1:0];
+      h2_priority <= port_data[47:44];
+      h2_deadline <= now + {1'b0, port_data[63:48]};
+    end else begin
+      h2_page <= demand_page;
+      h2_sector <= demand_sector;
+      h2_priority <= '0;
+      h2_deadline <= now;
+    end
+  end
+
+  assign bus_page = h2_page;
+  assign bus_sector = h2_sector;
+  assign bus_priority = h2_priority;
+  assign bus_deadline = h2_deadline;
   assign slot_refresh_deadline = h2_deadline;
-  assign h2_apply = h2_valid && !h2_buffered;
 
   // HINT TABLE
-  logic [63:0] table_read_data;
-  logic [63:0] new_record;
-  logic        table_enable;
-  logic        table_write;
-  logic [7:0]  table_address;
-  logic [63:0] table_write_data;
+  // A record is written in the first cycle after H2 without a table read,
+  // from the registers that also feed the payload store. A hint read in that
+  // gap for the same ID takes the record from those registers.
+  logic                 replace_pending;
+  logic [3:0]           replace_entry;
+  logic [7:0]           replace_id;
+  logic [PAGE_BITS-1:0] replace_page;
+  logic                 alloc_pending;
+  logic                 alloc_write;
+  logic [4:0]           alloc_die;
+  logic [3:0]           alloc_entry;
+  logic [63:0]          alloc_word;
+  logic                 record_pending;
+  logic                 record_valid;
+  logic                 record_taken;
+  logic                 record_bypass;
+  logic [63:0]          record;
+  logic [63:0]          old_record;
+  logic [63:0]          table_read_data;
+  logic                 table_enable;
+  logic                 table_write;
+  logic [7:0]           table_address;
+  logic [63:0]          table_write_data;
 
-  assign table_enable = init_active || port_enabled || h2_valid;
-  assign table_write = init_active || h2_valid;
-  assign table_address = init_active ? init_address : (h2_valid ? h2_id : port_data[43:36]);
-  assign table_write_data = init_active ? 64'd0 : new_record;
+  assign record = {5'd0, record_valid, record_taken, alloc_die, alloc_entry, alloc_word[22:21], alloc_word[51:23], alloc_word[16:0]};
+
+  assign table_enable = init_active || port_enabled || record_pending;
+  assign table_write = init_active || !port_enabled;
+  assign table_address = init_active ? init_address : (port_enabled ? port_data[43:36] : replace_id);
+  assign table_write_data = init_active ? 64'd0 : record;
 
   frs_sram_256x64 u_hint_table (
     .clk(clk_queue),
@@ -176,6 +217,24 @@ module frs_hint_intake
     .write_data(table_write_data),
     .read_data(table_read_data)
   );
+
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      record_pending <= 1'b0;
+    end else if (h2_valid) begin
+      record_pending <= 1'b1;
+    end else if (!port_enabled) begin
+      record_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_queue) begin
+    if (port_valid) begin
+      record_bypass <= record_pending && (port_data[43:36] == replace_id);
+    end
+  end
+
+  assign old_record = record_bypass ? record : table_read_data;
 
   // H2: OLD RECORD, NEW RECORD
   logic                 old_valid;
@@ -188,29 +247,18 @@ module frs_hint_intake
   logic                 taken;
   logic                 dropped;
 
-  assign old_valid = table_read_data[58];
-  assign old_has_entry = table_read_data[57];
-  assign old_die = table_read_data[56:52];
-  assign old_entry = table_read_data[51:48];
-  assign old_page = table_read_data[45:17];
-  assign old_deadline = table_read_data[16:0];
+  assign old_valid = old_record[58];
+  assign old_has_entry = old_record[57];
+  assign old_die = old_record[56:52];
+  assign old_entry = old_record[51:48];
+  assign old_page = old_record[45:17];
+  assign old_deadline = old_record[16:0];
   assign old_live = old_valid && old_has_entry && !deadline_passed(now, old_deadline);
 
   assign taken = die_merged || die_allocated;
   assign dropped = !h2_buffered && !die_refreshed && !taken;
-  assign new_record = {5'd0, !dropped, taken, h2_die, die_entry, h2_sector, h2_page, h2_deadline};
 
   // H3 AND H4: PAYLOAD STORE
-  logic                 replace_pending;
-  logic [3:0]           replace_entry;
-  logic [7:0]           replace_id;
-  logic [PAGE_BITS-1:0] replace_page;
-  logic                 alloc_pending;
-  logic                 alloc_write;
-  logic [4:0]           alloc_die;
-  logic [3:0]           alloc_entry;
-  logic [63:0]          alloc_word;
-
   always_ff @(posedge clk_queue) begin
     if (reset) begin
       replace_pending <= 1'b0;
@@ -237,6 +285,8 @@ module frs_hint_intake
       replace_entry <= old_entry;
       replace_id <= h2_id;
       replace_page <= old_page;
+      record_valid <= !dropped;
+      record_taken <= taken;
       alloc_die <= h2_die;
       alloc_entry <= die_entry;
       alloc_word <= {3'd0, 1'b1, h2_id, h2_page, h2_sector, h2_priority, h2_deadline};
@@ -276,35 +326,43 @@ module frs_hint_intake
   assign payload_word = replace_entry[3] ? store_read_data[STORES-1] : store_read_data[0];
 
   // H4: REPLACEMENT CHECK
-  // The check skips the entry that this hint or the next one has just
-  // allocated, because its payload word is written only after the read.
-  logic payload_match;
-  logic clear_request;
-  logic own_allocation;
-  logic next_allocation;
+  // The check skips the entry that this hint has just allocated, because its
+  // payload word is written only after the read.
+  logic       payload_match;
+  logic       clear_request;
+  logic       own_allocation;
+  logic [4:0] clear_die;
+  logic [3:0] clear_held_entry;
+  logic       clear_veto;
 
   assign payload_match = payload_word[60] && (payload_word[59:52] == replace_id) && (payload_word[51:23] == replace_page);
   assign own_allocation = alloc_write && (alloc_die == replace_die) && (alloc_entry == replace_entry);
-  assign next_allocation = h2_valid && die_allocated && (h2_die == replace_die) && (die_entry == replace_entry);
 
   always_ff @(posedge clk_queue) begin
     if (reset) begin
       clear_request <= 1'b0;
       clear_request_die <= '0;
     end else begin
-      clear_request <= replace_check && payload_match && !own_allocation && !next_allocation;
+      clear_request <= replace_check && payload_match && !own_allocation;
       for (int d = 0; d < DIES; d++) begin
-        clear_request_die[d] <= replace_check && payload_match && !own_allocation && !next_allocation && (replace_die == 5'(d));
+        clear_request_die[d] <= replace_check && payload_match && !own_allocation && (replace_die == 5'(d));
       end
     end
   end
 
   always_ff @(posedge clk_queue) begin
     if (replace_check) begin
-      clear_entry <= replace_entry;
+      clear_die <= replace_die;
+      clear_held_entry <= replace_entry;
     end
   end
 
-  assign busy = init_active || port_valid || h2_valid || replace_pending || alloc_pending || replace_check || alloc_write || clear_request || ev_hint_merged || ev_hint_dropped_full || ev_hint_replaced;
+  // H5: the clear is vetoed if the next hint has allocated the same entry in
+  // H2 during the check. The veto turns the entry index into 15, which no die
+  // has.
+  assign clear_veto = alloc_pending && (alloc_die == clear_die) && (alloc_entry == clear_held_entry);
+  assign clear_entry = clear_veto ? 4'hF : clear_held_entry;
+
+  assign busy = init_active || port_valid || h2_valid || record_pending || replace_pending || alloc_pending || replace_check || alloc_write || clear_request || ev_hint_merged || ev_hint_dropped_full || ev_hint_replaced;
 
 endmodule

@@ -97,13 +97,12 @@ module frs_sched
   logic                 replace_check;
   logic [4:0]           replace_die;
   logic                 h2_valid;
-  logic                 h2_apply;
   logic [DIES-1:0]      h2_apply_die;
   logic [4:0]           h2_die;
-  logic [PAGE_BITS-1:0] h2_page;
-  logic [1:0]           h2_sector;
-  logic [3:0]           h2_priority;
-  logic [TIME_BITS-1:0] h2_deadline;
+  logic [PAGE_BITS-1:0] bus_page;
+  logic [1:0]           bus_sector;
+  logic [3:0]           bus_priority;
+  logic [TIME_BITS-1:0] bus_deadline;
   logic                 die_refreshed;
   logic                 die_merged;
   logic                 die_allocated;
@@ -135,13 +134,14 @@ module frs_sched
     .replace_check(replace_check),
     .replace_die(replace_die),
     .h2_valid(h2_valid),
-    .h2_apply(h2_apply),
     .h2_apply_die(h2_apply_die),
     .h2_die(h2_die),
-    .h2_page(h2_page),
-    .h2_sector(h2_sector),
-    .h2_priority(h2_priority),
-    .h2_deadline(h2_deadline),
+    .demand_page(demand_enq_page),
+    .demand_sector(demand_enq_sector),
+    .bus_page(bus_page),
+    .bus_sector(bus_sector),
+    .bus_priority(bus_priority),
+    .bus_deadline(bus_deadline),
     .die_refreshed(die_refreshed),
     .die_merged(die_merged),
     .die_allocated(die_allocated),
@@ -172,7 +172,7 @@ module frs_sched
     .reset(core_reset),
     .demand_enq_valid(demand_enq_valid),
     .demand_enq_die(demand_enq_die),
-    .bus_busy(h2_apply),
+    .bus_busy(h2_valid),
     .die_accepted(die_accepted),
     .die_refused(die_refused),
     .die_retry(die_retry),
@@ -186,23 +186,11 @@ module frs_sched
     .busy(demand_busy)
   );
 
-  // SHARED UPDATE BUS
-  // A hint in H2 owns the bus; a demand enqueue uses it in any other cycle.
-  logic [PAGE_BITS-1:0] bus_page;
-  logic [1:0]           bus_sector;
-  logic [3:0]           bus_priority;
-  logic [TIME_BITS-1:0] bus_deadline;
-
-  assign bus_page = h2_apply ? h2_page : demand_enq_page;
-  assign bus_sector = h2_apply ? h2_sector : demand_enq_sector;
-  assign bus_priority = h2_apply ? h2_priority : 4'd0;
-  assign bus_deadline = h2_apply ? h2_deadline : now;
-
   // TRACKING OUTPUTS USED BY THE DIES
   logic                 cmd_event_valid;
-  logic                 cmd_event_sent;
-  logic [4:0]           cmd_event_die;
-  logic [1:0]           cmd_event_op;
+  logic [DIES-1:0]      cmd_event_die;
+  logic                 cmd_event_resume;
+  logic                 cmd_event_cancel;
   logic                 pressure_valid;
   logic [4:0]           pressure_die;
   logic                 suspended_valid;
@@ -224,7 +212,8 @@ module frs_sched
   logic [DIES-1:0]           die_demand_refused;
   logic [DIES-1:0]           die_demand_retry;
   logic [DIES-1:0]           die_demand_marked;
-  logic [DIES-1:0][2:0]      die_dropped_count;
+  logic [DIES-1:0]           die_replaced;
+  logic [DIES-1:0][2:0]      die_victim_count;
   logic [DIES-1:0]           die_cmd_valid;
   logic [DIES*2-1:0]         die_cmd_op;
   logic [DIES*PAGE_BITS-1:0] die_cmd_page;
@@ -285,7 +274,8 @@ module frs_sched
       .demand_refused(die_demand_refused[d]),
       .demand_retry(die_demand_retry[d]),
       .demand_marked_issued(die_demand_marked[d]),
-      .demand_dropped_count(die_dropped_count[d]),
+      .demand_replaced(die_replaced[d]),
+      .victim_count(die_victim_count[d]),
       .cmd_valid(die_cmd_valid[d]),
       .cmd_op(die_cmd_op[d*2 +: 2]),
       .cmd_page(die_cmd_page[d*PAGE_BITS +: PAGE_BITS]),
@@ -293,9 +283,11 @@ module frs_sched
       .cmd_prefetch(die_cmd_prefetch[d]),
       .cmd_priority(die_cmd_priority[d*4 +: 4]),
       .cmd_grant(die_cmd_grant[d]),
-      .cmd_event(cmd_event_valid && (cmd_event_die == 5'(d))),
-      .cmd_event_sent(cmd_event_sent),
-      .cmd_event_op(cmd_event_op),
+      .cmd_event(cmd_event_die[d]),
+      .event_read(ev_read_issued),
+      .event_resume(cmd_event_resume),
+      .event_cancel(cmd_event_cancel),
+      .event_cancel_sent(ev_cancel),
       .inflight_cancellable(inflight_cancellable[d]),
       .inflight_cancel(inflight_cancel[d]),
       .retire_event(retire_valid && (retire_die == 5'(d))),
@@ -438,9 +430,9 @@ module frs_sched
     .sent_prefetch(sent_prefetch),
     .sent_priority(sent_priority),
     .cmd_event_valid(cmd_event_valid),
-    .cmd_event_sent(cmd_event_sent),
     .cmd_event_die(cmd_event_die),
-    .cmd_event_op(cmd_event_op),
+    .cmd_event_resume(cmd_event_resume),
+    .cmd_event_cancel(cmd_event_cancel),
     .pressure_valid(pressure_valid),
     .pressure_die(pressure_die),
     .flash_cpl_valid(flash_cpl_valid),
@@ -514,14 +506,18 @@ module frs_sched
   );
 
   // HINT COUNT EVENTS
-  // Many dies can free expired entries in one cycle, so their hint counts
-  // wait in a backlog and leave at up to 15 per cycle.
+  // Many dies can free expired entries in one cycle. Their hint counts are
+  // summed in one cycle, wait in a backlog in the next and leave at up to 15
+  // per cycle. A demand's victim is counted a cycle after the replacement.
+  logic [8:0]  expired_sum;
   logic [11:0] expired_backlog;
   logic [11:0] expired_total;
   logic [3:0]  expired_out;
   logic [2:0]  cancel_expired;
   logic [2:0]  cancel_pressure;
-  logic [2:0]  dropped_by_demand;
+  logic [2:0]  victim_count;
+  logic        replaced;
+  logic [2:0]  replaced_count;
 
   function automatic logic [8:0] sum_tree(input logic [DIES-1:0][2:0] counts);
     logic [DIES-1:0][8:0] level;
@@ -539,26 +535,32 @@ module frs_sched
   always_comb begin
     cancel_expired = '0;
     cancel_pressure = '0;
-    dropped_by_demand = '0;
+    victim_count = '0;
     for (int d = 0; d < DIES; d++) begin
       cancel_expired = cancel_expired | die_cancel_expired_count[d];
       cancel_pressure = cancel_pressure | die_cancel_pressure_count[d];
-      dropped_by_demand = dropped_by_demand | die_dropped_count[d];
+      victim_count = victim_count | die_victim_count[d];
     end
   end
 
-  assign expired_total = expired_backlog + {3'b000, sum_tree(die_expired_count)} + {9'd0, cancel_expired};
+  assign expired_total = expired_backlog + {3'b000, expired_sum};
   assign expired_out = (expired_total > 12'd15) ? 4'd15 : expired_total[3:0];
 
   always_ff @(posedge clk_queue) begin
     if (core_reset) begin
+      expired_sum <= '0;
       expired_backlog <= '0;
+      replaced <= 1'b0;
+      replaced_count <= '0;
       ev_hint_expired <= '0;
       ev_hint_dropped_pressure <= '0;
     end else begin
+      expired_sum <= sum_tree(die_expired_count) + {6'd0, cancel_expired};
       expired_backlog <= expired_total - {8'd0, expired_out};
+      replaced <= die_replaced != '0;
+      replaced_count <= victim_count;
       ev_hint_expired <= expired_out;
-      ev_hint_dropped_pressure <= {1'b0, cancel_pressure} + {1'b0, dropped_by_demand};
+      ev_hint_dropped_pressure <= {1'b0, cancel_pressure} + (replaced ? {1'b0, replaced_count} : 4'd0);
     end
   end
 
@@ -571,7 +573,9 @@ module frs_sched
                            || (channel_valid != '0)
                            || (flash_cmd_credit != '0)
                            || cmd_event_valid
+                           || (expired_sum != '0)
                            || (expired_backlog != '0)
+                           || replaced
                            || (ev_hint_expired != '0)
                            || (ev_hint_dropped_pressure != '0);
 
