@@ -141,7 +141,9 @@ First review
      - Unit budgets are checked against flop bits. The outline comes from the
        measured area (estimate 11,500 um2, core about 408 x 163 um). The die
        queues take the west band and the north-west corner. ENTRIES_PER_DIE
-       is set from the measured count.
+       is set from the measured count. The trial synthesis gave 94,354 cells
+       and about 16,500 um2 of scan cells, so ENTRIES_PER_DIE is 6 and the
+       die is 444.15 x 177.66 um (see the specification, section Sizing).
      - first synthesis (cells and flops per unit), placement density map
    * - R12
      - Hold at the SRAM inputs and on scan had no budget. The 2,276 fakeram

@@ -4,10 +4,10 @@ Integration notes
 Cremaster-FRS is a flat hard block that abuts the controller's datapath
 spine along its south edge. Every wide interface enters there, in the order
 of the spine's data flow, and the clocks, resets, register ring and scan
-enter on the west edge. The block uses M1 to M7 for signals and M8 and M9
-for power, so the chip routes no signals over it. The outline is a 5:2
-rectangle whose size is set at RTL freeze from the synthesized area. The
-current estimate is a core of about 408 x 163 um.
+enter on the west edge. The block uses M2 to M7 for signals, M1 for cell
+pins and M8 and M9 for power, so the chip routes no signals over it. The
+outline is a 5:2 rectangle whose size is set at RTL freeze from the
+synthesized area. At the current setting the die is 444.15 x 177.66 um.
 
 Pins
 ----
@@ -65,7 +65,7 @@ present their signals in the same order.
      - 267
      - 530 ps
 
-The south edge carries 710 pins, about 0.57 um apart on average over 408 um.
+The south edge carries 710 pins, about 0.63 um apart on average over 444 um.
 The flash interfaces sit at the west end next to the die queues, and the fill
 and response buses at the east end next to the page buffer. The exact pin
 positions come with the LEF view at hand-off.
@@ -159,7 +159,8 @@ host side must be reset with core_rst_n or abandon its outstanding tags.
 
 After core_rst_n rises the core ports stay not ready until the configuration
 has been copied from the ring side, which takes at most 8 ring cycles while
-the ring is out of reset. After ring_rst_n rises the ring master must wait 4
+the ring is out of reset. hint_ready stays low for up to 260 core cycles
+while the hint table is cleared. After ring_rst_n rises the ring master must wait 4
 ring cycles before it sends a packet.
 
 Credit link
@@ -201,7 +202,8 @@ Channel sequencers:
 * Ignore a SUSPEND, RESUME or CANCEL that names a die with no matching read,
   with no completion, and return its credit.
 * Keep the order of one channel's commands.
-* Send completions at most one per cycle over all channels.
+* Send completions at most one per cycle over all channels. A completion
+  sent without a credit finds the block's FIFO full and is lost.
 
 Decoder:
 
@@ -223,8 +225,8 @@ Host and hint source:
 Ring master:
 
 * Keep one transaction on the ring at a time, and send the next request only
-  after the response to the last one has come back. A counter read can take
-  up to 8 ring cycles at the node.
+  after the response to the last one has come back. A counter read takes 5
+  ring cycles at the node.
 * Address the node by its ID (RING_NODE_ID, 1 unless the chip sets the
   parameter). The node adds one ring cycle to every packet that passes it.
 

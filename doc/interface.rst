@@ -550,8 +550,8 @@ Completions arrive at most one per cycle, with no ready. The block has an
 8-entry completion FIFO and the sequencers share a credit count that starts at
 8 after a core reset. A sequencer sends a completion only with a credit, and
 the block pulses flash_cpl_credit once for every completion it pops from the
-FIFO. A completion sent without a credit is an integration error, and the
-block never drops one.
+FIFO. A completion sent without a credit is an integration error. If it finds
+the FIFO full it is lost.
 
 Every READ or RESUME ends in exactly one of these: SUSPENDED, or one final
 completion (DONE, CANCELLED or ERROR). A final completion's mask lists the
@@ -584,25 +584,31 @@ Prefetch hints
 --------------
 
 hint_ready is low in the cycle after every transfer, so hints are taken at
-most one every two cycles. It is also low during a core reset and until the
-configuration has arrived after it. It never depends on the state of the die
-queues. The block accepts every hint offered while hint_ready is high and
-applies it by the first of these rules that matches:
+most one every two cycles. It is also low during a core reset and until both
+the configuration has arrived and the 256-cycle clear of the hint table has
+finished after it. It never depends on the state of the die queues. The block
+accepts every hint offered while hint_ready is high and applies it by the
+first of these rules that matches:
 
 1. The sector is buffered or filling. Its deadline is extended, no read.
 2. The die's in-flight read asks for the sector and no CANCEL is outstanding.
    The read's deadline is extended, no read.
 3. The sector is in a queued entry whose read has been picked but not sent, or
    in the die's suspended read. That entry's deadline is extended, no read.
-4. A queued, unpicked entry of the die has the same page. The sector joins it.
-   The entry keeps the later deadline and the higher priority.
+4. A queued, unpicked entry of the die with at least one sector has the same
+   page. The sector joins it. The entry keeps the later deadline and the
+   higher priority.
 5. The die queue has a free entry. The hint becomes a new one-sector read.
-6. The die queue is full. The hint is dropped.
+6. The die queue is full (6 entries, all in use). The hint is dropped.
 
 A hint's deadline is its arrival time plus its lifetime. A queued prefetch
-whose deadline has passed is freed within 8 cycles. An in-flight prefetch read
-on which no host request waits is cancelled when its deadline passes (if
-cancel_enable is set). A suspended read is never expired.
+whose deadline has passed is freed at most 6 + P cycles after ``now``
+advances past it, where P counts the die's cycles in that time with a hint
+or demand applied to it, a read of it retiring or a SUSPENDED for it. Until
+then it can still be picked and sent. An in-flight prefetch read on which no
+host request waits is cancelled when its deadline passes (if cancel_enable is
+set), once the same scan reaches it, which takes up to another 6 + P cycles.
+A suspended read is never expired.
 
 With hint_enable = 0 every hint is still taken at the port, counted as
 accepted and as dropped full, and has no other effect.
@@ -613,9 +619,10 @@ Host requests and responses
 host_req_ready is high, and the block takes one request per cycle, except
 during a core reset and until the configuration has arrived after it, while
 10 or more buffer slots are locked by hits that have not been read out, and
-while requests waiting on a finished read are being looked up again. Misses
-never hold the port. The host must not reuse a tag before the last beat of
-its response.
+while requests waiting on a finished read are being looked up again. Both
+conditions act one cycle late, because ready comes from a flop. Misses never
+hold the port. The host must not reuse a tag before the last beat of its
+response.
 
 Every request taken gets exactly one response of two beats with its tag: beat
 2L of the sector first, then beat 2L+1 with host_rsp_last set. The two beats
@@ -646,12 +653,16 @@ between them. fill_tvalid may drop between beats.
 With no host reads the block takes one beat per cycle. fill_tready is low:
 
 * during a core reset and until the configuration has arrived after it,
-* when a host read takes the bank of a waiting beat and the 2-beat skid
-  buffer is full,
-* at the first beat of a sector while every slot is locked or filling, until
-  a locked slot is read out.
+* in the cycle after the skid register has filled behind a waiting beat while
+  the port register may still hold one, for example when host reads take the
+  banks of waiting beats,
+* while the first beat of a sector waits for a slot, which lasts while every
+  slot is locked or filling, until a locked slot is read out, and can add a
+  cycle when the chosen slot has just been taken.
 
-A sector that no in-flight read of its die asks for, or whose slot was already
+The block counts beats from the last fill_tlast or core reset, so the beat
+after a fill_tlast starts a sector and a sector ends at its fill_tlast. A
+sector that no in-flight read of its die asks for, or whose slot was already
 given, is taken in full and discarded.
 
 Register ring
@@ -685,16 +696,18 @@ replaced by its response, with bit 47 set and the other fields kept:
 * A configuration register, the ID register, or an unlisted or read-only
   target answers one ring cycle later, in the slot a forwarded packet would
   take.
-* A counter read answers when the core's copy arrives, within 8 ring cycles
-  while the core runs. ring_out_valid stays low until then.
-* A write response echoes the written data. A read response carries the
-  register, with unused bits 0. NO_REGISTER and CORE_IN_RESET responses carry
-  data 0.
+* A counter read answers 5 ring cycles after the request while the core runs,
+  and with CORE_IN_RESET one ring cycle after it while the ring side sees the
+  core in reset. ring_out_valid stays low in between.
+* A write response echoes the full written data, whatever its status. A read
+  response carries the register, with unused bits 0. NO_REGISTER and
+  CORE_IN_RESET read responses carry data 0.
 
 The ring master keeps one transaction on the ring at a time and sends the
-next request only after it has received the response. A packet sent to the
-node while a counter read waits there is a master error, with no defined
-outcome.
+next request only after it has received the response. If it breaks this
+rule, a request for the node that arrives while a counter read waits there is
+forwarded unanswered, still a request, and the counter answer leaves in the
+first ring cycle with no incoming packet.
 
 A configuration write reaches the core as one whole copy of every
 configuration register, within 8 ring cycles after its response leaves the
@@ -819,24 +832,32 @@ Register map
      - 0
      - sectors stored in the page buffer (discarded sectors not counted)
 
-Counters are 32 bits, wrap and clear on a core reset. Unused bits of CTRL and
-PREFETCH_LIMIT read as 0. A write to ID or a counter, and any access to an
-unlisted address, answers NO_REGISTER and changes nothing. A counter read
-returns the counter's value at one cycle between the request's arrival and
-its response.
+Counters are 32 bits, wrap and clear on a core reset. CTRL keeps bits [3:0]
+and PREFETCH_LIMIT bits [4:0], and their higher bits read as 0. A write to ID
+or a counter (in or out of core reset), and any access to an unlisted
+address, answers NO_REGISTER and changes nothing. A counter read returns the
+counter's value at one cycle between the request's arrival and its response.
+
+Counters lag their events by a few core cycles, because every event passes a
+register on the ungated clock. HINTS_EXPIRED and HINTS_DROPPED_PRESSURE are
+counted one or more cycles after the event, and expired counts from many
+dies wait in a backlog that drains at up to 15 per cycle. A burst of expiries
+holds at most 32 x 6 x 7 = 1,344 counts, so every counter is exact 100 core
+cycles after the last event.
 
 HINTS_DROPPED_PRESSURE adds the hint count of a queued prefetch entry replaced
-by a demand, the hint count of a read cancelled for buffer pressure, and one
-for each prefetched sector evicted from the buffer before its deadline.
-HINTS_EXPIRED adds the hint count of a queued entry freed at expiry and of a
-read cancelled at expiry. The hint count of an entry is the number of hints
-applied to it by rules 4 and 5, saturating at 7.
+by a demand, the hint count of a read cancelled for buffer pressure (when its
+CANCEL is sent), and one for each prefetched sector evicted from the buffer
+before its deadline. HINTS_EXPIRED adds the hint count of a queued entry freed
+at expiry and of a read cancelled at expiry (when its CANCEL is sent). The
+hint count of an entry is the number of hints applied to it by rules 4 and 5,
+saturating at 7, and is 0 for an entry that a demand allocated.
 
-A hint ID is live while its last hint has an entry and its deadline has not
-passed. When a live ID is reused, HINTS_REPLACED counts one, and the older
-hint's entry is freed if that hint created it, no other hint joined it, it is
-still queued and unpicked and no host request waits on it. Otherwise the entry
-stays.
+A hint ID is live while its last hint has an entry (it was applied by rule 4
+or 5) and its deadline has not passed. When a live ID is reused, HINTS_REPLACED
+counts one, and the older hint's entry is freed if that hint created it, no
+other hint joined it, it is still queued and unpicked and no host request
+waits on it. Otherwise the entry stays. The freed entry counts no hints.
 
 Configuration effects
 ~~~~~~~~~~~~~~~~~~~~~
@@ -867,11 +888,11 @@ Requests on one address or resource
    * - Hint for a sector of a picked entry not yet sent
      - Refresh of that entry's deadline. Another sector of the same page takes
        a new entry. Counted as merged in the first case.
-   * - Hint that arrives while its page's entry is being picked (the pick is
-       registered while the hint is looked up)
-     - Never joins the picked read. A sector outside the picked mask takes a
-       new entry. For a sector already in the mask, whether the hint refreshes
-       the entry or takes a new one (so the sector is read twice) is free.
+   * - Hint that arrives while its page's entry is being picked
+     - The die registers no pick in the cycle it applies a hint. A hint
+       applied before the pick joins the entry. One applied after it never
+       joins the picked read. A sector in the picked mask refreshes the
+       entry, and any other sector takes a new entry.
    * - Hint for a sector in flight
      - Refresh of the read's deadline, no read. With a CANCEL outstanding the
        hint is applied as if the sector were not in flight.
@@ -884,8 +905,9 @@ Requests on one address or resource
        Register map).
    * - Hint for a full die queue
      - Dropped and counted. hint_ready is not affected.
-   * - Hint and demand for one die queue in one cycle
-     - The hint goes first, the demand one cycle later.
+   * - Hint and demand in one cycle
+     - The hint goes first. A demand is applied only in a cycle in which no
+       hint, for any die, is being applied or refreshing a slot.
    * - Host request for a buffered sector
      - Hit. First beat 4 cycles after the request when the response path is
        free.
@@ -899,17 +921,18 @@ Requests on one address or resource
      - Waits. The suspended read becomes a demand read, so its RESUME is never
        refused. Hit after the resumed read ends.
    * - Host request that misses while the die queue is full
-     - Replaces the lowest-priority queued prefetch entry. If every entry is a
-       demand, issued or suspended, the request waits for the die's next read
-       to end and tries again. The port is not held.
+     - Replaces the lowest-priority (then oldest) queued, unpicked prefetch
+       entry. If every entry is a demand, issued, suspended or picked, the
+       request waits for the die's next read to end and tries again. The port
+       is not held.
    * - Several requests for one line or sector
      - Each is answered on its own. Their order is free.
    * - Request that hits a slot in the cycle the fill chooses that slot
-     - Free. Either the hit keeps the slot, or the slot is refilled and the
-       request misses. The data is correct either way.
+     - The fill takes the slot. The request is looked up as if the old sector
+       were not buffered, so it waits or misses.
    * - A sector held in two slots (after a hint re-reads a sector of a read
-       being cancelled, or of a read picked in the same cycle)
-     - A lookup uses one of them. Both hold the same sector.
+       being cancelled)
+     - A lookup uses the lower slot. Both hold the same sector.
    * - Fill write and host read on one bank in one cycle
      - The read goes first. The beat waits, and fill_tready drops if the skid
        buffer is full. Nothing is lost.
@@ -927,6 +950,13 @@ Requests on one address or resource
    * - CANCEL wanted while a SUSPEND is unanswered
      - Not sent. After SUSPENDED the read is resumed first and may be
        cancelled after the RESUME. After a final completion no CANCEL is sent.
+   * - CANCEL and SUSPEND wanted for one read at once
+     - The CANCEL is sent.
+   * - Read that ends, gains a waiting request or becomes a demand read while
+       its SUSPEND or CANCEL is on the way to the port
+     - The command is not sent if this happens before the command register is
+       loaded. A SUSPEND already sent is answered as usual, and a SUSPENDED
+       is accepted even for a read that became a demand read meanwhile.
    * - ERROR with an empty mask
      - The read ends at once. Every request waiting for one of its sectors is
        answered READ_FAILED. Other requests waiting on the die are looked up
@@ -937,7 +967,10 @@ Requests on one address or resource
    * - DONE or CANCELLED without some requested sectors
      - Requests for the missing sectors become demand reads.
    * - Host request in the cycle its die's read ends
-     - Looked up again with that read's end. Never left waiting.
+     - A request that waits on the read up to the cycle in which the read's
+       end reaches the lookup is looked up again with it, or answered
+       READ_FAILED. A request that misses in that cycle makes a demand read
+       as any miss. None is left waiting.
 
 Resets
 ------
@@ -955,7 +988,7 @@ derives it.
      - ring_rst_n low
    * - hint_ready, host_req_ready, fill_tready
      - 0 within 4 core cycles, and until the configuration has arrived after
-       the reset
+       the reset (hint_ready also until the hint table is cleared)
      - unchanged
    * - flash_cmd_valid, flash_cpl_credit
      - 0 within 4 core cycles
@@ -990,9 +1023,11 @@ the integration notes).
    * - Reset
      - Outcome
    * - core alone
-     - hint_ready, host_req_ready and fill_tready rise within 8 ring cycles
-       (80 ns) of core_rst_n rising, once the configuration copy has landed.
-       An access offered in the first cycle after the reset waits for ready.
+     - host_req_ready and fill_tready rise within 8 ring cycles (80 ns) of
+       core_rst_n rising, once the configuration copy has landed. hint_ready
+       rises when the hint table has also been cleared, within 260 core
+       cycles (306 ns) of core_rst_n rising. An access offered in the first
+       cycle after the reset waits for ready.
        The block is then empty: every request misses, the command credits
        are 4 per channel and the completion credits 8. Counters read 0 plus
        the new traffic.
@@ -1006,7 +1041,11 @@ the integration notes).
        of the two releases. The configuration is the reset values.
 
 A counter read that reaches the node within 3 ring cycles of a core_rst_n
-edge may be answered either way, CORE_IN_RESET or OK with a count.
+edge may be answered either way, CORE_IN_RESET or OK with a count. A counter
+read still waiting when the ring side sees a core reset is answered
+CORE_IN_RESET at once, unless its count already crossed, in which case it
+answers OK with the value from before the reset. A counter read cut by a ring
+reset gets no answer.
 
 Rates and latency
 -----------------

@@ -9,10 +9,10 @@ decoded sectors in a 64 KiB page buffer and answers the host's 64 B line reads
 from that buffer. A host read that misses becomes a demand read, which goes
 ahead of every prefetch and may suspend a prefetch read that holds its die.
 
-The block is one flat level, top module ``frs``, in ASAP7 at 850 MHz. It
-contains about 50,000 cell instances and ten SRAM macros: eight 256x256 banks
-of page buffer and two 256x64 memories for the hint table and the queue entry
-payloads. Ports, encodings, registers and the outcome of every collision are
+The block is one flat level, top module ``frs``, in ASAP7 at 850 MHz. The
+trial synthesis gives about 94,000 cell instances (see Sizing) and ten SRAM
+macros: eight 256x256 banks of page buffer and two 256x64 memories for the
+hint table and the queue entry payloads. Ports, encodings, registers and the outcome of every collision are
 given in the interface specification. Pin order, resets of the neighbours and
 the supply plan are in the integration notes.
 
@@ -26,7 +26,7 @@ In normal operation a sector moves through these steps:
   in-flight read and the die's queue. A hint for a sector that is already
   buffered or being read only extends that sector's deadline. Otherwise it
   merges into an open entry for the same page or takes a free entry.
-* Each of the 32 die queues holds 8 entries (ENTRIES_PER_DIE). Its picker
+* Each of the 32 die queues holds 6 entries (ENTRIES_PER_DIE). Its picker
   chooses the highest priority, then the oldest entry, and registers the pick.
   One entry is one page read with a mask of up to four sectors.
 * The channel arbiter of each of the 8 channels takes one pick among its four
@@ -65,9 +65,12 @@ clock pins are driven in phase from one 100 MHz source and are timed together.
 Capture uses the functional clocks and is timed in functional mode. There are
 no clock muxes.
 
-Every port is registered at the boundary. An input goes straight into a flop,
-and an output comes straight from a flop, with at most a valid and ready AND
-in front. The external budgets leave the following time inside the block.
+Every core_clk port is registered at the boundary. An input goes straight
+into a flop, and an output comes straight from a flop, with at most a valid
+and ready AND in front. The ring inputs are the exception. ring_in passes
+through the node's decode logic straight into the ring_out register, which the
+6 ns left inside the block easily allows. The external budgets leave the
+following time inside the block.
 
 ==================================  ========  =======  ======  ==========
 Interface                           Period    Outside  Inside  Less 35 ps
@@ -119,8 +122,9 @@ The queue and tracking units form the scheduler (frs_sched), and the lookup
 and buffer units form the data side (frs_data). Clock gates, synchronizers and
 SRAMs are used only through their wrappers (frs_clock_gate, frs_sync,
 frs_sram_256x256, frs_sram_256x64). The sizing parameter is ENTRIES_PER_DIE,
-8 in the RTL and legal from 6 to 12. Above 8 a second 256x64 payload store is
-added.
+6 in the RTL and legal from 6 to 12. The payload store is addressed die x 8 +
+entry, so at 6 entries it uses 192 of its 256 words. Above 8 a second 256x64
+payload store is added.
 
 Time base
 ~~~~~~~~~
@@ -137,56 +141,68 @@ Hint path
 ~~~~~~~~~
 
 The hint path accepts one hint every second cycle. hint_ready comes from a
-flop and is low in the cycle after every acceptance, so the hint table, a
-single-port 256x64, can be read in H1 and written in H2 without meeting the
-next hint.
+flop and is low in the cycle after every acceptance. Both 256x64 macros power
+up with random contents, so after a core reset the hint table and the payload
+store are written to zero over 256 core cycles. hint_ready stays low until
+this clear has finished and the configuration copy has landed (cfg_valid).
+With hint_enable = 0 a hint touches no SRAM. It is counted as accepted and as
+dropped full, and has no other effect.
 
 =====  =======================================================================
 Cycle  Work
 =====  =======================================================================
 H0     The hint is captured in the port register on the ungated clock.
 H1     The hint table is read at the hint ID. The sector is compared with the
-       16 slot tags (FILLING or VALID) and with its die's in-flight entry
-       (valid, same page, sector requested, no CANCEL outstanding). These 17
-       comparators belong to the hint path, because the lookup uses its own in
-       every cycle. The die's queue compares the page with its entries and
-       finds a free entry. The results are registered.
-H2     The old record of the hint ID comes out of the hint table and the new
-       record is written. The die queue applies the hint (see below). If the
-       old record is live, the payload store is read at its entry.
-H3     A new allocation writes its payload word. The replacement check of the
-       old record is made.
+       16 slot tags (FILLING or VALID). These comparators belong to the hint
+       path, because the lookup uses its own in every cycle. The fields and
+       the new deadline are registered.
+H2     The old record comes out of the hint table. A slot hit sends that slot
+       a deadline refresh. Otherwise the die queue compares the page with its
+       entries and applies the hint in the same cycle (see below).
+H3     If the old record is live, the payload store is read at its entry.
+H4     A new allocation writes its payload word. The old entry's payload word
+       is checked for replacement.
+H5     A replacement clear reaches the die queue.
 =====  =======================================================================
+
+The hint table has a single port, and the read of the next hint goes first.
+The record is therefore written in the first cycle after H2 that has no
+table read (H3, or H4 behind a hint in H1), from registers. A hint that reads
+the same ID in that gap takes the record from those registers.
 
 The hint is applied by the first of these rules that matches:
 
 1. The sector is in a FILLING or VALID slot. The slot deadline becomes the
    later of the two, and no read is made.
-2. The die's in-flight read requests the sector and has no CANCEL outstanding.
-   The read's deadline becomes the later of the two.
+2. The die's ISSUED entry has the page and the sector, and its read has no
+   CANCEL outstanding. The entry's deadline, which is the read's deadline,
+   becomes the later of the two.
 3. The sector is in the mask of a closed entry of the die (QUEUED after its
    pick, or SUSPENDED). That entry's deadline becomes the later of the two.
-4. An open QUEUED entry of the die has the page and is still open in H2. The
+   A hint for a sector of a suspended read therefore starts no read.
+4. An open QUEUED entry of the die with a non-empty mask has the page. The
    sector joins its mask, the entry takes the later deadline and the higher
    priority, and its hint count goes up by one (saturating at 7).
 5. A free entry exists. It is allocated as QUEUED with the sector, the
    priority, the deadline, the youngest age and a hint count of 1.
 6. Otherwise the hint is dropped and counted as dropped full.
 
-A pick registered while the hint is in H1 closes the entry before H2, so the
-hint is not merged into it (rule 4 fails) and falls to rule 5 or 6.
+The die registers no pick in a cycle in which it applies a hint, so an entry
+is either open or closed for the whole of H2.
 
 The hint table record is {valid, has_entry, die, entry, sector, page,
-deadline}, 59 bits. The payload word of each entry (address die x 8 + entry)
-holds {valid, creator hint ID, page, sector, priority, deadline}. A hint whose
-ID is still live replaces the older hint. The old record is live when it is
-valid, has an entry and its deadline has not passed. In H3 the older hint's
-entry is freed only if the payload word shows the same creator ID and page,
-the entry is still open, it is not a demand and its hint count is 1, which
-means that no other hint wants it.
-
-A die queue takes at most one update from the hint path per cycle. A demand
-enqueue for the same die waits one cycle.
+deadline}, 59 bits. A dropped hint writes its record with valid = 0, and
+has_entry is set only by rules 4 and 5. The payload word of each entry holds
+{valid, creator hint ID, page, sector, priority, deadline}. A hint whose ID
+is still live replaces the older hint. The old record is live when it is
+valid, has an entry and its deadline has not passed. In H4 the older hint's
+entry is marked for clearing if its payload word shows the same creator ID
+and page and it is not the entry that the new hint has just allocated. In H5
+the die clears it only if the entry is still open, is not a demand and has a
+hint count of 1, which means that no other hint wants it, and if no merge,
+demand or allocation reaches the entry in that cycle. A clear is cancelled
+when the next hint allocated the same entry in its H2. The clear empties the
+entry's mask, and the expiry scan frees the entry when it next visits it.
 
 Die queues and pickers
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -203,51 +219,80 @@ demand      1     a host request waits on the entry
 page        29    page in die
 mask        4     sectors of the page to read
 priority    4     highest of its hints, 15 highest
-order       3     age rank among the die's entries
-deadline    17    latest deadline of its hints (``now`` at enqueue for a
-                  demand)
-hint count  3     hints merged into it, saturating at 7
+deadline    17    latest deadline of its hints (see demands below)
+hint count  3     hints merged into it, saturating at 7 (0 for a demand
+                  entry)
 ==========  ====  ============================================================
 
-The picker considers QUEUED entries with a non-empty mask and chooses the
-highest {demand, priority}, then the oldest. Its choice is registered when the
-pick register is empty, or when it holds a prefetch that the channel arbiter
-has not taken and a demand is now queued. The pick register is offered to the
-channel arbiter only while the die's in-flight entry is free and no RESUME is
-due on the die.
+Age is kept per die in an age matrix, one bit per pair of entries (15 bits at
+6 entries). A new entry becomes younger than every other.
 
-An expiry scan visits one entry per die per cycle. A QUEUED non-demand entry
-whose deadline has passed is freed and its hints are counted as expired. A
-QUEUED entry with an empty mask is freed. An ISSUED non-demand entry whose
-read has no waiter and whose deadline has passed asks for a CANCEL, if
-cancel_enable is set. SUSPENDED entries are never expired, because they are
-always resumed. The scan visits each entry every 8 cycles and a time unit is
-64 cycles, so an entry is freed at most 8 cycles after its deadline passes.
+The picker considers QUEUED entries with a non-empty mask. It narrows them by
+{demand, priority}, one bit at a time from the top, and takes the oldest of
+the rest. Its choice is registered when the pick register is empty, or when it
+holds a prefetch that the channel arbiter has not taken and a demand is now
+queued. The die registers no pick while the arbiter holds its command, nor in
+a cycle with a hint apply, a demand apply, a victim search, an expiry free or
+a replacement clear for that die, so a pick can slip a cycle. The pick
+register is offered to the channel arbiter only while the die has no ISSUED
+entry and no RESUME is due.
 
-A demand enqueue comes from the lookup, at most one per cycle, and is applied
-by the first rule that matches:
+An expiry scan visits one entry per die per cycle. It pauses in every cycle
+with a hint apply, a demand apply, a retire or a SUSPENDED for that die. A
+QUEUED non-demand entry whose deadline has passed is freed and its hints are
+counted as expired. This includes the entry in the pick register, unless the
+channel arbiter has taken or is taking its command. A QUEUED entry with an
+empty mask is freed, with no count. An ISSUED entry whose deadline has passed
+asks for a CANCEL, if cancel_enable is set and the read can be cancelled (see
+Read life cycle). SUSPENDED entries are never expired, because they are always
+resumed.
 
-1. The sector is already in flight, or in the mask of a closed QUEUED entry.
-   That entry is marked demand and no sector is added.
-2. An open entry has the page. The sector joins its mask and the entry is
-   marked demand.
+A deadline passes when ``now`` advances, and the scan reaches the entry at most
+6 + P cycles later, where P is the number of paused cycles of its die in that
+time. Until then a queued prefetch entry can still be picked and sent. Such a
+read is cancelled by the expiry rule when the scan reaches its ISSUED entry,
+within another 6 + P cycles.
+
+A demand enqueue comes from the lookup, one at a time. Its sequencer runs on
+the ungated clock. It searches the die for a victim one cycle before the apply
+and applies the enqueue in a cycle with no hint in H2, because demands and
+hints share one update bus to the die queues. A hint for any die holds the
+demand back, including one that hit a slot. The acknowledge therefore comes at
+least 3 cycles after the request. The enqueue is applied by the first rule
+that matches:
+
+1. The die's ISSUED entry or a closed QUEUED entry has the sector. That entry
+   is marked demand and no sector is added. An ISSUED entry is matched even
+   with a CANCEL outstanding, and its read's demand flag in the in-flight
+   table is set as well.
+2. An open QUEUED entry with a non-empty mask has the page. The sector joins
+   its mask and the entry is marked demand.
 3. A SUSPENDED entry has the page and the sector in its mask. It is marked
    demand.
-4. A free entry exists. It is allocated with demand set and deadline ``now``.
-5. The lowest-priority QUEUED non-demand entry (the oldest among equals) is
-   replaced. Its hints are counted as dropped under pressure.
-6. Otherwise (every entry is a demand, issued or suspended) the enqueue is
-   refused. The waiter retries when it next replays, so the host port is
-   never held for it.
+4. A free entry exists. It is allocated with demand set and a deadline of
+   ``now`` of the cycle before the apply.
+5. The victim from the search is still an open QUEUED non-demand entry, and no
+   retire of the die is applied in that cycle. The victim is replaced and its
+   hints are counted as dropped under pressure. The search takes the open
+   QUEUED non-demand entries, narrows them to the lowest priority and takes
+   the oldest.
+6. The search found a victim that is no longer usable. The search is repeated
+   and the enqueue applied later.
+7. The search found no victim (every entry is a demand, issued, suspended or
+   picked). The enqueue is refused and dropped. The waiter asks again when it
+   next replays, so the host port is never held for it.
 
 Channel arbiter and command link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each die has one command source, with SUSPEND or CANCEL ahead of RESUME ahead
-of READ from its pick register. The channel arbiter chooses round robin among
-its four dies' sources, when the channel has a credit, and registers the
-command, which takes the credit. The command link chooses round robin among
-the eight channel registers and loads the output registers.
+Each die has one command source, with CANCEL ahead of SUSPEND ahead of RESUME
+ahead of READ from its pick register. When a CANCEL and a SUSPEND are both
+wanted, the CANCEL is offered. After a SUSPENDED the die sends only a demand
+READ until its next read retires, and then the RESUME. The channel arbiter
+chooses round robin among its four dies' sources, when its channel register is
+empty and the channel has a credit, and registers the command, which takes
+the credit. The command link chooses round robin among the eight channel
+registers and loads the output registers.
 
 =====  ======================================================================
 Cycle  Work
@@ -256,24 +301,34 @@ P0     The picker registers its pick. The entry is closed to merges.
 P1     The channel arbiter registers one command of its four dies and takes a
        credit of the channel.
 P2     The command link takes one channel register, checks prefetch admission
-       and loads the output registers. A READ or RESUME makes the die's
-       in-flight entry valid and the queue entry ISSUED.
-P3     The command is on flash_cmd for one cycle.
+       and loads the output registers. A SUSPEND or CANCEL whose read has
+       ended, gained a waiter or been marked demand since it was offered is
+       dropped here.
+P3     The command is on flash_cmd for one cycle. The die queue and the
+       in-flight table take it in this cycle, so the queue entry is ISSUED
+       and the in-flight entry valid from the next.
 =====  ======================================================================
+
+A refused or dropped command is cleared from its channel register and its
+credit goes back to the channel counter. A refused READ stays in its die's
+pick register for a later try.
 
 Prefetch admission keeps the buffer from being promised more sectors than it
 holds. A prefetch READ or RESUME is sent only if
 locked + filling + expected + popcount(mask) <= PREFETCH_LIMIT (16 after reset),
 where expected counts the sectors of in-flight reads that have not yet been
-given a slot and are not ruled out by a final completion. Demand reads, and a
-RESUME of a read marked demand, are never refused. A refused command is
-cleared from its channel register, its credit goes back to the channel
-counter and the pick stays registered in its die for a later try. A refusal
-also starts a pressure cancel, if pressure_cancel_enable is set. Among the
-in-flight prefetch reads with no waiter, no SUSPEND or CANCEL outstanding, no
-final completion and a priority below the refused read's, the one of lowest
-priority (then lowest die) is sent a CANCEL, and its hints are counted as
-dropped under pressure.
+given a slot and are not ruled out by a final completion. The command in the
+output register is not yet in the in-flight table, so its mask is counted as
+well. Demand reads, and a RESUME of a read marked demand, are never refused.
+
+A refusal also starts a pressure cancel, if pressure_cancel_enable is set and
+no other is running. Among the in-flight reads that can be cancelled and have
+a priority below the refused read's, the one of lowest priority (then lowest
+die) is chosen, and its die asks for a CANCEL unless it already wants one.
+Only one pressure cancel runs at a time, from its choice until that read has
+a final completion or can no longer be cancelled. The hints of a read
+cancelled for pressure are counted as dropped under pressure, and those of a
+read cancelled at expiry as expired, when the CANCEL is sent.
 
 In-flight table and completions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -285,7 +340,6 @@ tag on commands, completions and the fill stream.
 Field            Bits  Meaning
 ===============  ====  ======================================================
 valid            1     a READ or RESUME was sent and the read has not retired
-entry            3     queue entry of the read
 page             29    page in die
 requested        4     sectors the read asked for
 allocated        4     sectors that have been given a slot
@@ -294,21 +348,33 @@ final, status    1, 2  a final completion has arrived, and its status
 final mask       4     sectors the final completion lists
 demand, waiter   1, 1  demand read, or a host request waits on it
 suspend, cancel  1, 1  a SUSPEND or a CANCEL is outstanding
-deadline         17    deadline of its queue entry
-resume armed     1     the die owes a RESUME after its current read retires
+priority         4     priority of the read when it was sent
 ===============  ====  ======================================================
+
+The read's deadline is that of its ISSUED queue entry, and the die queue
+keeps the RESUME that it owes. A read can be cancelled (or suspended) while it
+is valid, is not a demand read, has no waiter, has no SUSPEND or CANCEL
+outstanding and has no final completion.
 
 Completions are registered at the port and written into an 8-entry completion
 FIFO, which is popped one completion per cycle. Each pop returns one credit
-on flash_cpl_credit. The effect of each completion is given under Read life
-cycle.
+on flash_cpl_credit. A completion that finds the FIFO full was sent without a
+credit and is lost, which is an integration error. The effect of each
+completion is given under Read life cycle.
+
+The buffer's events (sector given a slot, sector filled, waiter attached) are
+registered on the ungated clock and applied to the table one cycle later,
+because the tracking clock is enabled only by the event itself. A read
+retires at most one per cycle, round robin over the dies.
 
 Lookup and response path
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A host request is taken whenever host_req_ready is high. That flop is low in
-reset and until the configuration has arrived, while 10 or more slots are
-locked and while a replay is waiting.
+reset and until the configuration has arrived, and it is computed from the
+current lock counts, so it is low in the cycle after 10 or more slots are
+locked. It is also low after any cycle in which a replay is waiting, the
+replay register is full, or a retire that creates replays is applied.
 
 =====  =====================================================================
 Cycle  Work
@@ -317,20 +383,21 @@ Cycle  Work
 1      Lookup. The sector address is compared with the 16 slot tags and with
        the 32 in-flight entries (only its own die's entry can match). The
        address reaches the 48 comparators through a buffer tree. A hit on a
-       VALID slot locks the slot.
-2      Bank reads. Beats 2L and 2L+1 of line L are read from banks 2L mod 8
-       and 2L+1 mod 8 at word 16s + L div 4 of slot s.
-3      The two beats leave the SRAMs and are registered.
+       VALID slot locks the slot and loads the issue register.
+2      The bank of beat 2L (bank 2L mod 8) is read at word 16s + L div 4 of
+       slot s.
+3      The bank of beat 2L+1 is read, which releases the slot's lock. Beat
+       2L lands in a register.
 4      The first beat is on host_rsp. The second beat follows in cycle 5.
 =====  =====================================================================
 
 The first beat leaves 4 cycles after the request, against the limit of 5.
 The outcome of the lookup is one of three:
 
-* Hit on a VALID slot. The slot's lock count goes up by one. If the response
-  path is free, the bank reads are issued in cycle 2. Otherwise the hit waits
-  in the hit queue (32 entries, in order), and queued hits go ahead of new
-  ones.
+* Hit on a VALID slot. The slot's lock count goes up by one. If the issue
+  register is free, the line is read from cycle 2. Otherwise the hit waits in
+  the hit queue (32 entries, in order), and queued hits go ahead of new ones.
+  If two slots hold the sector, the lower slot is used.
 * The die's in-flight read requests the sector and has no CANCEL outstanding.
   The request's pending entry waits on the die and the read's waiter flag is
   set.
@@ -338,39 +405,63 @@ The outcome of the lookup is one of three:
   demand enqueue. A read with a CANCEL outstanding counts as a miss.
 
 The pending table has one entry per host tag (32), so a request always finds
-its entry. Demand enqueues go to the die queues one at a time. When a die's
-read retires, every pending entry that waits on that die becomes a replay.
-Replays pass through the lookup one per cycle, ahead of new requests, and hit,
-wait again or miss again. A request that starts to wait in the cycle of its
-die's retire is replayed with that retire.
+its entry. Retires are registered on the ungated clock and applied in the
+pending table one cycle later. Every pending entry that waits on the die
+then becomes a replay, or a READ_FAILED answer if its sector is in the failed
+set of an ERROR (see Read life cycle). A request that starts to wait in the
+cycle before the retire is applied is caught by it. A request found waiting
+on the die's read in the cycle the retire is applied is replayed as well (or
+answered READ_FAILED), and a miss in that cycle is not replayed but enqueues
+its demand read as usual.
 
-The response path issues one line (two bank reads) every second cycle at most,
-and only when the output buffer has room for both beats. It moves 32 B per
-cycle. The lock count of a slot drops when the line's second bank read is
-issued. A READ_FAILED response uses the same path with zero data and no bank
-read. The two beats of a response are consecutive on the port, and responses
-to different tags may leave in any order.
+Replays and demand enqueues read the pending table through one port. Replays
+go first, lowest tag first, so a demand enqueue waits while replays drain.
+One replay at a time is held in the replay register and enters the lookup in
+a cycle in which the port register is empty. A replay hits, waits again or
+misses again. A READ_FAILED answer passes the lookup without a compare and
+goes to the response path with zero data and no bank read. A refused demand
+enqueue is dropped, and its waiter asks again when it next replays.
+
+The response path reads one line (two bank reads) every second cycle at most.
+A beat is read only when the landing register, the output register and the
+two-entry output buffer can hold it with every beat already read, because
+host_rsp_ready is not known before the data lands. It moves 32 B per cycle.
+The two beats of a response are consecutive on the port, and responses to
+different tags may leave in any order.
 
 Fill and slots
 ~~~~~~~~~~~~~~
 
 The page buffer holds 16 sectors in eight banks. Beat b (0 to 127) of the
-sector in slot s is stored in bank b mod 8 at word 16s + b div 8, so a fill
-and a line read each step through the banks and meet in one bank for one
-cycle only. The fill path is the port register, a 2-beat skid buffer and the
-bank write stage. With no host reads it takes one beat per cycle. A host read
-and a fill write never use one bank in one cycle. The read wins, the beat
-waits in the skid buffer, and fill_tready drops when the skid buffer cannot
-take another beat.
+sector in slot s is stored in bank b mod 8 at word 16s + b div 8. The fill
+path is the port register, one skid register and a head register that writes
+the bank. With no host reads it takes one beat per cycle. A host read and a
+fill write never use one bank in one cycle. The read wins and the beat waits
+in the head register. fill_tready goes low for the next cycle when the skid
+register will be full and the port register may then hold a beat.
 
-At a sector's first beat the fill looks up its die's in-flight entry. If the
-entry is valid and requests the sector and has not yet given it a slot, a
-victim slot is chosen (see Slot states and locking). The slot takes the
-sector address as its tag, the read's deadline and a prefetch flag (set when
-the read is not a demand), and becomes FILLING. The last beat (fill_tlast)
-makes the slot VALID and records the error flag (the OR of fill_tuser[2] over
-the beats). A sector that matches no in-flight request is accepted and
-discarded.
+Line reads start on an even bank and take two banks in consecutive cycles,
+and a running fill takes the next bank in every cycle. When a fill beat meets
+a line read it waits one cycle. From then on the two streams are on opposite
+bank parity and do not meet again while both run without a gap.
+
+Beats are numbered by counting from the last fill_tlast, so a sector ends at
+fill_tlast. A first beat looks up its die's in-flight entry as it enters the
+head register. If the entry is valid, requests the sector and has not yet
+given it a slot, the beat waits there for a victim slot (see Slot states and
+locking). The slot takes the sector address as its tag, the read's deadline,
+a fresh flag (set when the read is a demand or has a waiter) and a prefetch
+flag (set otherwise), and becomes FILLING. The write of the last beat makes
+the slot VALID and records the error flag, the OR of fill_tuser[2] over the
+sector. A sector whose first beat matches no in-flight request, and a
+non-first beat that arrives with no sector open, are accepted and discarded.
+Discarded beats never wait for a bank.
+
+The bank gate clocks only its SRAM. The bank's read-valid register is on the
+buffer unit clock. A bank gate opens for both banks of the request in the
+lookup, of the line in the issue register and of the line at the head of the
+hit queue, and for the bank of each fill beat in the head, skid and port
+registers.
 
 Slot states and locking
 -----------------------
@@ -385,16 +476,20 @@ deadline    the read's deadline, extended by later hints
 lock count  lookup hits that have not issued their second bank read (0 to 32)
 fresh       the sector was read for a demand or a waiter that has not replayed
             yet
-prefetch    the sector was read as a prefetch
+prefetch    the sector was read by a prefetch read with no waiter
 ==========  ==================================================================
 
 A slot moves from FREE or VALID to FILLING when it is chosen as a victim, and
 from FILLING to VALID at the sector's last beat. Because the beats of one
 sector are contiguous on the fill stream, at most one slot is FILLING at a
-time. The fresh flag is set at allocation when the read is a demand or has a
-waiter, and cleared when the die's waiters have replayed after the read
-retires. It keeps a sector from being evicted before the request that wanted
-it has read it.
+time. The fresh flag keeps a sector from being evicted before the request
+that wanted it has read it. When a retire is applied, the fresh slots of that
+die are marked, and the marks clear once no replay is waiting or held and no
+retire is being applied.
+
+Slot refreshes from the hint path are registered on the ungated clock and
+applied one cycle later. If the slot is reallocated in that cycle, the
+allocation wins and the refresh is lost.
 
 A slot is locked while its lock count is above zero, from the lookup hit to
 the line's second bank read, for first lookups, queued hits and replays alike.
@@ -404,27 +499,30 @@ The victim is chosen in this order:
 2. an unlocked VALID slot that is not fresh, with the earliest deadline,
 3. an unlocked VALID fresh slot, with the earliest deadline.
 
-Among equal deadlines the choice is free. A VALID prefetched slot evicted
-before its deadline counts one hint dropped under pressure.
+The choice is a tournament over two register stages, so the candidate may be
+two cycles old. It is used only if it is still FREE or an unlocked VALID slot,
+and otherwise the fill waits a cycle. Ties go to the lower slot. Deadlines
+compare in wrapped time, which is exact while they lie within 2^16 units of
+each other. A VALID prefetched slot evicted before its deadline counts one
+hint dropped under pressure.
 
-host_req_ready is held low while 10 or more slots are locked. This leaves room
-for the two requests already in the port register and the lookup, and keeps
-new requests from locking more than 12 slots. It does not bound the locks,
-because replays do not pass the port. When many waiters replay as hits (for
-example 32 waiters on one four-sector read while host_rsp_ready is low), all
-16 slots can be locked. A fill whose first beat then finds no victim waits,
-with fill_tready low, until a slot unlocks. Locks drain through the response
-port and never need a fill, so the wait ends as soon as the host takes
-responses.
+host_req_ready falls in the cycle after 10 or more slots are locked. This
+leaves room for the two requests already in the port register and the lookup,
+and keeps new requests from locking more than 12 slots. It does not bound the
+locks, because replays do not pass the port. When many waiters replay as hits
+(for example 32 waiters on one four-sector read while host_rsp_ready is low),
+all 16 slots can be locked. A fill whose first beat then finds no victim
+waits, with fill_tready low once the skid register is full, until a slot
+unlocks. Locks drain through the response port and never need a fill, so the
+wait ends as soon as the host takes responses.
 
-A lookup hit and a victim choice can meet on one slot in the same cycle. The
-slot must never be both locked and refilled, and which of the two wins is
-free. Either the hit locks the slot and the fill takes another, or the fill
-takes the slot and the request misses.
+The slot taken as a victim is hidden from the lookup in that cycle, so a hit
+never locks a slot that is being refilled. The fill wins, and the request is
+looked up as if the old sector were not buffered.
 
 Two slots can hold the same sector, for example when a hint re-reads a sector
-of a read that is being cancelled. A lookup or hint that matches both uses
-one of them, because both hold the same data.
+of a read that is being cancelled. A lookup that matches both uses the lower
+slot. Both hold the same data.
 
 Read life cycle
 ---------------
@@ -446,11 +544,11 @@ SUSPENDED    stopped by SUSPEND before its data transfer, in-flight entry
 The commands are READ, SUSPEND, RESUME and CANCEL. Every command repeats the
 read's die, page and mask, and every command takes one credit of its channel.
 
-* SUSPEND is sent when suspend_enable is set, the die's in-flight read is a
-  prefetch with no waiter, no SUSPEND or CANCEL is outstanding, no final
-  completion has arrived, a demand entry of the die is QUEUED, and the die has
-  no SUSPENDED entry. A die holds at most one suspended read, and a demand
-  read is never suspended.
+* SUSPEND is sent when suspend_enable is set, the die's in-flight read can be
+  cancelled (see In-flight table and completions), a demand entry of the die
+  with a non-empty mask is QUEUED, the die has no SUSPENDED entry and does not
+  want a CANCEL. A die holds at most one suspended read, and a demand read is
+  never suspended.
 * The sequencer honours SUSPEND only before the read's data transfer starts
   and then answers SUSPENDED. The read goes back to its queue entry as
   SUSPENDED, the in-flight entry is freed and the demand read goes out. The
@@ -458,10 +556,12 @@ read's die, page and mask, and every command takes one credit of its channel.
 * After the next read of the die retires, the die's next command is RESUME of
   the suspended read, which takes the in-flight entry again. A demand may
   merge into a SUSPENDED entry. A prefetch RESUME is subject to admission.
-* CANCEL is sent for an in-flight prefetch read with no waiter, no SUSPEND or
-  CANCEL outstanding and no final completion, when its deadline has passed
-  (cancel_enable) or it is chosen by a pressure cancel. A read that a host
-  request waits on is never cancelled.
+* CANCEL is sent for an in-flight read that can be cancelled, when its
+  deadline has passed (cancel_enable) or it is chosen by a pressure cancel. A
+  read that a host request waits on is never cancelled.
+* A SUSPEND or CANCEL is checked again at the command link (P2). If its read
+  has ended, gained a waiter or been marked demand since the die offered it,
+  it is dropped there and its credit returned.
 * Every read ends in exactly one final completion (DONE, CANCELLED or ERROR).
   Its mask lists the sectors that were or will be sent on the fill stream. An
   uncorrectable sector is still sent, with fill_tuser[2] set.
@@ -480,9 +580,10 @@ replaced a suspended read.
 ==========  =================================================================
 Completion  Effect
 ==========  =================================================================
-SUSPENDED   Accepted only while a SUSPEND is outstanding for a prefetch read.
-            The read becomes SUSPENDED and its in-flight entry is freed.
-            Otherwise it is a protocol error and is ignored.
+SUSPENDED   Accepted whenever a SUSPEND is outstanding, even if the read was
+            marked demand after the SUSPEND left. The read becomes SUSPENDED
+            and its in-flight entry is freed. Otherwise it is a protocol
+            error and is ignored.
 DONE        Final. Any SUSPEND or CANCEL wait ends, and no RESUME follows for
             it. Waiters on requested sectors missing from the mask replay and
             miss again, which makes a demand read.
@@ -504,27 +605,41 @@ Register ring and crossings
 ---------------------------
 
 The ring node sits on ring_clk. It takes one packet per ring cycle from
-ring_in and forwards packets for other nodes, and all responses, on ring_out
+ring_in, passes it through its decode logic straight into the ring_out
+register and so forwards packets for other nodes, and all responses, exactly
 one ring cycle later. A request for its own node ID (RING_NODE_ID, 1 by
 default) is replaced in place by its response. The ring master keeps one
 transaction on the ring at a time, so a counter read that waits for the core
-has nothing queued behind it.
+has nothing queued behind it. If the master breaks that rule, a request for
+this node that arrives while a counter read is outstanding is forwarded
+unanswered, still a request, and the counter answer waits for a ring cycle
+with no incoming packet.
 
 The configuration registers (CTRL, PREFETCH_LIMIT, SCRATCH) live in the ring
 domain. The core uses shadow copies. The whole configuration crosses in one
 toggle handshake: the ring side holds the configuration in a source register,
 toggles a request, the core loads every shadow when the synchronized toggle
-changes and returns an acknowledge toggle. A copy is sent after every
-configuration write, after the ring leaves reset and after the core leaves
-reset. The core sets cfg_valid when a copy lands, and its ports stay not ready
-until then. A core reset clears cfg_valid but not the ring registers, so the
-configuration survives it.
+changes and returns an acknowledge toggle. A copy is sent after a write to
+CTRL or PREFETCH_LIMIT (not SCRATCH) and after either reset. A write during a
+transfer queues one more copy. The shadows load one core cycle after the
+synchronized toggle is seen, so that the block clock gate, opened by the
+pending copy, is already open. The core sets cfg_valid when a copy lands, and
+its ports stay not ready until then. A core reset clears cfg_valid but not the
+ring registers, so the configuration survives it.
 
 The counters live in the core domain. A counter read toggles a request into
 the core, the core copies the counter into a holding register and toggles an
 acknowledge back, and the ring side answers from the holding register. While
 the ring side sees the core in reset, a counter read is answered at once with
-CORE_IN_RESET and data 0.
+CORE_IN_RESET and data 0. A read that is waiting when the ring side sees a
+core reset is answered CORE_IN_RESET at that point, and a read cut by a ring
+reset gets no answer. The holding register has no reset, so a snapshot taken
+just before a core reset may still answer OK with the value from before it.
+
+Counter events are captured by flops on the ungated clock, one cycle behind
+their units, because the block gate may still be closed in the cycle of an
+event. Expired hint counts from many dies are summed and wait in a backlog
+that drains at up to 15 per cycle.
 
 The core half of every crossing (synchronizers, shadows, holding register,
 toggles) runs on the ungated core clock as part of the wake logic, so the
@@ -547,7 +662,8 @@ asynchronous reset, because no ASAP7 scan flop has one.
   packets, answers configuration accesses and answers counter reads with
   CORE_IN_RESET. After the core leaves reset it receives a full
   configuration copy, and hint_ready, host_req_ready and fill_tready stay low
-  until it has landed.
+  until it has landed. hint_ready also waits for the 256-cycle clear of the
+  hint table and payload store.
 * A ring reset alone returns the configuration registers to their reset
   values and stops the node. The core keeps running with its shadows until
   the ring leaves reset and sends a copy of the reset values.
@@ -586,11 +702,19 @@ one ring cycle.
      - 8
 
 The reset is therefore at least 80 ns, which is 68 core cycles (68 x 1.176 ns
-= 79.97 ns, within the margin cycle). In that time both domains see the reset,
-and a toggle launched just before it is seen has reached both sides while
-they are still in reset, so neither side finds a stale toggle after the
-release. The core ports stop accepting within 4 core cycles of core_rst_n
-falling.
+= 79.97 ns, within the margin cycle). The core ports stop accepting within 4
+core cycles of core_rst_n falling.
+
+The two clears of a crossing come from different synchronizers. The core-side
+one settles within three core cycles (3.5 ns) and the ring-side one takes 10
+to 30 ns, so for either reset the core half of every crossing is cleared
+first and released first. With an 80 ns reset the core half is held from at
+most 3.5 ns to at least 81 ns after the falling edge, and the ring half from
+at most 30 ns to at least 90 ns. The two clears overlap by more than 50 ns,
+and during the overlap every toggle and every synchronizer stage of both
+crossings is held at 0. A toggle launched just before the reset is seen is
+thus cleared on both sides, and neither side finds a stale toggle after the
+release.
 
 Clock gating and power
 ----------------------
@@ -615,17 +739,22 @@ The core clock is gated in a hierarchy with enables at every level.
      - queue, tracking, lookup and buffer units
    * - die queue
      - 32
-     - die has a non-FREE entry or a registered pick, or a hint, demand or
-       completion for it arrives next cycle
+     - die has a non-FREE entry or a command held by its channel arbiter, or
+       a hint, replacement check or demand request for it is in progress
      - the die's entries and picker
    * - bank
      - 8
-     - a fill write or host read may use the bank next cycle (read banks from
-       the line bits of the request entering the lookup)
-     - the bank's pipeline registers and SRAM clock
+     - both banks of the request in the lookup, of the line in the issue
+       register and of the line at the head of the hit queue, and the bank of
+       each fill beat in the head, skid and port registers
+     - the bank's SRAM only
 
 The ungated clock drives the port registers, the reset synchronizers, the
-core half of the ring crossings, the gate enable flops and the time base.
+core half of the ring crossings, the gate enable flops, the time base, the
+demand sequencer and the receive registers of retires, slot refreshes, buffer
+events and counter events. Every gate enable flop of the hierarchy is forced
+to 1 during a core reset, so that the synchronous reset reaches the flops
+behind the gates. The bank gates clock no flop and stay closed in reset.
 Synthesis adds register-level gates below the hierarchy. Each gate is an
 ICGx1_ASAP7_75t_R behind frs_clock_gate, with its test enable on scan_en.
 
@@ -644,9 +773,10 @@ and the wrappers hold them low while scan_en is high. No SRAM is enabled in
 the idle workload.
 
 The ungated flops are the 710 port flops, about 76 in the reset, enable and
-time base logic, about 50 on the core side of the crossings and about 195 in
-the ring domain, about 1,030 in all. Against about 25,600 flops (see Sizing)
-that puts 96% behind a gate, against the target of 92%.
+time base logic, about 140 in the demand sequencer and the receive registers,
+about 50 on the core side of the crossings and about 195 in the ring domain,
+about 1,170 in all. Against the 21,779 flops of the trial synthesis (see
+Sizing) that puts about 95% behind a gate, against the target of 92%.
 
 .. list-table::
    :header-rows: 1
@@ -686,66 +816,42 @@ in one), followed by a DLLx1 lockup latch before the first core flop. The
 latch holds the last ring flop's value for half a cycle, which covers the skew
 between the two clock trees in shift. No chain ends on the first stage of a
 synchronizer, to keep the long wire to a scan_out pin off a node that must
-settle within the cycle. In the RTL, scan_out is tied low until the chains
+settle within the cycle. At the first placement the chains hold 2,722 or
+2,723 flops each, and chain 0 starts with the 156 ring_clk flops. In the RTL, scan_out is tied low until the chains
 are stitched in layout.
 
 Sizing
 ------
 
-The units' budgets were checked against their flop bits before synthesis.
+ENTRIES_PER_DIE is 6. It was set after a trial synthesis of the full RTL at
+the slow corner with the functional constraints and register-level clock
+gates, first at 8 entries and again at 6 after a rework of the die queue.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 44 12 12 10
+======================  =============  ==========  ==========  ==========
+Unit                    Plan estimate  Cells at 8  Cells at 6  Flops at 6
+======================  =============  ==========  ==========  ==========
+die queues and pickers  26,000         88,952      59,343      13,407
+tracking                3,000          7,569       7,712       2,160
+lookup                  12,000         8,173       8,224       3,031
+buffer datapath         6,000          7,400       7,462       2,024
+register ring           2,500          2,555       2,663       637
+glue and top                           8,883       8,950       520
+total                   49,500         123,532     94,354      21,779
+======================  =============  ==========  ==========  ==========
 
-   * - Unit
-     - Flop bits
-     - Flops
-     - Cell budget
-     - Flops / budget
-   * - die queues and pickers
-     - 64 bits x 256 entries, pick and scan 10 x 32, hint pipeline 220,
-       channel registers and credits 46 x 8, hint port 66
-     - 17,400
-     - 26,000
-     - 67%
-   * - tracking
-     - in-flight 74 x 32, completion FIFO 11 x 8, flash ports 62
-     - 2,500
-     - 3,000
-     - 84%
-   * - lookup
-     - pending 45 x 32, hit queue 15 x 32, response buffer 522, host ports 315
-     - 2,800
-     - 12,000
-     - 23%
-   * - buffer datapath
-     - slots 64 x 16, skid 265 x 2, bank inputs 336, fill ports 267
-     - 2,200
-     - 6,000
-     - 37%
-   * - register ring
-     - counters 32 x 13, configuration 41, node 146, crossings 58
-     - 660
-     - 2,500
-     - 26%
-   * - top
-     - synchronizers, gate enables, time base
-     - 76
-     -
-     -
+At 8 entries a die queue cost about 2,780 cells, most of them in the rank
+counters of the age order, which were rewritten on every allocation. The
+rework keeps age in a matrix and applies one registered update per die per
+cycle. Six entries is the least the specification accepts and the value
+nearest 49,500 cells, and it needs a single payload store, so the block keeps
+ten macros.
 
-The total is about 25,600 flops. The die queue unit is the one that moves
-with ENTRIES_PER_DIE. Its flops are two thirds of its budget before the page
-comparators (29 bits against each of 256 entries), the pickers and the entry
-write logic, so at 8 entries we expect it above 26,000 cells. The tracking
-unit is also likely to exceed its 3,000, because the in-flight table alone is
-2,368 flops. The other units have room. At 6 entries the entry flops fall by
-4,096. ENTRIES_PER_DIE is set once, after the first synthesis, to bring the
-total nearest 49,500 cells. Hold buffers (SRAM inputs and scan) and the clock
-tree come on top and are counted apart.
-
-Figures from the first synthesis are added at RTL freeze.
+The total is still about 1.9 times the plan's 49,500. A die queue holds 406
+flops, and with their output inverters (the scan flops have only QN) and its
+69 clock gates that is about 710 cells per die before any logic. Reaching the
+estimate would need fewer stored bits per entry, which is an architecture
+change. Hold buffers (SRAM inputs and scan) and the clock tree come on top
+and are counted apart. The final figures are entered at RTL freeze.
 
 Floorplan and clocking
 ----------------------
@@ -766,18 +872,19 @@ cells after scan insertion and the macros over the core area.
      - 22,344 um2
    * - 2 x fakeram_256x64 (16.72 x 42 um)
      - 1,404 um2
-   * - standard cells, hold buffers and clock tree (estimate)
-     - 11,500 um2
+   * - standard cells of the trial scan netlist (plan 11,500 um2)
+     - 16,500 um2
    * - total
-     - 35,248 um2
+     - 40,248 um2
    * - core at 53%
-     - 66,510 um2
+     - 75,940 um2
 
-A 5:2 core of area A is sqrt(2.5 A) wide, which gives about 408 x 163 um.
-The flops alone take about 9,300 um2 (25,600 SDFHx1 at 0.36 um2), so the
-standard-cell estimate may well grow. At 13,000 um2 the core would be about
-416 x 167 um, and every further 1,000 um2 of cells adds about 6 um of width.
-The final die size is set at RTL freeze from the synthesized area.
+A 5:2 core of area A is sqrt(2.5 A) wide, which gives about 436 x 174 um.
+The die is kept on the site and row grid as 1.35n x 0.54n um, for the least
+whole n that reaches the area, with a 2.16 um core margin. At the current
+setting that is 444.15 x 177.66 um, and placement reaches 54% utilization. Every further 1,000 um2 of cells adds
+about 6 um of width. The final die size is set at RTL freeze from the
+synthesized area.
 
 Placement
 ~~~~~~~~~
@@ -785,15 +892,16 @@ Placement
 The floorplan follows the data flow from the south edge, where every wide
 interface enters in the order of the controller's datapath spine.
 
-* The eight banks stand unrotated in one row along the north edge, in
-  mirrored pairs whose pin edges face a 12 to 15 um channel. A pair is
-  2 x 33.25 um plus its channel, about 80 um, so the row takes about 330 um
-  from the east end. Each pair's write data fanout and read data select sit
-  in its channel.
+* The eight banks stand in one row along the north edge, in mirrored pairs
+  whose pin edges face a 13.5 um channel. A pair is 2 x 33.25 um plus its
+  channel, 80 um, so the row takes 320 um from the east end. Each channel is
+  a soft placement blockage and holds its pair's write data fanout and read
+  data select.
 * A bus corridor runs along the south side of the row with the write data on
   M4 and the read data on M6, 256 bits each. At full track use these take
-  12.3 um (48 nm pitch) and 16.4 um (64 nm pitch), so the corridor is planned
-  at 20 um and carries no M6 straps.
+  12.3 um (48 nm pitch) and 16.4 um (64 nm pitch). The corridor is a 15 um
+  soft blockage, which keeps the placer out while buffers may still use it,
+  and carries no M6 straps.
 * The band under the corridor (about 60 um) runs the full width. Its east part
   holds the buffer datapath with the fill and response registers, next to
   their pins at the east end of the south edge.
@@ -805,9 +913,9 @@ interface enters in the order of the controller's datapath spine.
   the host request pins.
 * The ring node sits at the west edge beside its pins.
 
-At 8 entries the die queues need about 9,000 um2 of cells, which at a
-placement density of about 65% takes the north-west corner and about the
-western 150 um of the band.
+At 6 entries the die queue unit is about 10,700 um2 of cells in the trial
+synthesis, the largest unit, and it takes the north-west corner and the west
+part of the band.
 
 Clock trees
 ~~~~~~~~~~~
@@ -825,7 +933,8 @@ budget. The ring_clk tree is small and stays at the west edge.
 Power grid and bumps
 --------------------
 
-Signals route on M1 to M7. M8 and M9 carry only power.
+Signals route on M2 to M7, and M1 is left to the cell pins. M8 and M9 carry
+only power.
 
 * M1 and M2 carry the cell rails.
 * M5 and M6 carry straps, with M5 straps over each macro's M4 supply pins.
@@ -849,7 +958,7 @@ full-load workload at SS.
 For the IR analysis the SRAMs are taken as enabled in every cycle at 4.0 mW
 per 256x256 and 1.5 mW per 256x64, 35 mW in all. These are estimates, and the
 analysis adds them to the macros' own Liberty power, which errs on the safe
-side. The bank row then draws about 32 mW over 330 x 84 um, about 1.2 W/mm2.
+side. The bank row then draws about 32 mW over 320 x 84 um, about 1.2 W/mm2.
 At that density a centre feed per bump would read about 4%, so the pad feed
 and the strap widths are checked by an early drop estimate at placement,
 before routing.
