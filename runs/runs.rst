@@ -1,0 +1,28 @@
+Runs
+====
+
+Each row is a run of the flow on the RTL of its commit. Slack is setup at the slow corner (SS,
+0.63 V, 100 C, 5% derates, 35 ps uncertainty) in mode func, from the flow's own timer at the
+stage reached, with ideal clocks before the tree. Hold, overflow and DRC counts come only from a
+routed run, so they are blank until then.
+
+=========  ==============  ===========  ===========  ====  ========  ===  ==================================
+run        stage reached   WNS (ps)     TNS (ns)     hold  overflow  DRC  area
+=========  ==============  ===========  ===========  ====  ========  ===  ==================================
+synth-1    synthesis       -507 (a)     -2,670 (a)                        123,532 cells, 42,190 um2
+synth-2    synthesis                                                      94,354 cells, 38,143 um2
+place-1    global place    -76 (b)      -98.7                             415.8 x 166.3 um die, 62% utilized
+place-2    global place    -26 (b)      -0.16                             444.2 x 177.7 um die, 54% utilized
+synth-3    synthesis                                                      93,350 cells, 38,042 um2
+place-3    global place    -54 (b)      -0.25                             444.2 x 177.7 um die, 54% utilized
+=========  ==============  ===========  ===========  ====  ========  ===  ==================================
+
+(a) Synthesis timing by ideal clocks and wires by fan-out, before any buffering; one unbuffered
+net of 129 loads made most of it.
+
+(b) Functional paths only. The same reports show a scan path from the lockup latch on ring_clk
+into the first core flop of chain 0 at -89 to -103 ps, and in place-1 scan enable into the ring
+flops at -648 ps. Both are shift-only paths that the flow timed as functional crossings while
+scan enable was free; the constraints now leave them to mode shift.
+
+Records: ``synth_entries.rst`` (synth-1, synth-2), ``place_trial.rst`` (place-1 to place-3).
