@@ -53,7 +53,7 @@ eqcheck: $(EQ_NETLIST)
 	gatesyn ref --top frs $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
 	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(SYNTH_RTL) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
-	perl -0pe 's{^(module frs\(.*?\);)}{my $$h = $$1; $$h =~ s/\s*\bscan_out\b\s*,?//; $$h =~ s/,(\s*\))/$$1/; $$h}mse; s/\boutput (\[7:0\] )?scan_out;/wire $$1scan_out;/' \
+	perl -0pe 's{^(module frs\s*\(.*?\);)}{my $$h = $$1; $$h =~ s/\s*\bscan_out\b\s*,?//; $$h =~ s/,(\s*\))/$$1/; $$h}mse; s/\boutput (\[7:0\] )?scan_out;/wire $$1scan_out;/' \
 	  $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
 	{ \
