@@ -18,6 +18,8 @@ ci:
 	$(MAKE) check-trace
 	$(MAKE) synth
 	$(MAKE) place
+	$(MAKE) place-checks
+	$(MAKE) place-checks-reject
 	$(MAKE) eqcheck-placed
 	$(MAKE) early
 	$(MAKE) check-floorplan

@@ -7,9 +7,15 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # With scan enable free, the flow would time scan enable into the ring flops as a functional crossing. The
-  # shift constraints time it with the clocks in phase, so the flow leaves its setup to that mode.
+  # With scan enable free, the flow would time two shift paths as functional crossings: scan enable into the
+  # ring flops, and each lockup latch into the first core flop of its chain. The shift constraints time both
+  # with the clocks in phase, so the flow leaves their setup to that mode. The latches exist only once the
+  # chains are stitched, and later reads of this file find them.
   set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
+  set lockups [get_cells -quiet scan_lockup_*]
+  if {[llength $lockups]} {
+    set_false_path -setup -from $lockups -to [get_clocks core_clk]
+  }
 }
 
 source [file join [file dirname [info script]] frs_common.sdc]

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+# The project SDC is read afresh, so exceptions on cells made by the scan stitch apply.
+load_design 3_place.odb 1_2_yosys.sdc
 estimate_parasitics -placement
 
 # AREA

@@ -195,9 +195,3 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # The lockup latches need their supplies like every other cell.
 global_connect
 
-# The lockup latch hands each chain from ring_clk to core_clk. Scan enable is free in the flow, so that hop
-# would be timed as a functional crossing; the shift constraints time it with the clocks in phase.
-set lockups [get_cells -quiet scan_lockup_*]
-if {[llength $lockups]} {
-  set_false_path -setup -from $lockups -to [get_clocks core_clk]
-}
