@@ -89,6 +89,7 @@ module frs_die_queue
   logic               cancel_request;
   logic               cancel_for_pressure;
   logic [ENTRIES-1:0] scan_onehot;
+  logic               pick_stale;         // the scan found the pick expired while the arbiter held it
 
   // ENTRY STATUS
   logic [ENTRIES-1:0] is_free;
@@ -245,6 +246,7 @@ module frs_die_queue
   logic scan_free_empty;
   logic scan_free_expired;
   logic scan_free;
+  logic scan_hold_expired;
   logic scan_cancel;
 
   assign scan_enable = !(hint_apply || demand_apply || retire_event || suspended_event);
@@ -256,6 +258,7 @@ module frs_die_queue
   assign scan_free_empty = scan_enable && scan_queued && !scan_mask_nonzero && !scan_picked;
   assign scan_free_expired = scan_enable && scan_queued && scan_mask_nonzero && !scan_demand && scan_expired && !(scan_picked && (cmd_taken || cmd_grant));
   assign scan_free = scan_free_empty || scan_free_expired;
+  assign scan_hold_expired = scan_enable && scan_queued && scan_mask_nonzero && !scan_demand && scan_expired && scan_picked && (cmd_taken || cmd_grant);
   assign scan_cancel = scan_enable && scan_issued && scan_expired && cfg_cancel_enable && inflight_cancellable && !cancel_request;
 
   // PICKER
@@ -313,7 +316,7 @@ module frs_die_queue
   assign best_demand = (eligible_pick & entry_demand) != '0;
 
   assign pick_demand = (pick_onehot & entry_demand) != '0;
-  assign pick_load = best_valid && !victim_search && !hint_apply && !demand_apply && !clear_request && !scan_free && !cmd_taken && (!pick_valid || (!pick_demand && best_demand));
+  assign pick_load = best_valid && !victim_search && !hint_apply && !demand_apply && !clear_request && !scan_free && !cmd_taken && !cmd_grant && (!pick_valid || (!pick_demand && best_demand));
 
   // COMMAND SOURCE
   logic               has_issued;
@@ -333,7 +336,7 @@ module frs_die_queue
   assign offer_cancel = has_issued && inflight_cancellable && cancel_request;
   assign offer_suspend = has_issued && inflight_cancellable && cfg_suspend_enable && queued_demand && !has_suspended && !cancel_request;
   assign offer_resume = !has_issued && resume_due;
-  assign offer_read = !has_issued && !resume_due && pick_valid && (!resume_wait || pick_demand);
+  assign offer_read = !has_issued && !resume_due && pick_valid && (!resume_wait || pick_demand) && (!pick_stale || pick_demand);
 
   assign cmd_valid = !cmd_taken && (offer_cancel || offer_suspend || offer_resume || offer_read);
 
@@ -500,6 +503,7 @@ module frs_die_queue
     if (reset) begin
       pick_valid <= 1'b0;
       pick_onehot <= '0;
+      pick_stale <= 1'b0;
       cmd_taken <= 1'b0;
       resume_wait <= 1'b0;
       resume_due <= 1'b0;
@@ -518,6 +522,15 @@ module frs_die_queue
       end else if (pick_load) begin
         pick_valid <= 1'b1;
         pick_onehot <= best_onehot;
+      end
+
+      // An expired pick that keeps being refused at admission would always
+      // be held by the arbiter when the scan reaches it. It is no longer
+      // offered, so that the next scan visit can free it.
+      if (read_sent || (scan_free && scan_picked) || pick_load || (hint_apply && ((hint_target & pick_onehot) != '0))) begin
+        pick_stale <= 1'b0;
+      end else if (scan_hold_expired) begin
+        pick_stale <= 1'b1;
       end
 
       if (cmd_grant) begin

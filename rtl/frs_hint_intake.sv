@@ -113,11 +113,18 @@ module frs_hint_intake
   assign port_sector_address = port_data[35:0];
 
   always_comb begin
-    slot_index = '0;
     for (int s = 0; s < SLOTS; s++) begin
       slot_hit[s] = slot_tag_valid[s] && (slot_tag[s*SECTOR_ADDR_BITS +: SECTOR_ADDR_BITS] == port_sector_address);
+    end
+  end
+
+  // Two slots can hold the same sector, so the lowest match is refreshed,
+  // as in the lookup.
+  always_comb begin
+    slot_index = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
       if (slot_hit[s]) begin
-        slot_index = slot_index | 4'(s);
+        slot_index = 4'(s);
       end
     end
   end

@@ -260,8 +260,14 @@ module frs_inflight
   end
 
   // OUTPUTS AND EXPECTED SECTORS
+  // A read on flash_cmd is counted as if its entry were already valid. The
+  // register delay would otherwise leave it out of expected for the cycle
+  // after the command, when the command link no longer adds its mask.
   logic [DIES-1:0][2:0] pending_count;
+  logic [2:0]           send_count;
   logic [7:0]           expected_next;
+
+  assign send_count = {2'b00, send_mask[0]} + {2'b00, send_mask[1]} + {2'b00, send_mask[2]} + {2'b00, send_mask[3]};
 
   function automatic logic [7:0] sum_tree(input logic [DIES-1:0][2:0] counts);
     logic [DIES-1:0][7:0] level;
@@ -287,6 +293,9 @@ module frs_inflight
         if (valid[d] && requested[d][s] && !allocated[d][s] && (!final_seen[d] || final_mask[d][s])) begin
           pending_count[d] = pending_count[d] + 3'd1;
         end
+      end
+      if (send_valid && read_like && (send_die == 5'(d))) begin
+        pending_count[d] = send_count;
       end
     end
   end
