@@ -68,8 +68,8 @@
       "+test=partial",
       "+test=idle",
       "+test=rates",
+      "+test=resets +seed=4",
       "+test=resets +seed=14",
-      "+test=resets +seed=15",
       "+test=suspend_cancel",
       "+test=pressure",
       "+test=errors",
