@@ -31,8 +31,11 @@ lint:
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
 
+# Every bench log of the sign-off run is replayed against the reference model.
 check-trace:
 	bash tests/check_trace_cases.sh
+	logs=$$(ls $(BUILD)/signoff_bench/bench/run.*.log); test -n "$$logs"; \
+	for log in $$logs; do echo "$$log"; python3 model/check_trace.py "$$log" || exit 1; done
 
 # LAYOUT CHECKS
 eqcheck-placed:

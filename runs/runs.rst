@@ -15,6 +15,8 @@ place-1    global place    -76 (b)      -98.7                             415.8 
 place-2    global place    -26 (b)      -0.16                             444.2 x 177.7 um die, 54% utilized
 synth-3    synthesis                                                      93,350 cells, 38,042 um2
 place-3    global place    -54 (b)      -0.25                             444.2 x 177.7 um die, 54% utilized
+synth-4    synthesis                                                      94,701 cells, 38,170 um2
+place-4    global place    -24          -0.065                            444.2 x 177.7 um die, 54% utilized
 =========  ==============  ===========  ===========  ====  ========  ===  ==================================
 
 (a) Synthesis timing by ideal clocks and wires by fan-out, before any buffering; one unbuffered
@@ -24,5 +26,9 @@ net of 129 loads made most of it.
 into the first core flop of chain 0 at -89 to -103 ps, and in place-1 scan enable into the ring
 flops at -648 ps. Both are shift-only paths that the flow timed as functional crossings while
 scan enable was free; the constraints now leave them to mode shift.
+
+``synth-4`` and ``place-4`` carry the fixes of four faults that the testbench found (admission
+count, refresh slot, pick replacement, expired picks). Their worst paths are the channel
+arbiters' credit counters (-24 ps).
 
 Records: ``synth_entries.rst`` (synth-1, synth-2), ``place_trial.rst`` (place-1 to place-3).
