@@ -37,5 +37,38 @@ foreach inst [$block getInsts] {
 
 utl::info FLW 902 "swapped $swapped flops for scan flops"
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the gates that it infers low. In shift every gate must pass the clock,
+# so each test enable goes to scan_en, and tie cells left without a load are removed.
+set rewired 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set tie_net [$test_enable getNet]
+  if {$tie_net eq $scan_enable} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr rewired
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$tie_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tie_net
+    }
+  }
+}
+utl::info FLW 903 "clock gate test enables moved to scan_en: $rewired"
+
 # Timing exceptions that named the old flops went with them, so the constraints are read again.
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
