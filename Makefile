@@ -1,4 +1,5 @@
 SHELL := /bin/bash
+.DEFAULT_GOAL := test
 BUILD := build
 SIGNOFF_CONFIG := signoff/frs.toml
 
