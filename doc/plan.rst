@@ -999,13 +999,59 @@ it (see the design review).
 Model checking
 --------------
 
-Two Murphi models check the protocols ahead of the RTL, at the smallest size
-at which requests collide. The read life cycle model covers the command, completion
-and fill links between the die queues, the in-flight table and a sequencer
-with its decoder, with READ, SUSPEND, RESUME and CANCEL, credits and the
-channel order. A message that a state does not expect is an error. The lookup
-pipeline model follows the lookup, the pending table, replays, slot
-allocation, locks and fills cycle by cycle, with all of their tables and only
-the stalls and bypasses stated here. Both check ownership, data, order and
-deadlock. Their findings, the choices their writer had to make and what each
-model leaves out are added here when the models have run.
+Two Murphi models check the protocols at the smallest size at which requests
+collide. ``make model`` runs both with rumur (four threads, under five minutes
+each) and fails if either finds an error. ``make model-counterexamples`` runs
+each with the rule that the second review removed and passes only if the
+checker finds the expected failure.
+
+The read life cycle model covers the command, completion and fill links
+between the die queues, the in-flight table and one sequencer with its decoder:
+READ, SUSPEND, RESUME and CANCEL, command and completion credits, the channel's
+command order, fills before and after the final completion, demands from host
+misses and their waiters. A message that a state does not expect is an error.
+It has 2 dies, 2 pages of 2 sectors, 2 entries per die, 2 slots, 2 host tags,
+2 command credits and 1 completion credit, and passed with 6.2 M states.
+
+The lookup pipeline model follows the port register, the lookup, the pending
+table, replays, slot allocation, locks, fills and retires cycle by cycle. It
+has 4 slots, 4 tags, a lock threshold of 1 (the full design's 10 + 2 + 1 of 16
+slots scaled to 4), 2 dies and 3 sectors each, and passed with 8.2 M states.
+
+The models found the following, and the specification above follows them:
+
+- A CANCEL sent behind an unanswered SUSPEND ends the wrong read. The sequencer
+  parks the read on SUSPEND, cancels it on the CANCEL and answers CANCELLED,
+  which the block takes as the final completion of the demand read that went
+  out after SUSPENDED. The demand read's sector then fills under the parked
+  read's page (28 steps). One SUSPEND or CANCEL per die and no CANCEL before the
+  SUSPEND's answer remove it.
+- Replayed waiters lock every slot while responses are stalled, because the
+  port hold counts only new requests, and the next fill finds no victim (39
+  steps). A fill therefore waits at its first beat until a slot is free or
+  unlocked.
+- A demand enqueue must look for an issued, picked or suspended entry that
+  holds its sector before it merges into an open entry of the page. In the
+  other order a delayed enqueue merges the sector into a newer entry, the
+  sector is read twice and two slots carry one tag.
+- SUSPENDED can arrive for a read that became a demand after its SUSPEND left
+  (a miss enqueued, or a waiter attached, behind the SUSPEND). Ignoring it hangs
+  the die, so SUSPENDED is accepted whenever a SUSPEND is outstanding and the
+  parked read keeps its demand mark and is resumed next.
+- A lookup hit and a fill's victim choice on one slot in one cycle must not
+  both stand. The lookup hides the slot taken as a victim in that cycle.
+- A waiter that enters WAIT in its die's retire cycle must replay with that
+  retire; without it the checker reports a deadlock.
+
+What the models leave out:
+
+- The read life cycle model has no priorities, ages, pick register, deadlines
+  or hint replacement (any queued prefetch may go, and a CANCEL may be sent at
+  any time), no resets and no per-sector error flags. Its lookup and response
+  are one step.
+- The lookup pipeline model counts pending entries per sector address rather
+  than per tag, has no response buffer, lines or banks (a sector is 2 beats,
+  and bank conflicts appear only as fill stalls), ignores deadlines and fresh
+  marks in the victim choice, and takes one environment input per cycle. Its
+  deadlock check is rumur's stuttering check with a marker for a finished run,
+  because full reachability did not finish within the time limit.
