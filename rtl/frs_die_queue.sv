@@ -182,10 +182,13 @@ module frs_die_queue
   logic [ENTRIES-1:0] demand_mark_onehot;
   logic [ENTRIES-1:0] demand_merge_onehot;
 
+  // A suspended read that holds the sector is marked ahead of a merge into an
+  // open entry of the page. Otherwise the suspended read stays a prefetch, is
+  // resumed as one and can be suspended again while the request waits.
   assign demand_first_vector = in_flight_vector | picked_vector;
   assign demand_first = demand_apply && (demand_first_vector != '0);
-  assign demand_merge = demand_apply && !demand_first && (open_vector != '0);
-  assign demand_suspended = demand_apply && !demand_first && !demand_merge && (suspended_vector != '0);
+  assign demand_merge = demand_apply && !demand_first && (open_vector != '0) && (suspended_vector == '0);
+  assign demand_suspended = demand_apply && !demand_first && (suspended_vector != '0);
   assign demand_alloc = demand_apply && !demand_first && !demand_merge && !demand_suspended && (is_free != '0);
   assign demand_unplaced = demand_apply && !demand_first && !demand_merge && !demand_suspended && (is_free == '0);
   assign victim_valid = victim_onehot != '0;

@@ -162,9 +162,10 @@ module frs_hint_intake
   // The H2 fields are the die queues' update bus. Outside H2 they carry the
   // pending demand enqueue, which may use the bus in any cycle but H2. A
   // demand's deadline is therefore the time unit of the cycle before it is
-  // applied.
+  // applied. A hint taken with hint_enable low has no H2, so it must leave
+  // the bus to the demand.
   always_ff @(posedge clk_queue) begin
-    if (port_valid) begin
+    if (port_enabled) begin
       h2_page <= port_data[35:7];
       h2_sector <= port_data[1:0];
       h2_priority <= port_data[47:44];
