@@ -265,10 +265,10 @@ that matches:
    is marked demand and no sector is added. An ISSUED entry is matched even
    with a CANCEL outstanding, and its read's demand flag in the in-flight
    table is set as well.
-2. An open QUEUED entry with a non-empty mask has the page. The sector joins
+2. A SUSPENDED entry has the page and the sector in its mask. It is marked
+   demand, so its RESUME goes out as a demand read.
+3. An open QUEUED entry with a non-empty mask has the page. The sector joins
    its mask and the entry is marked demand.
-3. A SUSPENDED entry has the page and the sector in its mask. It is marked
-   demand.
 4. A free entry exists. It is allocated with demand set and a deadline of
    ``now`` of the cycle before the apply.
 5. The victim from the search is still an open QUEUED non-demand entry, and no
