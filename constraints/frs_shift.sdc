@@ -11,3 +11,9 @@ source [file join [file dirname [info script]] frs_common.sdc]
 # PORTS
 set_port_budget core_clk 4000 {name !~ ring_* && name != core_clk}
 set_port_budget ring_clk 4000 {name =~ ring_* && name != ring_clk}
+
+# CROSSINGS
+# Shift moves data only along the chains, where one lockup latch hands each chain from ring_clk to core_clk. The
+# functional crossings and the reset pins keep the bounds of mode func, because the two trees are balanced
+# separately and their skew would otherwise read as hold misses on paths that shift never uses.
+source [file join [file dirname [info script]] frs_crossings.sdc]
