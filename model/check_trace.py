@@ -21,8 +21,13 @@ def replay(lines, model):
             args = fields[3:]
             if cycle < model.cycle:
                 model.fail("line %d goes back in time" % number)
+            if cycle > model.cycle:
+                # the state since the last event held until the cycle before this one
+                model.cycle = cycle - 1
+                model.note_refusal_risk()
             model.cycle = cycle
             model.settle_counters()
+            model.note_refusal_risk()
             if kind == "START":
                 pass
             elif kind == "RESET" and args[0] == "RING":

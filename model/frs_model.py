@@ -11,6 +11,11 @@ COUNTER_SLACK = 8      # core cycles between a port event and its counter
 RESET_EDGE_CYCLES = 50  # a counter read this close to a core reset edge may answer either way
 LATE_COMMAND = 40      # a SUSPEND or CANCEL may still leave this long after its read retired
 HOST_QUIET = 50        # admission is checked only this long after the last host request
+EXPIRY_MARGIN = 3      # core cycles from a hint's transfer until its deadline is registered
+SCAN_CYCLES = 6        # the expiry scan visits every entry of a die in this many unpaused cycles
+TAKE_CYCLES = 10       # arbiter take to flash_cmd, including a full round of the command link
+JOIN_CYCLES = 5        # a hint seen this close to its READ was applied after the pick
+PAUSE_HISTORY = 8192
 
 # Counters whose value the bench can predict from the ports alone
 EXACT_COUNTERS = {
@@ -94,6 +99,7 @@ class BlockModel:
         self.cycle = 0
         self.limit = 16
         self.limit_bound = 16
+        self.limit_floor = 16
         self.host_busy = 0
         self.core_edges = []
         self.responses = 0
@@ -113,9 +119,13 @@ class BlockModel:
         self.parked = {}
         self.resume_step = {}
         self.error_records = []
-        self.page_want = {}
-        self.hinted = set()
-        self.demand_open = set()
+        self.claim_until = {}
+        self.claim_since = {}
+        self.anchored = set()
+        self.refresh = {}
+        self.demand_open = {}
+        self.pauses = {}
+        self.refusal_cycle = [-1] * 5
         self.fills = {}
         self.fills_at = {}
         self.fill_open = False
@@ -130,12 +140,75 @@ class BlockModel:
 
     # HINTS AND REQUESTS
     def hint(self, address, hint_id, priority, lifetime):
-        page, die, _ = split_address(address)
+        page, die, sector = split_address(address)
         self.events["hints"].append(self.cycle)
-        self.hinted.add(address)
-        until = self.cycle + (lifetime + 1) * 64 + 64
-        key = (die, page)
-        self.page_want[key] = max(self.page_want.get(key, 0), until)
+        self._pause(die, 1)
+        until = self.cycle + 64 * (lifetime + 1) + EXPIRY_MARGIN
+        if self._refreshes_read(die, page, sector):
+            self.refresh[address] = (self.cycle, until)
+        else:
+            self._claim(address, until)
+
+    # QUEUED SECTORS AS THE PORTS SHOW THEM
+    def _pause(self, die, count):
+        history = self.pauses.setdefault(die, [])
+        history.extend([self.cycle] * count)
+        while history and history[0] < self.cycle - PAUSE_HISTORY:
+            history.pop(0)
+
+    def _pauses_since(self, die, start):
+        return sum(1 for at in self.pauses.get(die, []) if at >= start)
+
+    def _page_until(self, die, page):
+        # merges and closed-entry refreshes move the whole entry's deadline
+        return max((self.claim_until.get(make_address(page, die, s), -1) for s in range(4)), default=-1)
+
+    def _page_live_until(self, die, page):
+        until = self._page_until(die, page)
+        if until < 0:
+            return -1
+        return until + SCAN_CYCLES + TAKE_CYCLES + self._pauses_since(die, until - 2)
+
+    def _page_demand(self, die, page):
+        return any(make_address(page, die, s) in self.demand_open for s in range(4))
+
+    def _claim(self, address, until):
+        page, die, _ = split_address(address)
+        self.claim_since.setdefault(address, self.cycle)
+        self.claim_until[address] = max(self.claim_until.get(address, -1), until)
+        if self._page_demand(die, page):
+            self.anchored.add(address)
+
+    def _anchor_page(self, die, page):
+        if self._page_live_until(die, page) < self.cycle:
+            return
+        for s in range(4):
+            address = make_address(page, die, s)
+            if address in self.claim_until:
+                self.anchored.add(address)
+
+    def _refreshes_read(self, die, page, sector):
+        read = self.reads.get(die)
+        if (read is not None and read.page == page and (read.mask >> sector) & 1
+                and not read.cancel_out and read.final is None):
+            return True
+        parked = self.parked.get(die)
+        return parked is not None and parked[0] == page and (parked[1] >> sector) & 1
+
+    def _promised_now(self):
+        promised = (1 if self.fill_open else 0) + min(16, len(self.requests))
+        for read in self.reads.values():
+            expected = read.mask & ~read.started
+            if read.final is not None:
+                expected &= read.final_mask
+            promised += bin(expected).count("1")
+        return promised
+
+    def note_refusal_risk(self):
+        promised = self._promised_now()
+        for count in range(1, 5):
+            if promised + count > self.limit_floor:
+                self.refusal_cycle[count] = self.cycle
 
     def ring_reset(self, asserted):
         if asserted:
@@ -147,9 +220,11 @@ class BlockModel:
             limit = data & 0x1F
             self.limit = 16 if limit == 0 or limit > 16 else limit
             self.limit_bound = max(self.limit_bound, self.limit)
+            self.limit_floor = min(self.limit_floor, self.limit)
 
     def settle_config(self):
         self.limit_bound = self.limit
+        self.limit_floor = self.limit
 
     def request(self, tag, address, line):
         if tag in self.requests:
@@ -157,16 +232,25 @@ class BlockModel:
         self.requests[tag] = Request(tag, address, line, self.cycle)
         self.host_busy = self.cycle
         self.events["requests"].append(self.cycle)
-        self.demand_open.add(address)
+        self.demand_open[address] = self.cycle
+        page, die, _ = split_address(address)
+        self._pause(die, 2)
+        self._anchor_page(die, page)
 
     def _waiting(self, address):
         return any(r.address == address for r in self.requests.values())
 
-    def _wanted(self, address):
+    def _wanted(self, address, mask):
+        # A READ refused at admission is taken again from its pick register, so while a refusal
+        # is possible an expired prefetch may still leave.
         page, die, _ = split_address(address)
-        if self._waiting(address) or address in self.demand_open:
+        if self._waiting(address) or address in self.demand_open or address in self.anchored:
             return True
-        return address in self.hinted and self.page_want.get((die, page), -1) >= self.cycle
+        if address not in self.claim_until or self.claim_since[address] > self.cycle - JOIN_CYCLES:
+            return False
+        if self.cycle <= self._page_live_until(die, page):
+            return True
+        return self.refusal_cycle[bin(mask).count("1")] >= self._page_until(die, page)
 
     def _read_failed_allowed(self, request):
         page, die, sector = split_address(request.address)
@@ -212,6 +296,8 @@ class BlockModel:
         self.host_busy = self.cycle
         if request.beats == 2:
             del self.requests[tag]
+            if not self._waiting(request.address):
+                self.demand_open.pop(request.address, None)
             self.open_response = None
             self.responses += 1
 
@@ -259,16 +345,24 @@ class BlockModel:
         if promised > self.limit_bound:
             self.fail("prefetch on die %d promises %d sectors, above PREFETCH_LIMIT %d" % (die, promised, self.limit_bound))
 
-    def _start(self, die, page, mask):
+    def _start(self, die, page, mask, resumed):
         read = Read(page, mask, self.cycle, False)
         read.demand = self._has_waiter(die, read)
         self.reads[die] = read
         self.last[die] = (page, mask)
         for sector in range(4):
             if (mask >> sector) & 1:
-                self.demand_open.discard(make_address(page, die, sector))
+                address = make_address(page, die, sector)
+                self.demand_open.pop(address, None)
+                if not resumed:
+                    self.claim_until.pop(address, None)
+                    self.claim_since.pop(address, None)
+                    self.anchored.discard(address)
+                    self.refresh.pop(address, None)
 
     def _retire(self, die):
+        waiters = sum(1 for r in self.requests.values() if split_address(r.address)[1] == die)
+        self._pause(die, 1 + waiters)
         read = self.reads.pop(die)
         self.retired_at[die] = self.cycle
         if self.resume_step.get(die) == 2:
@@ -300,13 +394,13 @@ class BlockModel:
             if op == OP_READ:
                 self.events["reads"].append(self.cycle)
                 for sector in range(4):
-                    if (mask >> sector) & 1 and not self._wanted(make_address(page, die, sector)):
+                    if (mask >> sector) & 1 and not self._wanted(make_address(page, die, sector), mask):
                         self.fail("READ die %d page %x sector %d wanted by no live hint or request" % (die, page, sector))
             else:
                 if self.parked.get(die) != (page, mask):
                     self.fail("RESUME on die %d page %x without a matching SUSPENDED read" % (die, page))
                 self.parked.pop(die, None)
-            self._start(die, page, mask)
+            self._start(die, page, mask, op == OP_RESUME)
             return
 
         self.events["suspends" if op == OP_SUSPEND else "cancels"].append(self.cycle)
@@ -327,6 +421,12 @@ class BlockModel:
                 self.fail("SUSPEND on die %d, which holds a suspended read" % die)
             if not self._demand_waiting(die):
                 self.fail("SUSPEND on die %d with no demand waiting" % die)
+        if op == OP_CANCEL:
+            for sector in range(4):
+                address = make_address(page, die, sector)
+                seen = self.refresh.get(address)
+                if (mask >> sector) & 1 and seen is not None and seen[0] >= self.cycle - 3:
+                    self._claim(address, seen[1])
         if read.final is None:
             if op == OP_SUSPEND:
                 read.suspend_out = True

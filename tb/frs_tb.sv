@@ -14,6 +14,10 @@ module frs_tb;
   localparam real RING_EDGE_NS = 40.0;  // a counter read this close to a core_rst_n edge may answer either way
   localparam int COUNTER_SLACK = 8;     // core cycles between a port event and its counter
   localparam real RESET_NS = 80.0;      // minimum reset length
+  localparam int EXPIRY_MARGIN = 3;     // core cycles from a hint's transfer until its deadline is registered
+  localparam int SCAN_CYCLES = 6;       // expiry scan visits every entry of a die in this many unpaused cycles
+  localparam int TAKE_CYCLES = 10;      // arbiter take to flash_cmd, including a full round of the command link
+  localparam int JOIN_CYCLES = 5;       // a hint seen this close to its READ was applied after the pick
 
   // CLOCKS AND RESETS
   real  core_period = 1.176;
@@ -300,9 +304,16 @@ module frs_tb;
   logic [3:0]  last_mask [32];
   error_record_t error_records [$];
 
-  longint page_want [longint unsigned];
   longint hinted [longint unsigned];
-  logic   demand_open [longint unsigned];
+  longint claim_until [longint unsigned];   // sector hinted and not read since, latest expiry of its hints
+  longint claim_since [longint unsigned];   // the first of those hints
+  logic   anchored [longint unsigned];      // hinted sector that may sit in a demand entry
+  longint refresh_cycle [longint unsigned]; // last hint that only refreshed the die's read of the sector
+  longint refresh_until [longint unsigned];
+  longint demand_open [longint unsigned];   // latest request for a sector that no read has carried since
+  longint pause_cycles [32][$];             // cycles in which the die's expiry scan may pause
+  longint refusal_cycle [5] = '{default: -1}; // last cycle in which a prefetch of n sectors may be refused
+  int     limit_floor = 16;                 // lowest PREFETCH_LIMIT that can be in force in the core
   int     waiting_count [longint unsigned];
   longint filled_cycle [longint unsigned];
   int     fill_flags [longint unsigned];
@@ -384,9 +395,16 @@ module frs_tb;
       resume_step[die] = 0;
     end
     error_records.delete();
-    page_want.delete();
     hinted.delete();
+    claim_until.delete();
+    claim_since.delete();
+    anchored.delete();
+    refresh_cycle.delete();
+    refresh_until.delete();
     demand_open.delete();
+    for (int die = 0; die < 32; die++) begin
+      pause_cycles[die].delete();
+    end
     waiting_count.delete();
     filled_cycle.delete();
     fill_flags.delete();
@@ -440,18 +458,143 @@ module frs_tb;
   endfunction
 
   // COMMANDS
-  function automatic logic sector_wanted(input logic [35:0] address);
+  function automatic longint hint_expiry(input longint at_cycle, input logic [15:0] life);
+    return at_cycle + 64 * (longint'(life) + 1) + EXPIRY_MARGIN;
+  endfunction
+
+  function automatic longint sector_address_key(input int die, input logic [28:0] page, input int sector);
+    return sector_key(make_sector_address(page, die[4:0], sector[1:0]));
+  endfunction
+
+  // Merges and closed-entry refreshes move the whole entry's deadline, so the page's latest hint bounds it
+  function automatic longint page_until(input int die, input logic [28:0] page);
+    longint latest;
     longint unsigned key;
-    longint unsigned pkey;
-    key = sector_key(address);
-    pkey = page_key(address[6:2], address[35:7]);
+    latest = -1;
+    for (int sector = 0; sector < 4; sector++) begin
+      key = sector_address_key(die, page, sector);
+      if (claim_until.exists(key) && claim_until[key] > latest) begin
+        latest = claim_until[key];
+      end
+    end
+    return latest;
+  endfunction
+
+  function automatic logic page_demand(input int die, input logic [28:0] page);
+    for (int sector = 0; sector < 4; sector++) begin
+      if (demand_open.exists(sector_address_key(die, page, sector))) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void note_pause(input int die, input int count);
+    for (int index = 0; index < count; index++) begin
+      pause_cycles[die].push_back(cycle);
+    end
+    while (pause_cycles[die].size() != 0 && pause_cycles[die][0] < cycle - 8192) begin
+      void'(pause_cycles[die].pop_front());
+    end
+  endfunction
+
+  function automatic int pauses_since(input int die, input longint from_cycle);
+    int total;
+    total = 0;
+    foreach (pause_cycles[die][index]) begin
+      if (pause_cycles[die][index] >= from_cycle) begin
+        total++;
+      end
+    end
+    return total;
+  endfunction
+
+  // Last cycle in which an entry of the page can still be queued: its deadline has passed
+  // and the scan has not yet reached it, or the arbiter took it just before the scan did.
+  function automatic longint page_live_until(input int die, input logic [28:0] page);
+    longint until_cycle;
+    until_cycle = page_until(die, page);
+    if (until_cycle < 0) begin
+      return -1;
+    end
+    return until_cycle + SCAN_CYCLES + TAKE_CYCLES + pauses_since(die, until_cycle - 2);
+  endfunction
+
+  // Every hinted sector of the page that may still be queued can join a demand entry
+  function automatic void anchor_page(input int die, input logic [28:0] page);
+    longint unsigned key;
+    if (page_live_until(die, page) < cycle) begin
+      return;
+    end
+    for (int sector = 0; sector < 4; sector++) begin
+      key = sector_address_key(die, page, sector);
+      if (claim_until.exists(key)) begin
+        anchored[key] = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void add_claim(input int die, input logic [28:0] page, input int sector, input longint until_cycle);
+    longint unsigned key;
+    key = sector_address_key(die, page, sector);
+    if (!claim_until.exists(key)) begin
+      claim_since[key] = cycle;
+    end
+    if (!claim_until.exists(key) || claim_until[key] < until_cycle) begin
+      claim_until[key] = until_cycle;
+    end
+    if (page_demand(die, page)) begin
+      anchored[key] = 1'b1;
+    end
+  endfunction
+
+  // A READ's entry was a demand, a live prefetch, or a prefetch that the arbiter took before the
+  // scan freed it. A READ refused at admission goes back to its pick register and is taken again,
+  // so while a refusal is possible an expired prefetch may still leave.
+  function automatic logic sector_wanted(input int die, input logic [28:0] page, input logic [3:0] mask, input int sector);
+    longint unsigned key;
+    key = sector_address_key(die, page, sector);
     if (waiting_count.exists(key) && waiting_count[key] > 0) begin
       return 1'b1;
     end
-    if (demand_open.exists(key) && demand_open[key]) begin
+    if (demand_open.exists(key) || anchored.exists(key)) begin
       return 1'b1;
     end
-    return hinted.exists(key) && page_want.exists(pkey) && page_want[pkey] >= cycle;
+    if (!claim_until.exists(key) || claim_since[key] > cycle - JOIN_CYCLES) begin
+      return 1'b0;
+    end
+    if (cycle <= page_live_until(die, page)) begin
+      return 1'b1;
+    end
+    return refusal_cycle[$countones(mask)] >= page_until(die, page);
+  endfunction
+
+  // A hint for a sector of the die's read in flight (no CANCEL) or of its suspended read only refreshes it
+  function automatic logic hint_refreshes_read(input int die, input logic [28:0] page, input int sector);
+    if (read_valid[die] && read_page[die] == page && read_mask[die][sector] && !read_cancel_out[die] && !read_final[die]) begin
+      return 1'b1;
+    end
+    return parked_valid[die] && parked_page[die] == page && parked_mask[die][sector];
+  endfunction
+
+  function automatic void note_refusal_risk();
+    int promised;
+    logic [3:0] expected;
+    promised = (fill_open ? 1 : 0) + (outstanding < 16 ? outstanding : 16);
+    for (int die = 0; die < 32; die++) begin
+      if (read_valid[die]) begin
+        expected = read_mask[die] & ~read_started[die];
+        if (read_final[die]) begin
+          expected = expected & read_final_mask[die];
+        end
+        promised += $countones(expected);
+      end
+    end
+    for (int count = 1; count <= 4; count++) begin
+      if (promised + count > limit_floor) begin
+        refusal_cycle[count] = cycle;
+      end
+    end
   endfunction
 
   // A read is a demand read when a host request for one of its sectors has waited
@@ -512,7 +655,8 @@ module frs_tb;
     end
   endfunction
 
-  function automatic void start_tracked_read(input int die, input logic [28:0] page, input logic [3:0] mask, input logic demand);
+  function automatic void start_tracked_read(input int die, input logic [28:0] page, input logic [3:0] mask, input logic demand,
+                                            input logic resumed);
     read_valid[die] = 1'b1;
     read_page[die] = page;
     read_mask[die] = mask;
@@ -533,6 +677,12 @@ module frs_tb;
         if (demand_open.exists(key)) begin
           demand_open.delete(key);
         end
+        if (!resumed) begin
+          claim_until.delete(key);
+          claim_since.delete(key);
+          anchored.delete(key);
+          refresh_cycle.delete(key);
+        end
         if (read_count.exists(key)) begin
           read_count[key]++;
         end else begin
@@ -543,6 +693,14 @@ module frs_tb;
   endfunction
 
   function automatic void retire_read(input int die);
+    int waiters;
+    waiters = 0;
+    for (int tag = 0; tag < 32; tag++) begin
+      if (tag_busy[tag] && tag_address[tag][6:2] == die[4:0]) begin
+        waiters++;
+      end
+    end
+    note_pause(die, 1 + waiters);
     if (resume_step[die] == 2) begin
       resume_step[die] = 3;
     end
@@ -594,17 +752,17 @@ module frs_tb;
         if (flash_cmd_op == OP_READ) begin
           count_event(6);
           for (int sector = 0; sector < 4; sector++) begin
-            if (mask[sector] && !sector_wanted(make_sector_address(page, die[4:0], sector[1:0]))) begin
+            if (mask[sector] && !sector_wanted(die, page, mask, sector)) begin
               fail($sformatf("READ die %0d page %h sector %0d that no live hint or demand asked for", die, page, sector));
             end
           end
-          start_tracked_read(die, page, mask, 1'b0);
+          start_tracked_read(die, page, mask, 1'b0, 1'b0);
         end else begin
           if (!parked_valid[die] || parked_page[die] != page || parked_mask[die] != mask) begin
             fail($sformatf("RESUME on die %0d page %h without a matching SUSPENDED read", die, page));
           end
           parked_valid[die] = 1'b0;
-          start_tracked_read(die, page, mask, 1'b0);
+          start_tracked_read(die, page, mask, 1'b0, 1'b1);
         end
       end
       default: begin
@@ -631,6 +789,15 @@ module frs_tb;
           end
           if (is_suspend && !demand_waiting(die)) begin
             fail($sformatf("SUSPEND on die %0d with no demand waiting", die));
+          end
+          if (!is_suspend) begin
+            for (int sector = 0; sector < 4; sector++) begin
+              longint unsigned key;
+              key = sector_address_key(die, page, sector);
+              if (mask[sector] && refresh_cycle.exists(key) && refresh_cycle[key] >= cycle - 3) begin
+                add_claim(die, page, sector, refresh_until[key]);
+              end
+            end
           end
           if (read_final[die]) begin
             crossed[is_suspend ? 0 : 1]++;
@@ -840,6 +1007,9 @@ module frs_tb;
       if (waiting_count.exists(key)) begin
         waiting_count[key]--;
       end
+      if (waiting_count.exists(key) && waiting_count[key] == 0 && demand_open.exists(key)) begin
+        demand_open.delete(key);
+      end
     end
     if (host_rsp_status == RSP_READ_FAILED) begin
       expected = '0;
@@ -881,7 +1051,9 @@ module frs_tb;
     count_event(9);
     last_activity = cycle;
     key = sector_key(host_req_addr[41:6]);
-    demand_open[key] = 1'b1;
+    demand_open[key] = cycle;
+    note_pause(int'(host_req_addr[12:8]), 2);
+    anchor_page(int'(host_req_addr[12:8]), host_req_addr[41:13]);
     if (read_valid[host_req_addr[12:8]] && read_cancel_out[host_req_addr[12:8]] && read_page[host_req_addr[12:8]] == host_req_addr[41:13]
         && read_mask[host_req_addr[12:8]][host_req_addr[7:6]]) begin
       cancel_races++;
@@ -904,8 +1076,10 @@ module frs_tb;
   // HINTS
   function automatic void observe_hint();
     logic [35:0] address;
-    longint unsigned pkey;
-    longint want_until;
+    int die;
+    logic [28:0] page;
+    int sector;
+    longint until_cycle;
     if (!(hint_valid === 1'b1 && hint_ready === 1'b1)) begin
       return;
     end
@@ -913,14 +1087,20 @@ module frs_tb;
       return;
     end
     address = hint_data[35:0];
+    die = int'(address[6:2]);
+    page = address[35:7];
+    sector = int'(address[1:0]);
     last_hint_cycle = cycle;
     count_event(0);
     last_activity = cycle;
     hinted[sector_key(address)] = cycle;
-    pkey = page_key(address[6:2], address[35:7]);
-    want_until = cycle + (longint'(hint_data[63:48]) + 1) * 64 + 64;
-    if (!page_want.exists(pkey) || page_want[pkey] < want_until) begin
-      page_want[pkey] = want_until;
+    note_pause(die, 1);
+    until_cycle = hint_expiry(cycle, hint_data[63:48]);
+    if (hint_refreshes_read(die, page, sector)) begin
+      refresh_cycle[sector_key(address)] = cycle;
+      refresh_until[sector_key(address)] = until_cycle;
+    end else begin
+      add_claim(die, page, sector, until_cycle);
     end
     if (hint_measure) begin
       if (hint_first_cycle < 0) begin
@@ -1089,6 +1269,8 @@ module frs_tb;
     observe_response();
     observe_request();
     observe_hint();
+
+    note_refusal_risk();
 
     drive_hint();
     drive_request();
@@ -1399,10 +1581,14 @@ module frs_tb;
     if (effective_limit(limit) > limit_bound) begin
       limit_bound = effective_limit(limit);
     end
+    if (effective_limit(limit) < limit_floor) begin
+      limit_floor = effective_limit(limit);
+    end
     ring_write(REG_CTRL, {28'h0, control});
     ring_write(REG_PREFETCH_LIMIT, {27'h0, limit});
     wait_ring_cycles(9);
     limit_bound = effective_limit(limit);
+    limit_floor = effective_limit(limit);
     $display("TRACE %0d CONFIG %h %h", cycle, control, limit);
   endtask
 
@@ -1580,6 +1766,11 @@ module frs_tb;
   task automatic push_hint(input int die, input logic [28:0] page, input int sector, input int priority_value, input int life);
     hint_queue.push_back(make_hint(die[4:0], page, sector[1:0], hint_id, priority_value[3:0], life[15:0]));
     hint_id++;
+  endtask
+
+  task automatic push_hint_id(input int die, input logic [28:0] page, input int sector, input int priority_value, input int life,
+                              input logic [7:0] id);
+    hint_queue.push_back(make_hint(die[4:0], page, sector[1:0], id, priority_value[3:0], life[15:0]));
   endtask
 
   task automatic push_request(input logic [35:0] address, input int line);
@@ -2059,11 +2250,112 @@ module frs_tb;
   endtask
 
   // BUFFER PRESSURE
+  // A reused live ID frees the older hint's open entry. Each die holds a read in flight (A) and a
+  // picked entry (X), so the older hint's entry (B) stays open until its ID comes again with C.
+  task automatic hint_replacement();
+    logic [1:0] status;
+    logic [31:0] value;
+    flash.array_min = 700;
+    flash.array_max = 700;
+    for (int die = 0; die < 32; die++) begin
+      push_hint_id(die, 29'h3100, 0, 15, 1500, 8'(die));
+    end
+    wait_cycles(200);
+    for (int die = 0; die < 32; die++) begin
+      push_hint_id(die, 29'h3200, 2, 15, 1500, 8'(32 + die));
+    end
+    wait_cycles(150);
+    for (int die = 0; die < 32; die++) begin
+      push_hint_id(die, 29'h3300, 3, 1, 1500, 8'(64 + die));
+      push_hint_id(die, 29'h3400, 1, 1, 1500, 8'(64 + die));
+    end
+    flash.array_min = 10;
+    flash.array_max = 30;
+    drain(300, 30000, "hint replacement");
+    for (int die = 0; die < 32; die++) begin
+      if (read_count.exists(sector_address_key(die, 29'h3300, 3))) begin
+        fail($sformatf("die %0d read the open entry of a hint whose ID was reused", die));
+      end
+    end
+    ring_read(REG_HINTS_REPLACED, status, value);
+    if (value != 32) begin
+      fail($sformatf("HINTS_REPLACED = %0d after 32 reused IDs", value));
+    end
+    ring_read(REG_HINTS_MERGED, status, value);
+    if (value != 0) begin
+      fail($sformatf("HINTS_MERGED = %0d with no merge", value));
+    end
+
+    // Newer prefetches evict the last sectors of dies 0 to 7, which must then be read again on demand
+    for (int die = 8; die < 32; die++) begin
+      push_hint(die, 29'h3500, 0, 4, 2000);
+    end
+    drain(300, 20000, "eviction");
+    for (int die = 0; die < 8; die++) begin
+      push_request(make_sector_address(29'h3400, die[4:0], 2'd1), die * 7);
+    end
+    wait_responses(6000, "evicted sectors");
+    drain(100, 4000, "evicted sectors");
+    for (int die = 0; die < 8; die++) begin
+      if (read_count[sector_address_key(die, 29'h3400, 1)] != 2) begin
+        fail($sformatf("evicted sector of die %0d read %0d times", die, read_count[sector_address_key(die, 29'h3400, 1)]));
+      end
+    end
+    hinted.delete();
+  endtask
+
+  // Prefetches queued behind a long read expire there and are never read. The last hint's long
+  // deadline stays on the update bus, so an entry that takes it by mistake outlives its own.
+  task automatic queued_expiry();
+    int dies [9] = '{15, 16, 17, 18, 19, 20, 21, 22, 27};
+    logic [7:0] first_id;
+    logic [1:0] status;
+    logic [31:0] replaced;
+    logic [31:0] value;
+    flash.array_min = 700;
+    flash.array_max = 700;
+    foreach (dies[index]) begin
+      push_hint(dies[index], 29'h3600, 0, 15, 1500);
+    end
+    wait_cycles(60);
+    first_id = hint_id;
+    for (int entry = 1; entry < 6; entry++) begin
+      foreach (dies[index]) begin
+        push_hint(dies[index], 29'h3600 + entry, entry % 4, 1, 1);
+      end
+    end
+    push_hint(0, 29'h3700, 0, 15, 1500);
+    flash.array_min = 10;
+    flash.array_max = 30;
+    drain(300, 20000, "queued expiry");
+    foreach (dies[index]) begin
+      for (int entry = 1; entry < 6; entry++) begin
+        if (read_count.exists(sector_address_key(dies[index], 29'h3600 + entry, entry % 4))) begin
+          fail($sformatf("die %0d read a prefetch that expired behind its read in flight", dies[index]));
+        end
+      end
+    end
+
+    // IDs of expired hints are free again
+    ring_read(REG_HINTS_REPLACED, status, replaced);
+    for (int index = 0; index < 45; index++) begin
+      push_hint_id(3, 29'h3800 + index, index % 4, 2, 20, first_id + 8'(index));
+    end
+    drain(300, 20000, "expired IDs");
+    ring_read(REG_HINTS_REPLACED, status, value);
+    if (value != replaced) begin
+      fail($sformatf("HINTS_REPLACED went from %0d to %0d on IDs whose hints had expired", replaced, value));
+    end
+    hinted.delete();
+  endtask
+
   task automatic test_pressure();
     int previous;
     logic [35:0] address;
     watchdog_cycles = 150000;
     start_run();
+    hint_replacement();
+    queued_expiry();
     flash.array_min = 10;
     flash.array_max = 30;
 

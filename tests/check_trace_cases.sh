@@ -2,9 +2,12 @@
 cd "$(dirname "$0")/.." || exit 1
 
 python3 model/check_trace.py tests/cases/trace_clean.log || exit 1
+python3 model/check_trace.py tests/cases/trace_demand_merge.log || exit 1
 
-if python3 model/check_trace.py tests/cases/trace_corrupt_data.log; then
-  echo "the corrupted trace was accepted"
-  exit 1
-fi
-echo "the corrupted trace was refused"
+for case in corrupt_data expired_hint; do
+  if python3 model/check_trace.py tests/cases/trace_$case.log; then
+    echo "trace_$case.log was accepted"
+    exit 1
+  fi
+  echo "trace_$case.log was refused"
+done
