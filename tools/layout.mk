@@ -1,5 +1,6 @@
 # LAYOUT
-# laypnr runs the OpenROAD-flow-scripts stages through global placement; openroad draws the pictures.
+# laypnr runs the OpenROAD-flow-scripts stages from the floorplan to the final report, KLayout merges
+# the GDS and openroad draws the pictures.
 
 LAYOUT_TOOL    ?= /usr/local/bin/laypnr
 PICTURE_TOOL   ?= openroad
@@ -11,19 +12,29 @@ LAYOUT_THREADS ?= 8
 LAYOUT_RESULTS = $(abspath $(LAYOUT_WORK))/results/asap7/frs/base
 LAYOUT_REPORTS = $(abspath $(LAYOUT_WORK))/reports/asap7/frs/base
 LAYOUT_LOGS    = $(abspath $(LAYOUT_WORK))/logs/asap7/frs/base
-LAYOUT_INPUTS  = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard constraints/*.sdc flow/*.tcl flow/config.mk)
+ROUTE_HOOKS    = flow/cts_pre.tcl flow/cts_post.tcl flow/global_route_pre.tcl
+FINAL_HOOKS    = flow/final_pre.tcl flow/final_post.tcl flow/final_picture.tcl flow/stage_report.tcl \
+                 flow/layout_report.tcl flow/sram_clock.tcl
+LAYOUT_INPUTS  = $(LAYOUT_NETLIST) $(LAYOUT_SDC) \
+                 $(filter-out $(ROUTE_HOOKS) $(FINAL_HOOKS),$(wildcard constraints/*.sdc flow/*.tcl flow/config.mk))
 
 # Synthesis is not redone here: the netlist and SDC are copied in and marked as made.
 ORFS_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(LAYOUT_WORK)) \
   OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(LAYOUT_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+  CTS_ARGS='$(LAYOUT_CTS_ARGS)' \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+# The tree builder spends skew on setup unless it is bounded. The bound is in ps and includes
+# a reserve for routing. The arguments replace the flow's own, so the buffer list is repeated.
+LAYOUT_CTS_SKEW ?= 40
+LAYOUT_CTS_ARGS  = -sink_clustering_enable -repair_clock_nets -buf_list $$(CTS_BUF_LIST) -max_skew $(LAYOUT_CTS_SKEW)
 
 .PHONY: floorplan place ir-early
 
-# Any change of netlist, constraints or flow scripts starts the layout afresh. The SDC
-# is sourced from its own folder, where the files that it sources lie.
+# Any change of netlist, constraints or the flow scripts that placement reads starts the layout
+# afresh. The SDC is sourced from its own folder, where the files that it sources lie.
 $(LAYOUT_WORK)/inputs.stamp: $(LAYOUT_INPUTS)
 	rm -rf $(LAYOUT_WORK)/results $(LAYOUT_WORK)/logs $(LAYOUT_WORK)/objects $(LAYOUT_WORK)/reports
 	mkdir -p $(LAYOUT_RESULTS)
@@ -69,3 +80,50 @@ place-checks-reject:
 	else \
 	  echo "the placement checks refused the unmatched constraints, as they must"; \
 	fi
+
+# CLOCK TREE AND ROUTING
+# Each stage starts from the saved database of the stage before, and runs again only when that
+# database or the stage's own hooks change. A setting changed in flow/config.mk is taken up by
+# removing the database of the first stage that it concerns.
+.PHONY: cts global-route route final
+
+STAGE_REPORT = $(ORFS_LAYOUT) run RUN_SCRIPT=$(abspath flow/stage_report.tcl)
+REPORT_HOOKS = flow/layout_report.tcl flow/sram_clock.tcl
+
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+global-route: $(LAYOUT_RESULTS)/5_1_grt.odb
+route: $(LAYOUT_RESULTS)/5_2_route.odb
+final: $(LAYOUT_WORK)/final.png
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl
+	$(ORFS_LAYOUT) do-cts
+	$(STAGE_REPORT) RUN_LOG_NAME_STEM=4_cts_report REPORT_DB=4_cts.odb REPORT_SDC=4_cts.sdc REPORT_PARASITICS=placement
+	cp $(LAYOUT_LOGS)/4_cts_report.log $(LAYOUT_WORK)/cts_report.log
+
+# The router's overflow, round by round, is taken from its log into the head of the report.
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb flow/global_route_pre.tcl
+	$(ORFS_LAYOUT) do-5_1_grt
+	$(STAGE_REPORT) RUN_LOG_NAME_STEM=5_1_grt_report REPORT_DB=5_1_grt.odb REPORT_SDC=5_1_grt.sdc REPORT_PARASITICS=global_routing
+	{ grep -i -E "overflow" $(LAYOUT_LOGS)/5_1_grt.log; cat $(LAYOUT_LOGS)/5_1_grt_report.log; } > $(LAYOUT_WORK)/global_route_report.log
+
+$(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
+	$(ORFS_LAYOUT) do-5_2_route
+	$(STAGE_REPORT) RUN_LOG_NAME_STEM=5_2_route_report REPORT_DB=5_2_route.odb REPORT_SDC=5_1_grt.sdc REPORT_PARASITICS=extraction
+	{ grep "DRT-0199" $(LAYOUT_LOGS)/5_2_route.log | tail -1; cat $(LAYOUT_LOGS)/5_2_route_report.log; } > $(LAYOUT_WORK)/route_report.log
+
+# Fill cells, the final report, DEF, netlist and GDS. The flow's metal fill has no rules for this
+# platform, so its stage only copies the database.
+FINAL_STEPS = do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(LAYOUT_RESULTS)/6_final.def: $(LAYOUT_RESULTS)/5_2_route.odb flow/final_pre.tcl flow/final_post.tcl $(REPORT_HOOKS)
+	$(ORFS_LAYOUT) $(FINAL_STEPS)
+	$(ORFS_LAYOUT) do-gds
+	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_WORK)/final.def
+	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_WORK)/final.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_WORK)/final.v
+	cp $(LAYOUT_LOGS)/6_report.log $(LAYOUT_WORK)/final_report.log
+
+$(LAYOUT_WORK)/final.png: $(LAYOUT_RESULTS)/6_final.def flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen $(ORFS_LAYOUT) run OPENROAD_EXE=$(PICTURE_TOOL) OR_ARGS=-gui \
+	  RUN_SCRIPT=$(abspath flow/final_picture.tcl) RUN_LOG_NAME_STEM=6_final_picture
+	cp $(LAYOUT_REPORTS)/final.png $@
