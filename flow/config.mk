@@ -50,6 +50,7 @@ export IO_CONSTRAINTS     = $(FLOW_SCRIPTS)/pins.tcl
 
 # MACROS AND TAPS
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/macro_tracks.tcl
 export MACRO_PLACE_HALO    = 2.16 2.16
 export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 2.16
@@ -69,3 +70,26 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# CLOCK TREE
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# The flow drops SDC_FILE before the tree stage, which reads the constraints again once the clocks
+# are propagated.
+export TREE_SDC_FILE          = $(SDC_FILE)
+
+# TIMING REPAIR
+export HOLD_SLACK_MARGIN      = 10
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/global_route_pre.tcl
+
+# The technology LEF has no antenna rules, so there is nothing to repair.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/final_pre.tcl
+export POST_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_post.tcl

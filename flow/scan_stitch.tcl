@@ -154,7 +154,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_$flavour] "scan_lockup_$chain"]
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect [[$last_ring findITerm CLK] getNet]
-      set previous [scan_net "scan_lockup_$chain"]
+      set previous [scan_net "scan_lockup_${chain}_q"]
       [$latch findITerm Q] connect $previous
       $latch setLocation {*}[$last_ring getLocation]
       $latch setPlacementStatus PLACED

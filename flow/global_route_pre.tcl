@@ -1,0 +1,6 @@
+# LAYER ADJUSTMENTS
+# M2 gives the access to the cell pins and M3 the short hops above it, so both keep more room
+# free than the layers above, which shortens detailed routing.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.15
