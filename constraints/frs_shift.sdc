@@ -9,8 +9,9 @@ set_case_analysis 1 [get_ports scan_en]
 source [file join [file dirname [info script]] frs_common.sdc]
 
 # PORTS
-set_port_budget core_clk 4000 {name !~ ring_* && name != core_clk}
-set_port_budget ring_clk 4000 {name =~ ring_* && name != ring_clk}
+# The reset pins stay asynchronous, bounded with the crossings below, as in func.
+set_port_budget core_clk 4000 {name !~ ring_* && name != core_clk && name != core_rst_n}
+set_port_budget ring_clk 4000 {name =~ ring_* && name != ring_clk && name != ring_rst_n}
 
 # CROSSINGS
 # Shift moves data only along the chains, where one lockup latch hands each chain from ring_clk to core_clk. The
