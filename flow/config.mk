@@ -50,7 +50,6 @@ export IO_CONSTRAINTS     = $(FLOW_SCRIPTS)/pins.tcl
 
 # MACROS AND TAPS
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
-export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/macro_tracks.tcl
 export MACRO_PLACE_HALO    = 2.16 2.16
 export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 2.16

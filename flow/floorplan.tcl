@@ -89,6 +89,9 @@ foreach name [concat $banks $stores] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
+# Pin tracks and abutment move the macros by a few nanometres, so they come before the rows are cut.
+source [file join [file dirname [info script]] macro_tracks.tcl]
+
 # TAPS
 # Rows are cut back by the halo round every macro, so the halo is free of cells.
 tapcell -distance 25 \

@@ -319,7 +319,7 @@ def check_chains(report, design, lefs):
                 net = pin_net.get((driver[0], "SI"))
             elif master.startswith("DLL"):
                 net = pin_net.get((driver[0], "D"))
-            elif re.match(r"(BUF|INV|HB)", master):
+            elif re.match(r"(BUF|INV|HB|CKINVDC)", master):
                 net = pin_net.get((driver[0], "A"))
             else:
                 net = None

@@ -44,7 +44,7 @@ def trace_chain(netlist, chain):
             net = netlist.net(instance, "D")
         elif master.startswith(("BUF", "HB")):
             net = netlist.net(instance, "A")
-        elif master.startswith("INV"):
+        elif master.startswith(("INV", "CKINVDC")):
             inversions += 1
             net = netlist.net(instance, "A")
         else:
@@ -71,8 +71,8 @@ def test_enable_sources(netlist):
                 source = "open"
                 break
             driver_master = netlist.instances[driver[0]][0]
-            if driver_master.startswith(("BUF", "HB", "INV")):
-                inverted ^= driver_master.startswith("INV")
+            if driver_master.startswith(("BUF", "HB", "INV", "CKINVDC")):
+                inverted ^= driver_master.startswith(("INV", "CKINVDC"))
                 net = netlist.net(driver[0], "A")
             else:
                 source = re.sub(r"x\w*_ASAP7.*", "", driver_master)

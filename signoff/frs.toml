@@ -36,3 +36,41 @@ reason = "scan flops, chains and the lockup latches are added in layout"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches on ring_clk after the ring-domain flops at the head of a scan chain"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_ring_sync.stage_first", "u_core_reset_sync.stage_first"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized by two flops into each clock domain and used as a synchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_core_sync.stage_first", "u_ring_reset_sync.stage_first"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized by two flops into each clock domain and used as a synchronous reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_cdc.config_acknowledge", "u_ring_cdc.config_request", "u_ring_cdc.snapshot_acknowledge", "u_ring_cdc.snapshot_request"]
+reason = "request and acknowledge toggles of the configuration copy and the counter snapshot, two flops each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.config_hold"]
+to = ["u_regs.cfg_cancel_enable", "u_regs.cfg_hint_enable", "u_regs.cfg_prefetch_limit", "u_regs.cfg_pressure_enable", "u_regs.cfg_suspend_enable"]
+reason = "configuration held stable from the request toggle until its acknowledge; the shadows load on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_address"]
+to = ["u_ring_cdc.snapshot_hold"]
+reason = "counter index held for the whole read; the snapshot loads on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.snapshot_hold"]
+to = ["u_ring_node.answer_data", "u_ring_node.ring_out_data"]
+reason = "snapshot held from its load until the next request; the ring reads it after the synchronized acknowledge toggle"
