@@ -321,7 +321,12 @@ module frs_tb;
 
   int     op_count [4];
   int     crossed [2];                  // SUSPEND, CANCEL sent after the read's final completion
+  int     held_in_reset = 0;            // held counter answers that said CORE_IN_RESET
   int     cancel_races = 0;             // requests taken while their sector's read had a CANCEL outstanding
+  logic   order_watch = 1'b0;
+  int     order_die [$];                // commands seen while order_watch is set
+  int     last_channel = 7;
+  int     last_die_index [8] = '{default: 3};
   longint last_hint_cycle = -10;
   longint ports_open_cycle = 0;
   longint host_busy_cycle = 0;          // last cycle with a host request offered or outstanding
@@ -728,6 +733,11 @@ module frs_tb;
     $display("TRACE %0d CMD %0d %0d %h %h", cycle, flash_cmd_op, die, page, mask);
     op_count[flash_cmd_op]++;
     last_activity = cycle;
+    if (order_watch) begin
+      order_die.push_back(die);
+    end
+    last_channel = die % 8;
+    last_die_index[die % 8] = die / 8;
     if (resume_step[die] == 3 && flash_cmd_op != OP_RESUME) begin
       fail($sformatf("die %0d sent op %0d where RESUME of its suspended read was due", die, flash_cmd_op));
     end
@@ -1377,10 +1387,24 @@ module frs_tb;
     ring_finish(1'b0, packet);
   endfunction
 
+  // Back-to-back packets, one per ring cycle, outside the one-transaction master
+  logic        ring_direct = 1'b0;
+  logic [47:0] ring_stream [$];
+  logic [47:0] ring_seen [$];
+
   always @(posedge ring_clk) begin
     ring_cycle++;
-    ring_in_valid <= 1'b0;
-    if (!ring_rst_n) begin
+    if (ring_direct) begin
+      ring_in_valid <= 1'b0;
+      if (ring_stream.size() != 0) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= ring_stream.pop_front();
+      end
+      if (ring_out_valid === 1'b1) begin
+        ring_seen.push_back(ring_out_data);
+      end
+    end else if (!ring_rst_n) begin
+      ring_in_valid <= 1'b0;
       if (!ring_in_reset) begin
         ring_in_reset = 1'b1;
         ring_reset_cycle = ring_cycle;
@@ -1393,6 +1417,7 @@ module frs_tb;
         ring_finish(1'b1, '0);
       end
     end else begin
+      ring_in_valid <= 1'b0;
       if (ring_in_reset) begin
         ring_in_reset = 1'b0;
         ring_release_cycle = ring_cycle;
@@ -2135,6 +2160,102 @@ module frs_tb;
     check_counters("after sweeps");
   endtask
 
+  // COMMAND ORDER
+  // Pops one command from each channel in the mask in the same cycle. The credits come back
+  // together, so those channel registers load at once and the link must send them round robin.
+  task automatic release_channels(input logic [7:0] channels, input logic [3:0] contenders [8], input string context_name);
+    int start;
+    int saved_index [8];
+    int position;
+    int expected_index;
+    start = last_channel;
+    saved_index = last_die_index;
+    order_die.delete();
+    order_watch = 1'b1;
+    flash.pop_hold = flash.pop_hold & ~channels;
+    wait_cycles(1);
+    flash.pop_hold = flash.pop_hold | channels;
+    wait_cycles(30);
+    order_watch = 1'b0;
+    if (order_die.size() != $countones(channels)) begin
+      fail($sformatf("%0d commands after credits returned on channels %b, expected %0d (%s)", order_die.size(), channels,
+                     $countones(channels), context_name));
+      return;
+    end
+    position = 0;
+    for (int step = 1; step <= 8; step++) begin
+      int channel;
+      channel = (start + step) % 8;
+      if (!channels[channel]) begin
+        continue;
+      end
+      if (order_die[position] % 8 != channel) begin
+        fail($sformatf("command %0d of a burst on channel %0d, expected channel %0d after channel %0d (%s)", position,
+                       order_die[position] % 8, channel, start, context_name));
+        return;
+      end
+
+      // The arbiter's next die is the first waiting one after its last grant
+      expected_index = -1;
+      for (int offset = 1; offset <= 4 && expected_index < 0; offset++) begin
+        if (contenders[channel][(saved_index[channel] + offset) % 4]) begin
+          expected_index = (saved_index[channel] + offset) % 4;
+        end
+      end
+      if (order_die[position] / 8 != expected_index) begin
+        fail($sformatf("channel %0d sent die %0d after die %0d, expected die %0d (%s)", channel, order_die[position],
+                       8 * saved_index[channel] + channel, 8 * expected_index + channel, context_name));
+      end
+      position++;
+    end
+  endtask
+
+  // Dies 0 and 2 of each channel spend its four credits on a READ and a CANCEL each while the
+  // sequencer holds its pops. Demand READs of dies 1 and 3 then wait for credits.
+  task automatic command_order(input int base);
+    int previous;
+    logic [3:0] contenders [8];
+    logic [7:0] half;
+    half = 8'h0f << base;
+    flash.pop_min = 1;
+    flash.pop_max = 1;
+    flash.array_min = 400;
+    flash.array_max = 400;
+    flash.pop_hold = '1;
+    previous = op_count[OP_CANCEL];
+    for (int channel = base; channel < base + 4; channel++) begin
+      push_hint(channel, 29'h1900, 0, 3, 1);
+    end
+    for (int channel = base; channel < base + 4; channel++) begin
+      push_hint(16 + channel, 29'h1900, 1, 3, 3);
+    end
+    wait_op(OP_CANCEL, previous + 7, 1500, "cancels that spend the credits");
+    wait_cycles(20);
+    for (int channel = base; channel < base + 4; channel++) begin
+      push_request(make_sector_address(29'h1a00, 5'(8 + channel), 2'd2), 0);
+      push_request(make_sector_address(29'h1a00, 5'(24 + channel), 2'd3), 0);
+    end
+    wait_cycles(200);
+
+    for (int channel = 0; channel < 8; channel++) begin
+      contenders[channel] = 4'b1010;
+    end
+    release_channels(half, contenders, "every channel at once");
+    for (int channel = 0; channel < 8; channel++) begin
+      contenders[channel] = 4'b1010 & ~(4'b0001 << last_die_index[channel]);
+    end
+    release_channels(8'h04 << base, contenders, "one channel");
+    release_channels(8'h09 << base, contenders, "two channels around the pointer");
+    release_channels(8'h02 << base, contenders, "last channel");
+
+    flash.pop_hold = '0;
+    flash.pop_max = 3;
+    flash.array_min = 20;
+    flash.array_max = 80;
+    wait_responses(4000, "command order");
+    drain(100, 6000, "command order");
+  endtask
+
   // SUSPEND AND CANCEL
   task automatic test_suspend_cancel();
     int previous;
@@ -2238,6 +2359,10 @@ module frs_tb;
       fail("CANCEL sent with cancel_enable clear");
     end
     configure(4'hf, 5'd16);
+
+    // Channel arbiters and the command link, round robin with several commands waiting
+    command_order(0);
+    command_order(4);
 
     // Suspend under full load
     full_load_traffic();
@@ -2349,6 +2474,61 @@ module frs_tb;
     hinted.delete();
   endtask
 
+  // A miss on a full die queue replaces its lowest-priority, oldest open prefetch entry. Each die
+  // holds a demand read in its array time and five prefetch entries, the first of them picked.
+  // The prefetch hints expire before the demand read ends, so only the replacement moves
+  // HINTS_DROPPED_PRESSURE, and the replaced hint is not counted as expired.
+  task automatic demand_replacement();
+    int priorities [5] = '{5, 3, 7, 3, 9};
+    logic [1:0] status;
+    logic [31:0] pressure_before;
+    logic [31:0] expired_before;
+    logic [31:0] value;
+    int previous;
+    for (int half = 0; half < 2; half++) begin
+      ring_read(REG_HINTS_DROPPED_PRESSURE, status, pressure_before);
+      ring_read(REG_HINTS_EXPIRED, status, expired_before);
+      previous = op_count[OP_READ];
+      for (int index = 0; index < 16; index++) begin
+        flash.force_array[16 * half + index] = 1500;
+        push_request(make_sector_address(29'h3900, 5'(16 * half + index), 2'd0), index);
+      end
+      wait_op(OP_READ, previous + 15, 400, "demand reads under replacement");
+      for (int entry = 0; entry < 5; entry++) begin
+        for (int index = 0; index < 16; index++) begin
+          push_hint(16 * half + index, 29'h3a00 + entry, 1, priorities[entry], 16);
+        end
+      end
+      while (hint_queue.size() != 0 || hint_valid === 1'b1) begin
+        wait_cycles(1);
+      end
+      wait_cycles(20);
+      for (int index = 0; index < 16; index++) begin
+        push_request(make_sector_address(29'h3b00, 5'(16 * half + index), 2'd2), index + 16);
+      end
+      wait_cycles(250);
+      ring_read(REG_HINTS_DROPPED_PRESSURE, status, value);
+      if (value != pressure_before + 16) begin
+        fail($sformatf("HINTS_DROPPED_PRESSURE went from %0d to %0d over 16 misses on full die queues", pressure_before, value));
+      end
+      wait_responses(8000, "demand replacement");
+      drain(200, 8000, "demand replacement");
+      ring_read(REG_HINTS_EXPIRED, status, value);
+      if (value != expired_before + 64) begin
+        fail($sformatf("HINTS_EXPIRED went from %0d to %0d, expected 64 more after 16 replacements", expired_before, value));
+      end
+      for (int index = 0; index < 16; index++) begin
+        for (int entry = 0; entry < 5; entry++) begin
+          if (read_count.exists(sector_address_key(16 * half + index, 29'h3a00 + entry, 1))) begin
+            fail($sformatf("die %0d read prefetch page %h, which should have been replaced or expired", 16 * half + index,
+                           29'h3a00 + entry));
+          end
+        end
+      end
+    end
+    hinted.delete();
+  endtask
+
   task automatic test_pressure();
     int previous;
     logic [35:0] address;
@@ -2356,6 +2536,7 @@ module frs_tb;
     start_run();
     hint_replacement();
     queued_expiry();
+    demand_replacement();
     flash.array_min = 10;
     flash.array_max = 30;
 
@@ -2483,6 +2664,34 @@ module frs_tb;
       fail($sformatf("sector of the failed read was read %0d times", read_count[sector_key(address)]));
     end
 
+    // ERROR with an empty mask on every die, then the same sectors again. The failed read has
+    // retired, so the second requests miss and are read on demand.
+    previous = response_status_count[RSP_READ_FAILED];
+    for (int die = 0; die < 32; die++) begin
+      flash.force_error_mask[die] = 0;
+      push_request(make_sector_address(29'h3040 + die, die[4:0], die[1:0]), die);
+    end
+    wait_responses(4000, "error empty mask on every die");
+    if (response_status_count[RSP_READ_FAILED] != previous + 32) begin
+      fail($sformatf("%0d of 32 waiters on ERROR reads with an empty mask answered READ_FAILED",
+                     response_status_count[RSP_READ_FAILED] - previous));
+    end
+    previous = response_status_count[RSP_OK];
+    for (int die = 0; die < 32; die++) begin
+      push_request(make_sector_address(29'h3040 + die, die[4:0], die[1:0]), 63 - die);
+    end
+    wait_responses(6000, "sectors of failed reads again");
+    if (response_status_count[RSP_OK] != previous + 32) begin
+      fail($sformatf("%0d of 32 requests for sectors of failed reads answered OK", response_status_count[RSP_OK] - previous));
+    end
+    drain(100, 4000, "sectors of failed reads again");
+    for (int die = 0; die < 32; die++) begin
+      if (read_count[sector_address_key(die, 29'h3040 + die, die % 4)] != 2) begin
+        fail($sformatf("sector of die %0d after its failed read was read %0d times", die,
+                       read_count[sector_address_key(die, 29'h3040 + die, die % 4)]));
+      end
+    end
+
     // ERROR with part of the mask: four waiters on one page
     flash.force_array[4] = 100;
     flash.force_error_mask[4] = 5;
@@ -2558,6 +2767,67 @@ module frs_tb;
     configure(4'hf, 5'd16);
     ring_expect(REG_ID, RING_OK, ID_VALUE);
     check_counters("errors end");
+
+    // Counter answer held behind packets on ring_in while the core enters reset
+    for (int offset = 0; offset < 4; offset++) begin
+      held_counter_answer(offset);
+    end
+    $display("INFO %0d of 4 held counter answers said CORE_IN_RESET", held_in_reset);
+    check_counters("held counter answers");
+  endtask
+
+  // A counter read followed by packets for another node in every ring cycle, with a core reset
+  // starting around it. The answer waits for the first free ring cycle, and a held answer must
+  // still say CORE_IN_RESET, or OK with the count from before the reset.
+  task automatic held_counter_answer(input int reset_offset);
+    logic [47:0] request;
+    logic [47:0] answer;
+    int accepted;
+    int stream_length;
+    stream_length = 16;
+    for (int index = 0; index < 4; index++) begin
+      push_hint(index, 29'h3c00 + reset_offset, index % 4, 2, 20);
+    end
+    drain(150, 3000, "hints before a held counter answer");
+    accepted = count_now(0);
+    request = ring_packet(1'b0, NODE_ID, REG_HINTS_ACCEPTED, 32'h0);
+    ring_seen.delete();
+    ring_stream.push_back(request);
+    for (int index = 0; index < stream_length; index++) begin
+      ring_stream.push_back(ring_packet(1'b0, 4'h2, 8'(index), 32'(index)));
+    end
+    @(negedge ring_clk);
+    ring_direct = 1'b1;
+    @(negedge ring_clk);
+    wait_ring_cycles(reset_offset);
+    offer_across_reset(random_below(32));
+    reset_pins(1'b1, 1'b0, RESET_NS + 10.0);
+    wait_ring_cycles(stream_length + 6);
+    ring_direct = 1'b0;
+    wait_ports_open("held counter answer");
+    $display("INFO held counter answer with the core reset %0d ring cycles after the read: %0d packets back", reset_offset,
+             ring_seen.size());
+    if (ring_seen.size() != stream_length + 1) begin
+      fail($sformatf("%0d packets on ring_out for a counter read and %0d forwarded packets", ring_seen.size(), stream_length));
+      return;
+    end
+    for (int index = 0; index < stream_length; index++) begin
+      if (ring_seen[index] !== ring_packet(1'b0, 4'h2, 8'(index), 32'(index))) begin
+        fail($sformatf("forwarded packet %0d came back as %h", index, ring_seen[index]));
+      end
+    end
+    answer = ring_seen[stream_length];
+    if (answer[47] !== 1'b1 || answer[46] !== 1'b0 || answer[43:40] !== NODE_ID || answer[39:32] !== REG_HINTS_ACCEPTED) begin
+      fail($sformatf("held counter answer %h does not answer %h", answer, request));
+    end else if (answer[45:44] == RING_CORE_IN_RESET) begin
+      held_in_reset++;
+      if (answer[31:0] != 0) begin
+        fail($sformatf("held counter answer CORE_IN_RESET with data %h", answer[31:0]));
+      end
+    end else if (answer[45:44] != RING_OK || int'(answer[31:0]) != accepted) begin
+      fail($sformatf("held counter answer status %0d data %0d, expected CORE_IN_RESET or OK with %0d", answer[45:44],
+                     answer[31:0], accepted));
+    end
   endtask
 
   // RANDOM MIX

@@ -70,6 +70,7 @@ module frs_tb_flash
   int completion_gap_percent = 0;
   int force_error_mask [32];          // -1 none, else mask of the next read's ERROR
   int force_array [32];               // -1 none, else array time of the next read
+  logic [7:0] pop_hold = '0;          // channels whose FIFO is not popped
 
   // STATE
   command_t    channel_fifo [8][$];
@@ -380,6 +381,9 @@ module frs_tb_flash
 
       // Channel FIFOs pop one command at a time and return its credit
       for (int channel = 0; channel < 8; channel++) begin
+        if (pop_hold[channel]) begin
+          continue;
+        end
         if (pop_timer[channel] > 0) begin
           pop_timer[channel]--;
         end else if (channel_fifo[channel].size() != 0) begin
