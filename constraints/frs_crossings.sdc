@@ -28,12 +28,12 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # TOGGLES
 # Request toggles from the ring side land on the first stages of core synchronizers.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $core_sync_first
-set_false_path -hold -from [get_clocks ring_clk] -to $core_sync_first
+set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock ring_clk] -to $core_sync_first
+set_false_path -hold -from [all_registers -clock ring_clk] -to $core_sync_first
 
 # Acknowledge toggles from the core side land on the first stages of ring synchronizers.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $ring_sync_first
-set_false_path -hold -from [get_clocks core_clk] -to $ring_sync_first
+set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock core_clk] -to $ring_sync_first
+set_false_path -hold -from [all_registers -clock core_clk] -to $ring_sync_first
 
 # CONFIGURATION COPY
 # The ring's hold register is stable from the request toggle until the acknowledge returns, and the core shadows
@@ -44,8 +44,8 @@ set_false_path -hold -from $config_hold -to [get_clocks core_clk]
 # COUNTER SNAPSHOT
 # The node holds the counter index for the whole read, and the core samples the counter only after the request
 # toggle has passed its synchronizer.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $snapshot_hold
-set_false_path -hold -from [get_clocks ring_clk] -to $snapshot_hold
+set_max_delay $crossing_bound -ignore_clock_latency -from [all_registers -clock ring_clk] -to $snapshot_hold
+set_false_path -hold -from [all_registers -clock ring_clk] -to $snapshot_hold
 
 # The snapshot is loaded in the cycle that sends the acknowledge toggle, and the ring reads it only after that
 # toggle has passed two ring flops.

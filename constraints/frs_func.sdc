@@ -24,7 +24,10 @@ source [file join [file dirname [info script]] frs_common.sdc]
 set_port_budget core_clk 640 {name =~ flash_*}
 set_port_budget core_clk 530 {name =~ fill_*}
 set_port_budget core_clk 470 {name =~ hint_* || name =~ host_*}
-set_port_budget core_clk 470 {name =~ scan_*}
+set_port_budget core_clk 470 {name =~ scan_* && name !~ scan_in?0?}
+
+# Chain 0 starts with the ring-domain flops, so its scan input is timed on ring_clk.
+set_port_budget ring_clk 470 {name =~ scan_in?0?}
 
 # RING CLOCK INTERFACE
 set_port_budget ring_clk 4000 {name =~ ring_in_* || name =~ ring_out_*}

@@ -10,8 +10,9 @@ source [file join [file dirname [info script]] frs_common.sdc]
 
 # PORTS
 # The reset pins stay asynchronous, bounded with the crossings below, as in func.
-set_port_budget core_clk 4000 {name !~ ring_* && name != core_clk && name != core_rst_n}
-set_port_budget ring_clk 4000 {name =~ ring_* && name != ring_clk && name != ring_rst_n}
+# Chain 0 starts with the ring-domain flops, so its scan input is timed on ring_clk.
+set_port_budget core_clk 4000 {name !~ ring_* && name != core_clk && name != core_rst_n && name !~ scan_in?0?}
+set_port_budget ring_clk 4000 {(name =~ ring_* && name != ring_clk && name != ring_rst_n) || name =~ scan_in?0?}
 
 # CROSSINGS
 # Shift moves data only along the chains, where one lockup latch hands each chain from ring_clk to core_clk. The
