@@ -31,7 +31,7 @@ lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module frs $(RTL_FILES) tb/models/*.sv
 
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
 # Every bench log of the sign-off run is replayed against the reference model.
 check-trace:

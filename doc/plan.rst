@@ -851,7 +851,16 @@ flops, and with their output inverters (the scan flops have only QN) and its
 69 clock gates that is about 710 cells per die before any logic. Reaching the
 estimate would need fewer stored bits per entry, which is an architecture
 change. Hold buffers (SRAM inputs and scan) and the clock tree come on top
-and are counted apart. The final figures are entered at RTL freeze.
+and are counted apart.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit b83c504, after the first full sign-off run called
+for no further RTL change: its failures were constraints, the bench's mutant
+count and the run record. The frozen RTL synthesizes to 94,346 cells (94,272
+logic cells), 21,859 flops and ten macros. Later RTL changes need a reason
+from a report, a review or a failing test.
 
 Floorplan and clocking
 ----------------------
@@ -883,8 +892,11 @@ A 5:2 core of area A is sqrt(2.5 A) wide, which gives about 436 x 174 um.
 The die is kept on the site and row grid as 1.35n x 0.54n um, for the least
 whole n that reaches the area, with a 2.16 um core margin. At the current
 setting that is 444.15 x 177.66 um, and placement reaches 54% utilization. Every further 1,000 um2 of cells adds
-about 6 um of width. The final die size is set at RTL freeze from the
-synthesized area.
+about 6 um of width.
+
+At RTL freeze the outline is fixed from the frozen scan netlist, which fills
+52.7% of the core at the floorplan: the die is 444.15 x 177.66 um
+(die_area_um2 78,908), the core 76,240 um2, exactly 5:2.
 
 Placement
 ~~~~~~~~~

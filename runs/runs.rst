@@ -17,6 +17,11 @@ synth-3    synthesis                                                      93,350
 place-3    global place    -54 (b)      -0.25                             444.2 x 177.7 um die, 54% utilized
 synth-4    synthesis                                                      94,701 cells, 38,170 um2
 place-4    global place    -24          -0.065                            444.2 x 177.7 um die, 54% utilized
+synth-5    synthesis                                                      94,356 cells
+route-1    GDS             +65.6        0            +7.0  0 (c)     0    42,913 um2, 56% utilized
+signoff-1  full sign-off   +80 (d)      0 (d)        +8.9  0         0    same layout as route-1
+route-2    GDS             +24.7        0            +9.8  0 (c)     0    42,951 um2, 56% utilized
+route-3    GDS             +30.8        0            +9.5  0 (c)     0    43,546 um2, 57% utilized
 =========  ==============  ===========  ===========  ====  ========  ===  ==================================
 
 (a) Synthesis timing by ideal clocks and wires by fan-out, before any buffering; one unbuffered
@@ -27,8 +32,14 @@ into the first core flop of chain 0 at -89 to -103 ps, and in place-1 scan enabl
 flops at -648 ps. Both are shift-only paths that the flow timed as functional crossings while
 scan enable was free; the constraints now leave them to mode shift.
 
+(c) Global route ends with 19 to 54 gcell edges over their adjusted capacity, none short of
+tracks; the detailed router leaves no violation.
+
+(d) Mode func at SS from sign-off's own extraction; shift missed by 3.35 ns on one path.
+
 ``synth-4`` and ``place-4`` carry the fixes of four faults that the testbench found (admission
 count, refresh slot, pick replacement, expired picks). Their worst paths are the channel
 arbiters' credit counters (-24 ps).
 
-Records: ``synth_entries.rst`` (synth-1, synth-2), ``place_trial.rst`` (place-1 to place-3).
+Records: ``synth_entries.rst`` (synth-1, synth-2), ``place_trial.rst`` (place-1 to place-3),
+``route_first.rst`` (route-1 to route-3), ``signoff_first.rst`` (signoff-1).

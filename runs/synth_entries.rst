@@ -5,17 +5,17 @@ The first synthesis of the full RTL (run ``synth-1``, ENTRIES_PER_DIE = 8, slow 
 constraints, register-level clock gates inferred) came out at 123,532 cells against a plan of
 about 49,500. The queue unit alone was 88,952 cells:
 
-========================  ========  ======  ===========  ==========
-unit                      estimate  cells   flops        clock gates
-========================  ========  ======  ===========  ==========
-queue (32 die queues)     26,000    88,952  17,481       3,279
-tracking                  3,000     7,569   2,160        314
-lookup                    12,000    8,173   3,031        494
-buffer                    6,000     7,400   2,024        316
-ring                      2,500     2,555   637          51
-glue and top                        8,883   520          80
-total                     49,500    123,532 25,853       4,534
-========================  ========  ======  ===========  ==========
+=====================  ========  ==============  ======  ===========
+unit                   estimate  cells           flops   clock gates
+=====================  ========  ==============  ======  ===========
+queue (32 die queues)  26,000    88,952          17,481  3,279
+tracking               3,000     7,569           2,160   314
+lookup                 12,000    8,173           3,031   494
+buffer                 6,000     7,400           2,024   316
+ring                   2,500     2,555           637     51
+glue and top           8,883     520             80
+total                  49,500    123,532 25,853  4,534
+=====================  ========  ==============  ======  ===========
 
 A die queue cost about 2,780 cells, of which 546 were flops. The rest was the rank counters of
 the age order, rewritten on every allocation, and hold logic of per-field updates from two
