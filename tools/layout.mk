@@ -42,13 +42,16 @@ $(LAYOUT_WORK)/inputs.stamp: $(LAYOUT_INPUTS)
 	echo "source $(abspath $(LAYOUT_SDC))" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	touch $@
 
-floorplan: $(LAYOUT_WORK)/inputs.stamp
+floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
+place: $(LAYOUT_RESULTS)/3_place.odb
+
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_WORK)/inputs.stamp
 	$(ORFS_LAYOUT) floorplan
 	$(ORFS_LAYOUT) 2_floorplan.odb.def
 	cp $(LAYOUT_RESULTS)/2_floorplan.odb.def $(LAYOUT_WORK)/floorplan.def
 	cp $(LAYOUT_REPORTS)/power_sources.toml $(LAYOUT_WORK)/power_sources.toml
 
-place: floorplan
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb
 	$(ORFS_LAYOUT) place
 	$(ORFS_LAYOUT) 3_place.odb.def 3_place.odb.v
 	cp $(LAYOUT_RESULTS)/3_place.odb.def $(LAYOUT_WORK)/placed.def
