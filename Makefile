@@ -6,6 +6,19 @@ SIGNOFF_CONFIG := signoff/frs.toml
 
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
+# CONTENT SUMS
+# A stage is redone when the content of its inputs changes, not their dates. The sum file is rewritten only
+# when the content differs, and the stage depends on the sum file.
+define content_sum_rule
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 include scripts/checks.mk
 -include model/murphi/murphi.mk
