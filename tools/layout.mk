@@ -33,9 +33,11 @@ LAYOUT_CTS_ARGS  = -sink_clustering_enable -repair_clock_nets -buf_list $$(CTS_B
 
 .PHONY: floorplan place ir-early
 
-# Any change of netlist, constraints or the flow scripts that placement reads starts the layout
-# afresh. The SDC is sourced from its own folder, where the files that it sources lie.
-$(LAYOUT_WORK)/inputs.stamp: $(LAYOUT_INPUTS)
+# Any change in the content of the netlist, constraints or the flow scripts that placement reads starts
+# the layout afresh. The SDC is sourced from its own folder, where the files that it sources lie.
+$(eval $(call content_sum_rule,$(LAYOUT_WORK)/inputs.sum,$(LAYOUT_INPUTS)))
+
+$(LAYOUT_WORK)/inputs.stamp: $(LAYOUT_WORK)/inputs.sum
 	rm -rf $(LAYOUT_WORK)/results $(LAYOUT_WORK)/logs $(LAYOUT_WORK)/objects $(LAYOUT_WORK)/reports
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
@@ -98,13 +100,18 @@ global-route: $(LAYOUT_RESULTS)/5_1_grt.odb
 route: $(LAYOUT_RESULTS)/5_2_route.odb
 final: $(LAYOUT_WORK)/final.png
 
-$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl
+$(eval $(call content_sum_rule,$(LAYOUT_WORK)/cts_hooks.sum,flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl))
+$(eval $(call content_sum_rule,$(LAYOUT_WORK)/global_route_hooks.sum,flow/global_route_pre.tcl))
+$(eval $(call content_sum_rule,$(LAYOUT_WORK)/final_hooks.sum,flow/final_pre.tcl flow/final_post.tcl $(REPORT_HOOKS)))
+$(eval $(call content_sum_rule,$(LAYOUT_WORK)/picture_hooks.sum,flow/final_picture.tcl))
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_WORK)/cts_hooks.sum
 	$(ORFS_LAYOUT) do-cts
 	$(STAGE_REPORT) RUN_LOG_NAME_STEM=4_cts_report REPORT_DB=4_cts.odb REPORT_SDC=4_cts.sdc REPORT_PARASITICS=placement
 	cp $(LAYOUT_LOGS)/4_cts_report.log $(LAYOUT_WORK)/cts_report.log
 
 # The router's overflow, round by round, is taken from its log into the head of the report.
-$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb flow/global_route_pre.tcl
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_WORK)/global_route_hooks.sum
 	$(ORFS_LAYOUT) do-5_1_grt
 	$(STAGE_REPORT) RUN_LOG_NAME_STEM=5_1_grt_report REPORT_DB=5_1_grt.odb REPORT_SDC=5_1_grt.sdc REPORT_PARASITICS=global_routing
 	{ grep -i -E "overflow" $(LAYOUT_LOGS)/5_1_grt.log; cat $(LAYOUT_LOGS)/5_1_grt_report.log; } > $(LAYOUT_WORK)/global_route_report.log
@@ -118,7 +125,7 @@ $(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
 # platform, so its stage only copies the database.
 FINAL_STEPS = do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-$(LAYOUT_RESULTS)/6_final.def: $(LAYOUT_RESULTS)/5_2_route.odb flow/final_pre.tcl flow/final_post.tcl $(REPORT_HOOKS)
+$(LAYOUT_RESULTS)/6_final.def: $(LAYOUT_RESULTS)/5_2_route.odb $(LAYOUT_WORK)/final_hooks.sum
 	$(ORFS_LAYOUT) $(FINAL_STEPS)
 	$(ORFS_LAYOUT) do-gds
 	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_WORK)/final.def
@@ -126,7 +133,7 @@ $(LAYOUT_RESULTS)/6_final.def: $(LAYOUT_RESULTS)/5_2_route.odb flow/final_pre.tc
 	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_WORK)/final.v
 	cp $(LAYOUT_LOGS)/6_report.log $(LAYOUT_WORK)/final_report.log
 
-$(LAYOUT_WORK)/final.png: $(LAYOUT_RESULTS)/6_final.def flow/final_picture.tcl
+$(LAYOUT_WORK)/final.png: $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_WORK)/picture_hooks.sum
 	QT_QPA_PLATFORM=offscreen $(ORFS_LAYOUT) run OPENROAD_EXE=$(PICTURE_TOOL) OR_ARGS=-gui \
 	  RUN_SCRIPT=$(abspath flow/final_picture.tcl) RUN_LOG_NAME_STEM=6_final_picture
 	cp $(LAYOUT_REPORTS)/final.png $@
