@@ -34,3 +34,14 @@ set_port_budget ring_clk 4000 {name =~ ring_in_* || name =~ ring_out_*}
 
 # CROSSINGS
 source [file join [file dirname [info script]] frs_crossings.sdc]
+
+# SCAN HOP
+# In func the lockup latch at the head of each core segment still drives the first core flop's scan input, a
+# path from ring_clk to core_clk that only shift uses. The flop's setup check on that input stays active with
+# scan enable held low, so the path is bounded like the other crossings. The latches exist once the chains
+# are stitched.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups]} {
+  set_max_delay 1176 -ignore_clock_latency -from $lockups -to [get_clocks core_clk]
+  set_false_path -hold -from $lockups -to [get_clocks core_clk]
+}
