@@ -200,7 +200,7 @@ module frs_tb;
   longint core_release_cycle = -1;
   logic   core_ports_open = 1'b0;
   logic   ring_in_reset = 1'b1;
-  longint ring_reset_cycle = 0;
+  longint ring_reset_cycle = 1;        // the first ring edge is the first to see the reset held from time zero
   longint ring_release_cycle = -1;
 
   real core_edges [$];
@@ -1840,6 +1840,32 @@ module frs_tb;
     end
   endtask
 
+  task automatic wait_read_sent(input int die, input int limit, input string context_name);
+    int waited;
+    waited = 0;
+    while (!read_valid[die]) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no READ on die %0d within %0d cycles (%s)", die, limit, context_name));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void expect_reads(input int die, input logic [28:0] page, input logic [3:0] mask, input string context_name);
+    longint unsigned key;
+    int seen;
+    for (int sector = 0; sector < 4; sector++) begin
+      key = sector_address_key(die, page, sector);
+      seen = read_count.exists(key) ? read_count[key] : 0;
+      if (seen != (mask[sector] ? 1 : 0)) begin
+        fail($sformatf("die %0d page %h sector %0d read %0d times, expected %0d (%s)", die, page, sector, seen,
+                       mask[sector] ? 1 : 0, context_name));
+      end
+    end
+  endfunction
+
   // WORKLOADS
   task automatic test_full_load();
     watchdog_cycles = 40000;
@@ -2158,6 +2184,15 @@ module frs_tb;
     end
     drain(200, 20000, "after sweeps");
     check_counters("after sweeps");
+
+    // An ID taken just before a core reset is not live after it, because the reset clears the hint table
+    push_hint_id(6, 29'h860, 1, 5, 2000, 8'hc0);
+    drain(50, 3000, "hint before reset");
+    reset_pins(1'b1, 1'b0, RESET_NS);
+    wait_ports_open("hint table after reset");
+    push_hint_id(6, 29'h861, 2, 5, 2000, 8'hc0);
+    drain(120, 3000, "hint after reset");
+    ring_expect(REG_HINTS_REPLACED, RING_OK, 32'h0);
   endtask
 
   // COMMAND ORDER
@@ -2529,6 +2564,112 @@ module frs_tb;
     hinted.delete();
   endtask
 
+  // Entries 2 to 5 of die 15, behind its read in flight and its picked entry. A second hint joins
+  // entry 3 or 4, and the hints that created both are then replaced from die 14.
+  task automatic replace_creators(input logic [28:0] base, input int joined_entry);
+    logic [7:0] creator_id [2];
+    push_hint(15, base + 29'd2, 0, 8, 120);
+    for (int entry = 3; entry < 5; entry++) begin
+      creator_id[entry - 3] = hint_id;
+      push_hint(15, base + 29'(entry), 0, 8, 120);
+      if (entry == joined_entry) begin
+        push_hint(15, base + 29'(entry), 1, 8, 120);
+      end
+    end
+    push_hint(15, base + 29'd5, 0, 8, 120);
+    push_hint_id(14, base + 29'h10, 0, 8, 120, creator_id[0]);
+    push_hint_id(14, base + 29'h11, 0, 8, 120, creator_id[1]);
+  endtask
+
+  // Dies 9, 15 and 18 each hold a long read in flight (entry 0) and a picked entry (1), so the
+  // entries allocated after them stay open to merges and to replacement clears.
+  task automatic open_entry_rules();
+    int dies [3] = '{9, 15, 18};
+    logic [1:0] status;
+    logic [31:0] merged_before;
+    logic [31:0] replaced_before;
+    logic [31:0] value;
+    int waited;
+    ring_read(REG_HINTS_MERGED, status, merged_before);
+    ring_read(REG_HINTS_REPLACED, status, replaced_before);
+    foreach (dies[index]) begin
+      flash.force_array[dies[index]] = 900;
+      push_hint(dies[index], 29'h3d00, 0, 8, 120);
+    end
+    foreach (dies[index]) begin
+      wait_read_sent(dies[index], 400, "read ahead of open entries");
+    end
+    foreach (dies[index]) begin
+      push_hint(dies[index], 29'h3d01, 1, 8, 120);
+    end
+    wait_cycles(20);
+
+    // The second read of die 18 is long too, so that entry 0 is free and open behind it
+    flash.force_array[18] = 900;
+
+    // Die 18: merges into entries 2 and 3
+    push_hint(18, 29'h3d02, 2, 8, 120);
+    push_hint(18, 29'h3d03, 3, 8, 120);
+    push_hint(18, 29'h3d02, 3, 8, 120);
+    push_hint(18, 29'h3d03, 2, 8, 120);
+
+    // Die 9: a merge into entry 5
+    for (int entry = 2; entry < 6; entry++) begin
+      push_hint(9, 29'h3d00 + entry, 0, 8, 120);
+    end
+    push_hint(9, 29'h3d05, 2, 8, 120);
+
+    // Die 15: a second hint joins entry 4, not entry 3
+    replace_creators(29'h3d00, 4);
+
+    // Die 18: entry 0 is allocated again while entry 2 waits in the pick register
+    waited = 0;
+    while (!(read_valid[18] && read_page[18] == 29'h3d01) && waited < 3000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= 3000) begin
+      fail("second read of die 18 not sent");
+    end
+    push_hint(18, 29'h3d04, 0, 8, 120);
+    push_hint(18, 29'h3d04, 2, 8, 120);
+    drain(150, 8000, "open entry rules");
+
+    expect_reads(18, 29'h3d02, 4'b1100, "merged into an open entry");
+    expect_reads(18, 29'h3d03, 4'b1100, "merged into an open entry");
+    expect_reads(18, 29'h3d04, 4'b0101, "merged into a reallocated entry");
+    expect_reads(9, 29'h3d05, 4'b0101, "merged into an open entry");
+    expect_reads(15, 29'h3d03, 4'b0000, "entry of a replaced hint that no other hint joined");
+    expect_reads(15, 29'h3d04, 4'b0011, "entry of a replaced hint that another hint joined");
+    expect_reads(14, 29'h3d10, 4'b0001, "hint that reused a live ID");
+    expect_reads(14, 29'h3d11, 4'b0001, "hint that reused a live ID");
+    foreach (dies[index]) begin
+      expect_reads(dies[index], 29'h3d00, 4'b0001, "read ahead of open entries");
+      expect_reads(dies[index], 29'h3d01, 4'b0010, "picked entry");
+    end
+
+    // Die 15 again, with the second hint on entry 3
+    flash.force_array[15] = 900;
+    push_hint(15, 29'h3d40, 0, 8, 120);
+    wait_read_sent(15, 400, "read ahead of open entries");
+    push_hint(15, 29'h3d41, 1, 8, 120);
+    wait_cycles(20);
+    replace_creators(29'h3d40, 3);
+    drain(150, 8000, "open entry rules");
+    expect_reads(15, 29'h3d43, 4'b0011, "entry of a replaced hint that another hint joined");
+    expect_reads(15, 29'h3d44, 4'b0000, "entry of a replaced hint that no other hint joined");
+
+    ring_read(REG_HINTS_MERGED, status, value);
+    if (value != merged_before + 6) begin
+      fail($sformatf("HINTS_MERGED went from %0d to %0d over six merges", merged_before, value));
+    end
+    ring_read(REG_HINTS_REPLACED, status, value);
+    if (value != replaced_before + 4) begin
+      fail($sformatf("HINTS_REPLACED went from %0d to %0d over four reused live IDs", replaced_before, value));
+    end
+    hinted.delete();
+  endtask
+
   task automatic test_pressure();
     int previous;
     logic [35:0] address;
@@ -2636,6 +2777,10 @@ module frs_tb;
     end
     wait_cycles(2000);
     drain(300, 30000, "twelve misses");
+
+    // Hint IDs of the load above are dead once their lifetimes of up to 40 units have passed
+    wait_cycles(64 * 44);
+    open_entry_rules();
     check_counters("pressure");
   endtask
 
