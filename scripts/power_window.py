@@ -184,14 +184,16 @@ def judge(args):
     for workload in ("idle", "partial"):
         ratio = 100.0 * cells[workload] / cells["full_load"]
         note = f"{cells[workload]:.3f} of {cells['full_load']:.3f} mW"
-        if not runs[workload][1] or not runs["full_load"][1]:
+        # A workload whose bench failed may not have run as specified, so its activity counts for nothing.
+        benches_pass = runs[workload][1] and runs["full_load"][1]
+        if not benches_pass:
             note += "; bench failed in a run"
         status |= record(args.out, f"{workload}_power", f"{ratio:.1f}%", f"<= {TARGETS[workload]:.0f}%",
-                         ratio <= TARGETS[workload], note)
+                         ratio <= TARGETS[workload] and benches_pass, note)
     idle_enables = sum(count + unknown for count, unknown in runs["idle"][0].values())
     busy = [name for name, (count, unknown) in runs["idle"][0].items() if count or unknown]
     status |= record(args.out, "idle_sram_enables", f"{idle_enables} enabled cycles", "0",
-                     idle_enables == 0, ("macros " + " ".join(busy)) if busy else f"{len(runs['idle'][0])} macros counted")
+                     idle_enables == 0 and runs["idle"][1], ("macros " + " ".join(busy)) if busy else f"{len(runs['idle'][0])} macros counted")
     return status
 
 

@@ -25,7 +25,8 @@ def main():
     buffers = {}
     for role in ("output", "source"):
         driver = netlist.drivers.get(case[role])
-        if driver is None or not netlist.instances[driver[0]][0].startswith("BUF"):
+        # Hold repair may have swapped an output buffer for a delay cell (HB*), which has the same pins.
+        if driver is None or not netlist.instances[driver[0]][0].startswith(("BUF", "HB")):
             print(f"port {case[role]} is not driven by an output buffer")
             return 1
         buffers[role] = driver[0]
