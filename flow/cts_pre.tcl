@@ -19,8 +19,10 @@ foreach inst [$block getInsts] {
 # The SRAMs are taken off the clock while the tree is built, so that it is balanced on the
 # registers alone. The tree stage hangs them back on ahead of their input registers.
 # A bank gate that clocks only its SRAM is first moved beside the SRAM's clock pin, because the
-# placer leaves it by its enable flop, over 200 um away for some banks.
+# placer leaves it by its enable flop, over 200 um away for some banks. It is made SLVT like
+# the rest of the SRAM's clock feed.
 set ::sram_clock_drivers {}
+set bank_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -45,6 +47,7 @@ foreach inst [$block getInsts] {
     }
     $driver setLocation $gate_x [expr {$pin_y - round(2.0 * $dbu)}]
     $driver setPlacementStatus PLACED
+    $driver swapMaster $bank_gate_master
   }
   $clock_pin disconnect
 }
