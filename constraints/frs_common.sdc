@@ -9,8 +9,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # DRIVERS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk ring_clk}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The hand-off's timing views are written without driving cells, so that the clock port's driver
+# is not counted into every arc of the model.
+if {![info exists ::env(HANDOFF_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk ring_clk}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
 
 # LOADS
 set_load 10 [get_ports -filter "direction == output" flash_*]
