@@ -905,7 +905,9 @@ The floorplan follows the data flow from the south edge, where every wide
 interface enters in the order of the controller's datapath spine.
 
 * The eight banks stand in one row along the north edge, in mirrored pairs
-  whose pin edges face a 13.5 um channel. A pair is 2 x 33.25 um plus its
+  whose pin edges face a 13.5 um channel. Every bank is also flipped upside
+  down, because the clock pin lies at the top of the pin edge and its feed
+  comes up from the logic south of the corridor. A pair is 2 x 33.25 um plus its
   channel, 80 um, so the row takes 320 um from the east end. Each channel is
   a soft placement blockage and holds its pair's write data fanout and read
   data select.

@@ -80,7 +80,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE          = $(SDC_FILE)
 
 # TIMING REPAIR
-export HOLD_SLACK_MARGIN      = 10
+# Sign-off's extraction gives the SRAM clock feeds less delay than the flow's, so paths out of an
+# SRAM that leads its registers lose up to 12 ps of hold at SS between the two. The margin covers it.
+export HOLD_SLACK_MARGIN      = 20
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/global_route_pre.tcl

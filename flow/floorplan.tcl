@@ -47,7 +47,8 @@ proc add_blockage {llx lly urx ury} {
 # BANK ROW
 # Banks stand in pairs from the east end, flush with the north edge. The west bank of a
 # pair is mirrored so that both pin edges face the channel between them. Pairs abut
-# back to back.
+# back to back. Every bank is also flipped upside down, because its clock pin lies at the
+# top of its pin edge and its clock feed comes up from the logic south of the corridor.
 set channel_width 13.5
 lassign [master_size [lindex $banks 0]] bank_width bank_height
 set row_y [snap_down [expr {$core_ury - $bank_height}] $core_lly $row_height]
@@ -55,8 +56,8 @@ set pair_east $core_urx
 foreach {east_bank west_bank} $banks {
   set east_x [snap_down [expr {$pair_east - $bank_width}] $core_llx $site_width]
   set west_x [snap_down [expr {$east_x - $channel_width - $bank_width}] $core_llx $site_width]
-  place_macro -macro_name $east_bank -location [list $east_x $row_y] -orientation R0 -exact
-  place_macro -macro_name $west_bank -location [list $west_x $row_y] -orientation MY -exact
+  place_macro -macro_name $east_bank -location [list $east_x $row_y] -orientation MX -exact
+  place_macro -macro_name $west_bank -location [list $west_x $row_y] -orientation R180 -exact
 
   # The placer keeps out of the channel, and buffers and repair may still use it.
   set channel [add_blockage [expr {$west_x + $bank_width}] $row_y $east_x $core_ury]

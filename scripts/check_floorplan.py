@@ -16,6 +16,9 @@ TARGET_UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 2.0
 ASPECT = 2.5
 CHANNEL_RANGE = (12.0, 15.0)
+# A bank counts as flush with the north edge within one row, plus the move of up to one M4 track
+# pitch that puts its pins on the tracks.
+FLUSH_UM = 0.27 + 0.048
 CHAIN_COUNT = 8
 
 
@@ -182,13 +185,13 @@ def check_macros(report, design, lefs, core):
 
     flush = abs(banks[0][4] - core[2]) < 0.06 if banks else False
     one_row = len(banks) == 8 and len({round(b[3], 3) for b in banks}) == 1 and \
-        all(core[3] - b[5] < 0.27 for b in banks)
+        all(core[3] - b[5] < FLUSH_UM for b in banks)
     report.item("bank row", one_row and flush,
                 f"{len(banks)} banks, y {sorted({round(b[3], 2) for b in banks})}, "
                 f"east edge {banks[0][4] if banks else 0:.2f} of {core[2]:.2f}")
 
     orientations = [b[1] for b in banks]
-    expected = ["N", "FN"] * 4
+    expected = ["FS", "S"] * 4
     report.item("bank orientation", orientations == expected, " ".join(orientations) + " from the east")
 
     channels = [banks[i][2] - banks[i + 1][4] for i in range(0, len(banks) - 1, 2)]
