@@ -41,15 +41,15 @@ $(SYNTH_DIR)/frs.v: $(SYNTH_DIR)/inputs.sum
 # The checker refuses paths through symbolic links and inputs in its working folder, so the job runs in the
 # resolved folder with its inputs one level below.
 EQ_NETLIST ?= $(SYNTH_DIR)/frs.v
-EQ_DIR = $(shell realpath -m $(SYNTH_DIR))/eqcheck
+EQ_DIR = $(shell realpath -m $(SYNTH_DIR))/equivalence
 EQ_BUDGET_S ?= 3600
 EQ_THREADS ?= 4
 comma = ,
 empty =
 space = $(empty) $(empty)
 
-.PHONY: eqcheck
-eqcheck: $(EQ_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top frs $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
