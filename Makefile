@@ -23,7 +23,7 @@ include tools/tools.mk
 include scripts/checks.mk
 -include model/murphi/murphi.mk
 
-.PHONY: power-sources test ci lint bench-signoff eqcheck-placed early check-floorplan check-trace signoff clean
+.PHONY: power-sources test ci lint bench-signoff equivalence-placed early check-floorplan check-trace signoff clean
 
 # CI ENTRY
 # The steps run in order: the layout checks read what place leaves in build/flow.
@@ -36,7 +36,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) place-checks
 	$(MAKE) place-checks-reject
-	$(MAKE) eqcheck-placed
+	$(MAKE) equivalence-placed
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
@@ -54,8 +54,8 @@ check-trace:
 	for log in $$logs; do echo "$$log"; python3 model/check_trace.py "$$log" || exit 1; done
 
 # LAYOUT CHECKS
-eqcheck-placed:
-	$(MAKE) eqcheck EQ_NETLIST=$(BUILD)/flow/placed.v
+equivalence-placed:
+	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/flow/placed.v
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/placed.def --out $(BUILD)/signoff_early
