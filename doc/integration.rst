@@ -257,7 +257,37 @@ figure that rests on it is marked as one.
 Hand-off
 --------
 
-The hand-off contains the GDS, LEF, Liberty views for the slow and fast
-corners, the netlist, SPEF, the SDC for each mode, the pin order given here,
-and the power and IR reports. Figures that rest on the SRAMs' typical-only or
-abstract models are marked as estimates.
+``make handoff`` writes the hand-off into ``build/handoff`` from the routed
+layout and the last full sign-off run. It holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - frs.gds, frs.def, frs.v
+     - layout, final DEF and final netlist
+   * - frs.lef
+     - abstract with signal pins on M4 and M5, VDD and VSS on M9, and
+       obstructions up to M9
+   * - frs_slow.lib, frs_fast.lib
+     - timing views of mode func at SS and FF, each written with its own
+       corner alone and without the ports' driving cells
+   * - frs.spef
+     - parasitics extracted from the final layout
+   * - frs_func.sdc, frs_shift.sdc
+     - the mode constraints, flattened, with scan enable held low in func
+   * - pin_order.csv
+     - every signal pin with its edge, position along the edge and layer
+   * - power_ir.json, power_instances.tsv, ir_*.log, ir_*_voltage.csv
+     - power and static drop from sign-off
+   * - MANIFEST.txt
+     - the files with their sizes, and whether the power and drop reports
+       belong to this DEF
+
+The make step checks that the abstract's signal pins equal the netlist's
+ports, that its size equals the die and that it has both supply pins, and
+that every clock-to-output arc of the fast view is faster than the slow one.
+The SRAM arcs in the timing views, the power and the drop rest on the SRAMs'
+typical-only models and are estimates.
