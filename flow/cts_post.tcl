@@ -91,7 +91,7 @@ proc tap_buffer {net master} {
     return [dict get $::sram_clock_taps [$net getName]]
   }
   set index [dict size $::sram_clock_taps]
-  set buffer [odb::dbInst_create $block $master sram_clock_tap_$index]
+  set buffer [odb::dbInst_create $block $master sram_clock_tap_buffer_$index]
   set output [odb::dbNet_create $block sram_clock_tap_$index]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
@@ -122,7 +122,7 @@ proc build_feed {tap x y name master spacing} {
       set buffer_x $x
       set buffer_y [expr {$start_y + ($y > $start_y ? 1 : -1) * ($along - $across)}]
     }
-    set buffer [odb::dbInst_create $block $master ${name}_$step]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer_$step]
     set output [odb::dbNet_create $block ${name}_$step]
     [$buffer findITerm A] connect $from
     [$buffer findITerm Y] connect $output
