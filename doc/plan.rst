@@ -859,7 +859,9 @@ RTL freeze
 The RTL is frozen at commit b83c504, after the first full sign-off run called
 for no further RTL change: its failures were constraints, the bench's mutant
 count and the run record. The frozen RTL synthesizes to 94,346 cells (94,272
-logic cells), 21,859 flops and ten macros. Later RTL changes need a reason
+logic cells), 21,859 flops and ten macros. With the crossing bounds that
+name their launching registers it gives 95,188 cells and 3,540 clock gates
+(``signoff-3``), with the RTL unchanged. Later RTL changes need a reason
 from a report, a review or a failing test.
 
 Floorplan and clocking

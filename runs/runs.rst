@@ -6,23 +6,32 @@ Each row is a run of the flow on the RTL of its commit. Slack is setup at the sl
 stage reached, with ideal clocks before the tree. Hold, overflow and DRC counts come only from a
 routed run, so they are blank until then.
 
-=========  ==============  ===========  ===========  ====  ========  ===  ==================================
-run        stage reached   WNS (ps)     TNS (ns)     hold  overflow  DRC  area
-=========  ==============  ===========  ===========  ====  ========  ===  ==================================
-synth-1    synthesis       -507 (a)     -2,670 (a)                        123,532 cells, 42,190 um2
-synth-2    synthesis                                                      94,354 cells, 38,143 um2
-place-1    global place    -76 (b)      -98.7                             415.8 x 166.3 um die, 62% utilized
-place-2    global place    -26 (b)      -0.16                             444.2 x 177.7 um die, 54% utilized
-synth-3    synthesis                                                      93,350 cells, 38,042 um2
-place-3    global place    -54 (b)      -0.25                             444.2 x 177.7 um die, 54% utilized
-synth-4    synthesis                                                      94,701 cells, 38,170 um2
-place-4    global place    -24          -0.065                            444.2 x 177.7 um die, 54% utilized
-synth-5    synthesis                                                      94,356 cells
-route-1    GDS             +65.6        0            +7.0  0 (c)     0    42,913 um2, 56% utilized
-signoff-1  full sign-off   +80 (d)      0 (d)        +8.9  0         0    same layout as route-1
-route-2    GDS             +24.7        0            +9.8  0 (c)     0    42,951 um2, 56% utilized
-route-3    GDS             +30.8        0            +9.5  0 (c)     0    43,546 um2, 57% utilized
-=========  ==============  ===========  ===========  ====  ========  ===  ==================================
+===========  ==============  ===========  ===========  =====  ========  ===  ==================================
+run          stage reached   WNS (ps)     TNS (ns)     hold   overflow  DRC  area
+===========  ==============  ===========  ===========  =====  ========  ===  ==================================
+synth-1      synthesis       -507 (a)     -2,670 (a)                         123,532 cells, 42,190 um2
+synth-2      synthesis                                                       94,354 cells, 38,143 um2
+place-1      global place    -76 (b)      -98.7                              415.8 x 166.3 um die, 62% utilized
+place-2      global place    -26 (b)      -0.16                              444.2 x 177.7 um die, 54% utilized
+synth-3      synthesis                                                       93,350 cells, 38,042 um2
+place-3      global place    -54 (b)      -0.25                              444.2 x 177.7 um die, 54% utilized
+synth-4      synthesis                                                       94,701 cells, 38,170 um2
+place-4      global place    -24          -0.065                             444.2 x 177.7 um die, 54% utilized
+synth-5      synthesis                                                       94,356 cells
+route-1      GDS             +65.6        0            +7.0   0 (c)     0    42,913 um2, 56% utilized
+signoff-1    full sign-off   +80 (d)      0 (d)        +8.9   0         0    same layout as route-1
+route-2      GDS             +24.7        0            +9.8   0 (c)     0    42,951 um2, 56% utilized
+route-3      GDS             +30.8        0            +9.5   0 (c)     0    43,546 um2, 57% utilized (e)
+synth-6      synthesis                                                       122,879 cells, 46 clock gates (e)
+route-4      GDS             +29.0        0            +6.6   0 (c)     0    43,506 um2, 57% utilized (e)
+signoff-2    full sign-off   -770 (d)     -0.77 (d)    +4.2   0         0    same layout as route-4
+synth-7      synthesis                                                       95,198 cells, 3,540 clock gates
+route-5      GDS             +63.3        0            +8.1   0 (c)     0    42,957 um2, 56% utilized
+route-6      GDS             +32.9        0            +10.4  0 (c)     0    43,117 um2, 57% utilized
+route-7      GDS             +46.6        0            +12.0  0 (c)     0    43,252 um2, 57% utilized
+route-8      GDS             +46.6        0            +12.0  0 (c)     0    43,252 um2, 57% utilized
+signoff-3    full sign-off   +59 (d)      0 (d)        +10.1  0         0    same layout as route-8
+===========  ==============  ===========  ===========  =====  ========  ===  ==================================
 
 (a) Synthesis timing by ideal clocks and wires by fan-out, before any buffering; one unbuffered
 net of 129 loads made most of it.
@@ -32,14 +41,21 @@ into the first core flop of chain 0 at -89 to -103 ps, and in place-1 scan enabl
 flops at -648 ps. Both are shift-only paths that the flow timed as functional crossings while
 scan enable was free; the constraints now leave them to mode shift.
 
-(c) Global route ends with 19 to 54 gcell edges over their adjusted capacity, none short of
+(c) Global route ends with 13 to 54 gcell edges over their adjusted capacity, none short of
 tracks; the detailed router leaves no violation.
 
-(d) Mode func at SS from sign-off's own extraction; shift missed by 3.35 ns on one path.
+(d) Mode func at SS from sign-off's own extraction, and hold at its worst corner (FF). In
+``signoff-1`` shift missed by 3.35 ns on one path; in ``signoff-2`` the miss is the unbounded
+lockup-latch hop.
+
+(e) From ``route-3`` to ``route-4`` the netlist had lost its register-level clock gates to the
+form of the crossing bounds (``signoff_second.rst``).
 
 ``synth-4`` and ``place-4`` carry the fixes of four faults that the testbench found (admission
 count, refresh slot, pick replacement, expired picks). Their worst paths are the channel
 arbiters' credit counters (-24 ps).
 
 Records: ``synth_entries.rst`` (synth-1, synth-2), ``place_trial.rst`` (place-1 to place-3),
-``route_first.rst`` (route-1 to route-3), ``signoff_first.rst`` (signoff-1).
+``route_first.rst`` (route-1 to route-3), ``signoff_first.rst`` (signoff-1),
+``signoff_second.rst`` (synth-6, route-4, signoff-2, synth-7, signoff-3) and ``sram_clock.rst``
+(the SRAM clock feeds, route-5 to route-7).
