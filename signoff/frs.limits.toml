@@ -99,3 +99,9 @@ min = 32.0
 [[goal]]
 figure = "bench_hit_first_beat_cycles"
 max = 5.0
+
+# OUTLINE
+# Fixed at RTL freeze: 444.15 x 177.66 um, 5:2 at 53% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 78908.0
