@@ -82,5 +82,41 @@ signoff: final
 	$(MAKE) own-checks-bad || status=1; \
 	exit $$status
 
+# CLOCK INSERTION
+# The clock arrival at the port registers and at every register of each clock, from the final netlist
+# and sign-off's extraction, one corner a session.
+INSERTION_DIR      ?= $(BUILD)/clock_insertion
+INSERTION_NETLIST  ?= $(LAYOUT_WORK)/final.v
+INSERTION_SPEF_DIR ?= $(BUILD)/signoff/parasitics
+INSERTION_LIBS_SS   = $(SYNTH_LIBS)
+INSERTION_LIBS_FF   = $(subst _SS_,_FF_,$(SYNTH_CELL_LIBS)) $(SYNTH_MACRO_LIBS)
+
+.PHONY: clock-insertion pin-table
+clock-insertion: $(INSERTION_DIR)/clock_insertion_SS.txt $(INSERTION_DIR)/clock_insertion_FF.txt
+
+$(INSERTION_DIR)/clock_insertion_%.txt: scripts/clock_insertion.tcl $(wildcard constraints/*.sdc) \
+                                        $(INSERTION_NETLIST) $(INSERTION_SPEF_DIR)/%.spef
+	mkdir -p $(@D)
+	INSERTION_CORNER=$* INSERTION_LIBS="$(INSERTION_LIBS_$*)" INSERTION_NETLIST=$(INSERTION_NETLIST) \
+	  INSERTION_SPEF=$(INSERTION_SPEF_DIR)/$*.spef INSERTION_SDC=constraints/frs_func.sdc INSERTION_REPORT=$@ \
+	  sta -no_init -exit -threads 2 scripts/clock_insertion.tcl > $(INSERTION_DIR)/clock_insertion_$*.log 2>&1
+
+# The pin table of the integration notes, from the final DEF.
+pin-table:
+	python3 scripts/pin_table.py $(LAYOUT_WORK)/final.def
+
+# README PICTURE
+# The die with its cell density, the macros by role and the pin groups, drawn from the final DEF. The
+# picture in doc/images is written by this target.
+PICTURE_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS    = $(PICTURE_LEF_DIR)/asap7_tech_1x_201209.lef \
+                  $(wildcard $(PICTURE_LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) \
+                  $(PICTURE_LEF_DIR)/fakeram7_256x256.lef $(PICTURE_LEF_DIR)/fakeram_256x64.lef
+
+.PHONY: picture
+picture: $(LAYOUT_RESULTS)/6_final.def
+	python3 scripts/layout_picture.py --def $(LAYOUT_WORK)/final.def --lef $(PICTURE_LEFS) \
+	  --output doc/images/frs_final.png --width 900
+
 clean:
 	rm -rf $(BUILD)/*
