@@ -267,10 +267,10 @@ set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC_FILE)
 
 # TIMING REPAIR
-# The HB delay cells fall under the small-cell pattern of DONT_USE_CELLS. Hold repair may use
-# them, because they give more delay for their area than buffers.
-unset_dont_use [get_lib_cells */HB*]
+# Setup only. Hold is repaired after detailed routing, on the extracted design.
 estimate_parasitics -placement
-repair_timing_helper
+source [file join [file dirname [info script]] scan_hops.tcl]
+scan_hop_report "before repair" 20
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose

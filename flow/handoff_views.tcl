@@ -138,8 +138,9 @@ foreach corner $corners {
 
 # ROUTED DESIGN
 read_db $::env(RESULTS_DIR)/6_final.odb
+# Each corner takes sign-off's extraction of the final layout.
 foreach corner $corners {
-  read_spef -corner $corner $output/frs.spef
+  read_spef -corner $corner $output/frs_[dict get {slow SS fast FF} $corner].spef
 }
 
 # CONSTRAINTS

@@ -84,12 +84,58 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr ring_next $take
 }
 
+# CLOCK CLUSTERS
+# A hop between flops on different clock gates, or on far leaves of one gate, sees the skew
+# between them and takes hold buffers. Core flops are therefore walked in clusters: the flops of
+# one gate, cut in halves along their longer side until a cluster holds at most cluster_size, about
+# what one leaf of the tree will clock.
+set cluster_size 16
+
+proc split_cluster {members size} {
+  if {[llength $members] <= $size} {
+    return [list $members]
+  }
+  set xs [lsort -real [lmap entry $members {lindex $entry 1}]]
+  set ys [lsort -real [lmap entry $members {lindex $entry 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set members [lsort -real -index $axis $members]
+  set half [expr {[llength $members] / 2}]
+  return [concat [split_cluster [lrange $members 0 [expr {$half - 1}]] $size] \
+            [split_cluster [lrange $members $half end] $size]]
+}
+
+set gates [dict create]
+foreach entry $core_flops {
+  dict lappend gates [[[[lindex $entry 0] findITerm CLK] getNet] getName] $entry
+}
+set clustered {}
+set cluster_id 0
+dict for {gate members} $gates {
+  foreach cluster [split_cluster $members $cluster_size] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $cluster {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set center_x [expr {$sum_x / [llength $cluster]}]
+    set center_y [expr {$sum_y / [llength $cluster]}]
+    foreach entry $cluster {
+      lappend clustered [list {*}$entry $cluster_id $center_x $center_y]
+    }
+    incr cluster_id
+  }
+}
+utl::info FLW 931 "scan order: [llength $core_flops] core flops on [dict size $gates] clock nets in $cluster_id clusters"
+
 # CORE BANDS
-# Core flops are dealt into horizontal bands, one a chain, south to north. A band is
-# walked in an even number of lanes, east and back west, so that its chain starts and
-# ends near the scan pins on the west edge.
+# Clusters are dealt into horizontal bands, one a chain, south to north by their centres, and a
+# cluster stays whole except where a band ends. A band is walked in an even number of lanes, east
+# and back west, so that its chain starts and ends near the scan pins on the west edge. Within a
+# lane the clusters go by their centres and the flops of a cluster by their own place.
 set lane_height 4.32
-set core_flops [lsort -real -index 2 $core_flops]
+set core_flops [lsort -integer -index 3 $clustered]
+set core_flops [lsort -real -index 5 $core_flops]
 set core_next 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set band [lrange $core_flops $core_next [expr {$core_next + $quota($chain) - 1}]]
@@ -98,16 +144,30 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[llength $band] == 0} {
     continue
   }
-  set band_height [expr {[lindex $band end 2] - [lindex $band 0 2]}]
+  set band_height [expr {[lindex $band end 5] - [lindex $band 0 5]}]
   set lanes [expr {2 * max(1, round($band_height / (2 * $lane_height)))}]
   set lane_size [expr {int(ceil([llength $band] / double($lanes)))}]
-  for {set lane 0} {$lane < $lanes} {incr lane} {
-    set members [lrange $band [expr {$lane * $lane_size}] [expr {($lane + 1) * $lane_size - 1}]]
-    if {$lane % 2 == 0} {
-      lappend body($chain) {*}[lsort -real -increasing -index 1 $members]
-    } else {
-      lappend body($chain) {*}[lsort -real -decreasing -index 1 $members]
+  set lane_of [dict create]
+  set count 0
+  foreach entry $band {
+    set cluster [lindex $entry 3]
+    if {![dict exists $lane_of $cluster]} {
+      dict set lane_of $cluster [expr {min($lanes - 1, $count / $lane_size)}]
     }
+    incr count
+  }
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set members {}
+    foreach entry $band {
+      if {[dict get $lane_of [lindex $entry 3]] == $lane} {
+        lappend members $entry
+      }
+    }
+    set direction [expr {$lane % 2 == 0 ? "-increasing" : "-decreasing"}]
+    set members [lsort -real $direction -index 1 $members]
+    set members [lsort -integer -index 3 $members]
+    set members [lsort -real $direction -index 4 $members]
+    lappend body($chain) {*}$members
   }
 
   # A chain never ends on the first stage of a synchronizer, whose output goes metastable.

@@ -1,0 +1,105 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(HOLD_ECO_INPUT) 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set margin $::env(HOLD_ECO_MARGIN)
+set spef $::env(RESULTS_DIR)/[file rootname $::env(HOLD_ECO_INPUT)].spef
+
+# PARASITICS
+# The technology LEF gives the cuts no resistance. They get the kit's values per cut, those of the
+# platform's RC settings, so that the extraction reads the routed design as sign-off does.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+
+# The constraints are read again once the parasitics are in, as sign-off reads them, because the
+# port budgets count from the mean clock arrival of the extracted tree.
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(TREE_SDC_FILE)
+}
+
+extract_routed $spef
+puts "HOLD BEFORE REPAIR"
+report_worst_slack -min
+report_tns -min
+report_check_types -min_delay -violators
+
+# The HB delay cells fall under the small-cell pattern of DONT_USE_CELLS. Hold repair may use them,
+# because they give more delay for their area than buffers.
+unset_dont_use [get_lib_cells */HB*]
+
+# REPAIR ROUNDS
+# Only the ends that miss the margin on the extracted design are repaired (HOLD_ECO_MARGIN in
+# flow/config.mk). HOLD_ECO_ARGS holds the router's own options for that, if it has any. The new
+# wires move some ends again, so the design is extracted after each round, and another round
+# follows while an end misses the margin.
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {[worst_slack -min] >= $margin} {
+    break
+  }
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $margin {*}$::env(HOLD_ECO_ARGS)
+
+  # Cells that were there before stay where they stand. New cells are legalized around them.
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] && ![[$inst getMaster] isBlock]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Every net on a new, resized or moved cell loses its wires and is routed again.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+  utl::info FLW 970 "hold repair round $round: $added cells added, [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_hold_drc.rpt -verbose 1
+  global_connect
+  extract_routed $spef
+  utl::info FLW 971 "hold repair round $round: worst hold slack [format %.2f [worst_slack -min]] ps"
+}
+
+# CHECK
+puts "HOLD AFTER REPAIR"
+report_worst_slack -min
+report_tns -min
+report_worst_slack -max
+report_tns -max
+orfs_write_db $::env(RESULTS_DIR)/$::env(HOLD_ECO_OUTPUT)
