@@ -7,7 +7,7 @@ HANDOFF_SIGNOFF ?= build/signoff
 
 HANDOFF_OUTPUT = $(abspath $(HANDOFF_DIR))
 HANDOFF_INPUTS = flow/handoff_views.tcl $(wildcard constraints/*.sdc) \
-                 $(LAYOUT_RESULTS)/6_final.odb $(HANDOFF_DIR)/frs.spef
+                 $(LAYOUT_RESULTS)/6_final.odb $(HANDOFF_DIR)/frs_SS.spef $(HANDOFF_DIR)/frs_FF.spef
 HANDOFF_VIEWS  = $(ORFS_LAYOUT) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) \
                  LOG_DIR=$(HANDOFF_OUTPUT)/logs HANDOFF_DIR=$(HANDOFF_OUTPUT)
 
@@ -15,7 +15,10 @@ define HANDOFF_CONTENTS
 frs.gds               Layout, merged with the cells' and SRAMs' GDS
 frs.def               Final DEF
 frs.v                 Final netlist
-frs.spef              Parasitics extracted from the final layout
+frs_SS.spef           Parasitics of the final layout, sign-off's extraction, slow corner
+frs_FF.spef           Parasitics of the final layout, sign-off's extraction, fast corner
+frs_TT.spef           Parasitics of the final layout, sign-off's extraction, typical corner
+frs_router.spef       Parasitics of the final layout, the router's own extraction, for comparison
 frs.lef               Abstract, signal pins on M1 to M7, supply pins on M9
 frs_func.sdc          Mode func, flattened, with scan enable held low
 frs_shift.sdc         Mode shift, flattened
@@ -29,7 +32,8 @@ ir_VSS.log            Static drop on VSS (estimate)
 ir_VDD_voltage.csv    Voltage map of VDD (estimate)
 ir_VSS_voltage.csv    Voltage map of VSS (estimate)
 endef
-HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,frs.gds frs.def frs.v frs.spef frs.lef frs_func.sdc frs_shift.sdc \
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,frs.gds frs.def frs.v frs_SS.spef frs_FF.spef frs_TT.spef \
+                  frs_router.spef frs.lef frs_func.sdc frs_shift.sdc \
                   frs_slow.lib frs_fast.lib pin_order.csv power_instances.tsv power_ir.json \
                   ir_VDD.log ir_VSS.log ir_VDD_voltage.csv ir_VSS_voltage.csv)
 
@@ -42,7 +46,10 @@ $(HANDOFF_DIR)/logs:
 # LAYOUT COPIES
 # The DEF is copied on the database's date. The layout's own rule for the DEF would rebuild the
 # layout whenever its inputs changed.
-$(addprefix $(HANDOFF_DIR)/,frs.gds frs.v frs.spef): $(HANDOFF_DIR)/frs.%: $(LAYOUT_RESULTS)/6_final.% | $(HANDOFF_DIR)/logs
+$(addprefix $(HANDOFF_DIR)/,frs.gds frs.v): $(HANDOFF_DIR)/frs.%: $(LAYOUT_RESULTS)/6_final.% | $(HANDOFF_DIR)/logs
+	cp $< $@
+
+$(HANDOFF_DIR)/frs_router.spef: $(LAYOUT_RESULTS)/6_final.spef | $(HANDOFF_DIR)/logs
 	cp $< $@
 
 $(HANDOFF_DIR)/frs.def: $(LAYOUT_RESULTS)/6_final.odb | $(HANDOFF_DIR)/logs
@@ -62,6 +69,11 @@ $(HANDOFF_DIR)/pin_order.csv: $(HANDOFF_DIR)/frs.def scripts/pin_order.py
 	python3 scripts/pin_order.py $< $@ > $(HANDOFF_DIR)/logs/pin_order.log
 
 # SIGN-OFF REPORTS
+# Sign-off extracts the final layout afresh and writes one file a corner. The kit has one set of
+# extraction rules, so the three files are the same extraction.
+$(HANDOFF_DIR)/frs_%.spef: $(HANDOFF_SIGNOFF)/parasitics/%.spef | $(HANDOFF_DIR)/logs
+	cp $< $@
+
 $(HANDOFF_DIR)/power_instances.tsv: $(HANDOFF_SIGNOFF)/power/instances.tsv | $(HANDOFF_DIR)/logs
 	cp $< $@
 

@@ -12,11 +12,12 @@ LAYOUT_THREADS ?= 8
 LAYOUT_RESULTS = $(abspath $(LAYOUT_WORK))/results/asap7/frs/base
 LAYOUT_REPORTS = $(abspath $(LAYOUT_WORK))/reports/asap7/frs/base
 LAYOUT_LOGS    = $(abspath $(LAYOUT_WORK))/logs/asap7/frs/base
-ROUTE_HOOKS    = flow/cts_pre.tcl flow/cts_post.tcl flow/global_route_pre.tcl
+ROUTE_HOOKS    = flow/cts_pre.tcl flow/cts_post.tcl flow/scan_hops.tcl flow/global_route_pre.tcl flow/hold_eco.tcl
 FINAL_HOOKS    = flow/final_pre.tcl flow/final_post.tcl flow/final_picture.tcl flow/stage_report.tcl \
                  flow/layout_report.tcl flow/sram_clock.tcl
 LAYOUT_INPUTS  = $(LAYOUT_NETLIST) $(LAYOUT_SDC) \
-                 $(filter-out $(ROUTE_HOOKS) $(FINAL_HOOKS),$(wildcard constraints/*.sdc flow/*.tcl flow/config.mk))
+                 $(filter-out $(ROUTE_HOOKS) $(FINAL_HOOKS) flow/handoff_views.tcl, \
+                   $(wildcard constraints/*.sdc flow/*.tcl flow/config.mk))
 
 # Synthesis is not redone here: the netlist and SDC are copied in and marked as made.
 ORFS_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -100,7 +101,7 @@ global-route: $(LAYOUT_RESULTS)/5_1_grt.odb
 route: $(LAYOUT_RESULTS)/5_2_route.odb
 final: $(LAYOUT_WORK)/final.png
 
-$(eval $(call content_sum_rule,$(LAYOUT_WORK)/cts_hooks.sum,flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl))
+$(eval $(call content_sum_rule,$(LAYOUT_WORK)/cts_hooks.sum,flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl flow/scan_hops.tcl))
 $(eval $(call content_sum_rule,$(LAYOUT_WORK)/global_route_hooks.sum,flow/global_route_pre.tcl))
 $(eval $(call content_sum_rule,$(LAYOUT_WORK)/final_hooks.sum,flow/final_pre.tcl flow/final_post.tcl $(REPORT_HOOKS)))
 $(eval $(call content_sum_rule,$(LAYOUT_WORK)/picture_hooks.sum,flow/final_picture.tcl))
@@ -116,10 +117,25 @@ $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_WORK)/global
 	$(STAGE_REPORT) RUN_LOG_NAME_STEM=5_1_grt_report REPORT_DB=5_1_grt.odb REPORT_SDC=5_1_grt.sdc REPORT_PARASITICS=global_routing
 	{ grep -i -E "overflow" $(LAYOUT_LOGS)/5_1_grt.log; cat $(LAYOUT_LOGS)/5_1_grt_report.log; } > $(LAYOUT_WORK)/global_route_report.log
 
-$(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
+# Detailed routing leaves 5_2_route_base.odb. The hold repair on its extracted parasitics then
+# writes 5_2_route.odb, which the later stages read. Without -hold_missed_only, laypnr's repair
+# also pads ends that already meet the margin: it added 2,647 cells where 495 mended every end
+# (hold-5 and hold-6).
+HOLD_ECO_ARGS ?= -hold_missed_only
+$(eval $(call content_sum_rule,$(LAYOUT_WORK)/hold_repair_hooks.sum,flow/hold_eco.tcl))
+
+$(LAYOUT_RESULTS)/5_2_route_base.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
 	$(ORFS_LAYOUT) do-5_2_route
+	mv $(LAYOUT_RESULTS)/5_2_route.odb $@
+
+$(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_2_route_base.odb $(LAYOUT_WORK)/hold_repair_hooks.sum
+	rm -f $@
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(abspath flow/hold_eco.tcl) RUN_LOG_NAME_STEM=5_2_route_hold \
+	  HOLD_ECO_INPUT=5_2_route_base.odb HOLD_ECO_OUTPUT=5_2_route.odb HOLD_ECO_ARGS='$(HOLD_ECO_ARGS)'
+	test -f $@
+	grep -A4 -E "HOLD (BEFORE|AFTER) REPAIR|FLW-097[01]" $(LAYOUT_LOGS)/5_2_route_hold.log > $(LAYOUT_WORK)/hold_repair_report.log
 	$(STAGE_REPORT) RUN_LOG_NAME_STEM=5_2_route_report REPORT_DB=5_2_route.odb REPORT_SDC=5_1_grt.sdc REPORT_PARASITICS=extraction
-	{ grep "DRT-0199" $(LAYOUT_LOGS)/5_2_route.log | tail -1; cat $(LAYOUT_LOGS)/5_2_route_report.log; } > $(LAYOUT_WORK)/route_report.log
+	{ for log in 5_2_route 5_2_route_hold; do grep "DRT-0199" $(LAYOUT_LOGS)/$$log.log | tail -1; done; cat $(LAYOUT_LOGS)/5_2_route_report.log; } > $(LAYOUT_WORK)/route_report.log
 
 # Fill cells, the final report, DEF, netlist and GDS. The flow's metal fill has no rules for this
 # platform, so its stage only copies the database.
