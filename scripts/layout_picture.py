@@ -265,7 +265,7 @@ def write_png(path, image):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--lef", nargs="+", action="extend", required=True, help="technology and cell LEFs")
     parser.add_argument("--output", required=True, help="PNG to write")
