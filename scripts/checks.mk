@@ -2,7 +2,7 @@
 CHECK_NETLIST       ?= build/flow/final.v
 CHECK_DEF           ?= build/flow/final.def
 CHECK_FLOORPLAN_DEF ?= build/flow/floorplan.def
-CHECK_SPEF          ?=
+CHECK_SPEF          ?= build/signoff/parasitics/SS.spef
 CHECK_DIR           ?= build/checks
 CHECK_BAD_DIR       ?= build/checks_bad
 
@@ -109,7 +109,8 @@ check-reset-x-bad:
 
 # POWER
 # Each workload runs twice: once to find the window that the bench marks, and once with activity written from
-# the window's start and the run stopped at its end.
+# the window's start and the run stopped at its end. Each timer report takes the same activity without and then
+# with the parasitics of CHECK_SPEF, and only the figures with parasitics are judged.
 POWER_WORK = $(CHECK_DIR)/power
 
 check-power: check-cells
@@ -131,12 +132,14 @@ check-power: check-cells
 	    --output $(POWER_WORK)/$$workload.pins.saif; \
 	  echo "$$workload (+test=$$test): window $$from to $$to ns, simulated in $$(( $$(date +%s) - start )) s"; \
 	done
+	start=$$(date +%s); \
 	for workload in $(POWER_WORKLOADS); do \
 	  SIGNOFF_MODE=1 POWER_LIBS="$(POWER_LIBS)" POWER_NETLIST=$(CHECK_NETLIST) POWER_SDC=constraints/frs_func.sdc \
 	    POWER_SPEF=$(CHECK_SPEF) POWER_WORK=$(POWER_WORK) POWER_WORKLOADS=$$workload \
 	    $(CHECK_TIMER) scripts/power_report.tcl > $(POWER_WORK)/$$workload.power.rpt 2>&1 & \
 	done; \
-	wait
+	wait; \
+	echo "timer reports in $$(( $$(date +%s) - start )) s"
 	$(CHECK_PYTHON) scripts/power_window.py judge --work $(POWER_WORK) --out $(CHECK_DIR)
 
 check-power-bad:

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Power of the idle and partial workloads against full load, from gate-level activity in the testbench's
-measurement windows, with the SRAM enable counts of the same runs."""
+"""Power of the idle and partial workloads against full load, with and without the layout's parasitics, from
+gate-level activity in the testbench's measurement windows, with the SRAM enable counts of the same runs."""
 
 import argparse
 import os
@@ -113,22 +113,53 @@ def pin_activity(args):
 
 # JUDGING
 
+VARIANTS = ("with_parasitics", "without_parasitics")
+TABLE_ROWS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+PARTS = (("Clock", "clock network"), ("Sequential", "registers"), ("Combinational", "combinational"),
+         ("Macro", "SRAMs (estimate)"))
+
+
 def read_power(path, workload):
-    text = open(path).read()
-    section = re.search(rf"^POWER REPORT {workload}\n(.*?)(?=^POWER REPORT|\Z)", text, re.M | re.S)
-    if section is None:
-        raise ValueError(f"no power report for {workload} in {path}")
-    groups = {}
-    for line in section.group(1).splitlines():
-        words = line.split()
-        if len(words) >= 5 and words[0] in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
-            try:
-                groups[words[0]] = float(words[4])
-            except ValueError:
-                pass
-    if "Total" not in groups or "Macro" not in groups:
-        raise ValueError(f"no Total and Macro rows for {workload} in {path}")
-    return groups
+    text = open(path, errors="replace").read()
+    reports = {}
+    for variant in VARIANTS:
+        section = re.search(rf"^POWER REPORT {workload} {variant}\n(.*?)(?=^POWER REPORT|^PARASITICS|\Z)",
+                            text, re.M | re.S)
+        if section is None:
+            continue
+        table = {}
+        parts = {}
+        for line in section.group(1).splitlines():
+            words = line.split()
+            if len(words) >= 5 and words[0] in TABLE_ROWS:
+                try:
+                    table[words[0]] = float(words[4])
+                except ValueError:
+                    pass
+            elif len(words) == 9 and words[:3] == ["BREAKDOWN", workload, variant]:
+                parts[words[3]] = [int(words[4])] + [float(word) for word in words[5:]]
+        if "Total" not in table or "Macro" not in table or len(parts) != len(PARTS):
+            raise ValueError(f"incomplete {variant.replace('_', ' ')} report for {workload} in {path}")
+
+        # Each part must add up to the timer's own group, or the legend of the breakdown would be wrong.
+        for group, _ in PARTS:
+            if abs(parts[group][4] - table[group]) > 1e-3 * table["Total"]:
+                raise ValueError(f"{workload} {variant}: {group} cells sum to {parts[group][4]:.4e} W against "
+                                 f"{table[group]:.4e} W in the timer's table")
+        reports[variant] = (table, parts)
+    failure = re.search(r"^PARASITICS FAIL (.*)", text, re.M)
+    reason = failure.group(1) if failure else ""
+    if "without_parasitics" not in reports:
+        raise ValueError(f"{workload}: {reason or 'no power report in ' + path}")
+    if "with_parasitics" not in reports and not reason:
+        reason = "the timer stopped before the report with parasitics"
+    return {"reports": reports,
+            "parasitics": reason,
+            "annotation": " ".join(re.findall(r"^PARASITICS (?!FAIL)(.*)", text, re.M)),
+            "steps": dict((name, int(seconds)) for name, seconds in re.findall(r"^STEP (.+) (\d+) s$", text, re.M)),
+            "cells": {(group, kind): int(count)
+                      for group, kind, count in re.findall(r"^CELLS (\w+) (\w+) (\d+)$", text, re.M)},
+            "clock_logic": " ".join(re.findall(r"^CLOCK LOGIC (.*)", text, re.M))}
 
 
 def read_run(work, workload):
@@ -145,14 +176,89 @@ def read_run(work, workload):
     return enables, verdict, first_error.group(0) if first_error else ""
 
 
+def cells_mw(report):
+    table = report[0]
+    return (table["Total"] - table["Macro"]) * 1e3
+
+
+def legend(power):
+    def counted(group, names):
+        found = []
+        for kind, one, many in names:
+            count = power["cells"].get((group, kind), 0)
+            if count:
+                found.append(f"{count} {one if count == 1 else many}")
+        return ", ".join(found) or "no cells"
+
+    clock = counted("Clock", (("clock_gate", "clock gate", "clock gates"), ("buffer", "buffer", "buffers"),
+                              ("inverter", "inverter", "inverters"),
+                              ("logic", f"other cell ({power['clock_logic']})",
+                               f"other cells ({power['clock_logic']})")))
+    registers = counted("Sequential", (("flop", "flop", "flops"), ("latch", "latch", "latches")))
+    other = counted("Combinational", (("buffer", "buffer", "buffers"), ("inverter", "inverter", "inverters"),
+                                      ("logic", "logic gate", "logic gates")))
+    sram = counted("Macro", (("sram", "fakeram macro", "fakeram macros"),))
+    return [
+        "The parts are the groups of the timer's report_power, and every part is checked against its table.",
+        f"  clock network: the cells that drive clock nets ({clock}), with the switching of those nets, the",
+        "    register clock pins' load included",
+        f"  registers: {registers}, with the internal energy of their own clock pins (no clock gates)",
+        f"  combinational: {other}",
+        f"  SRAMs: {sram}, whose Liberty views hold only the typical corner (0.7 V, 25 C), so their power is an",
+        "    estimate and the ratios leave it out",
+        "Nets driven from top-level ports (the roots of core_clk and ring_clk among them) belong to no cell and are",
+        "in no part. The timer gives the SRAMs no switching power, so their read data nets are in no part either.",
+    ]
+
+
+def breakdown(power):
+    lines = ["Power at SS by part, mW (internal, switching and leakage with parasitics; share of standard cells)",
+             f"{'workload':<10} {'part':<17} {'cells':>6} {'without':>8} {'with':>8} {'wires':>7} "
+             f"{'internal':>8} {'switch':>8} {'leakage':>8} {'share':>6}"]
+    for workload in WORKLOADS:
+        reports = power[workload]["reports"]
+        without = reports["without_parasitics"][1]
+        with_wires = reports["with_parasitics"][1] if "with_parasitics" in reports else None
+        cells_total = sum(with_wires[group][4] for group, _ in PARTS[:3]) if with_wires else None
+        for group, title in PARTS:
+            row = f"{workload:<10} {title:<17} {without[group][0]:6d} {without[group][4] * 1e3:8.3f} "
+            if with_wires:
+                _, internal, switching, leakage, total = with_wires[group]
+                share = f"{100.0 * total / cells_total:5.1f}%" if group != "Macro" else "-"
+                row += (f"{total * 1e3:8.3f} {(total - without[group][4]) * 1e3:+7.3f} {internal * 1e3:8.3f} "
+                        f"{switching * 1e3:8.3f} {leakage * 1e3:8.3f} {share:>6}")
+            else:
+                row += f"{'-':>8}"
+            lines.append(row)
+    lines.append("")
+    for workload in ("idle", "partial"):
+        ratios = []
+        for variant in VARIANTS:
+            report = power[workload]["reports"].get(variant)
+            full = power["full_load"]["reports"].get(variant)
+            if report and full:
+                ratios.append(f"{100.0 * cells_mw(report) / cells_mw(full):.1f}% {variant.replace('_', ' ')}")
+        lines.append(f"{workload} standard cells against full load: {', '.join(ratios)}")
+    lines += [""] + legend(power[WORKLOADS[0]])
+    return lines
+
+
+def judge_enables(args, runs):
+    idle_enables = sum(count + unknown for count, unknown in runs["idle"][0].values())
+    busy = [name for name, (count, unknown) in runs["idle"][0].items() if count or unknown]
+    return record(args.out, "idle_sram_enables", f"{idle_enables} enabled cycles", "0",
+                  idle_enables == 0 and runs["idle"][1],
+                  ("macros " + " ".join(busy)) if busy else f"{len(runs['idle'][0])} macros counted")
+
+
 def judge(args):
-    power = {}
     runs = {}
+    windows = {}
     problems = []
     for workload in WORKLOADS:
         try:
-            power[workload] = read_power(os.path.join(args.work, f"{workload}.power.rpt"), workload)
             runs[workload] = read_run(args.work, workload)
+            windows[workload] = open(os.path.join(args.work, f"{workload}.window")).read().split()
         except (OSError, ValueError) as error:
             problems.append(str(error))
     if problems:
@@ -160,41 +266,83 @@ def judge(args):
             print(f"power: {problem}")
         status = 1
         for name in ("idle_power", "partial_power", "idle_sram_enables"):
-            status |= record(args.out, name, "not measured", "see the power check", False, "runs incomplete")
+            status |= record(args.out, name, "not measured", "see the power check", False,
+                             f"runs incomplete; {problems[0]}")
         return status
 
-    # The macro figures come from the fakeram Liberty views and are estimates; the ratios leave them out.
-    print(f"{'workload':<10} {'window':>17} {'total mW':>9} {'macros mW':>9} {'cells mW':>9} {'ratio':>7}  bench")
-    cells = {workload: (power[workload]["Total"] - power[workload]["Macro"]) * 1e3 for workload in WORKLOADS}
-    for workload in WORKLOADS:
-        start, end = open(os.path.join(args.work, f"{workload}.window")).read().split()
-        ratio = 100.0 * cells[workload] / cells["full_load"]
-        enables, verdict, error = runs[workload]
-        print(f"{workload:<10} {start + '-' + end + ' ns':>17} {power[workload]['Total'] * 1e3:9.3f} "
-              f"{power[workload]['Macro'] * 1e3:9.3f} {cells[workload]:9.3f} {ratio:6.1f}%  "
-              f"{'pass' if verdict else 'FAIL ' + error}")
-
-    print("macro power above is an estimate from the fakeram views")
     print("SRAM enables in the window, by macro (cycles enabled, cycles unknown):")
     for workload in WORKLOADS:
         for name, (count, unknown) in sorted(runs[workload][0].items()):
             print(f"  {workload:<10} {name:<56} {count:7d} {unknown:5d}")
 
+    # The enable counts stand on the runs alone, so they are judged even when the timer reports are missing.
+    power = {}
+    for workload in WORKLOADS:
+        try:
+            power[workload] = read_power(os.path.join(args.work, f"{workload}.power.rpt"), workload)
+        except (OSError, ValueError) as error:
+            problems.append(str(error))
+    if problems:
+        for problem in problems:
+            print(f"power: {problem}")
+        status = 1
+        for workload in ("idle", "partial"):
+            status |= record(args.out, f"{workload}_power", "not measured", f"<= {TARGETS[workload]:.0f}%", False,
+                             f"timer reports incomplete; {problems[0]}")
+        return status | judge_enables(args, runs)
+
+    # The macro figures come from the fakeram Liberty views and are estimates; the ratios leave them out.
+    print()
+    print(f"{'':<10} {'':>17} {'with parasitics':>38}  {'without parasitics':>38}")
+    print(f"{'workload':<10} {'window':>17} " + f"{'total mW':>9} {'macros mW':>9} {'cells mW':>9} {'ratio':>7}  " * 2
+          + "bench")
+    for workload in WORKLOADS:
+        start, end = windows[workload]
+        line = f"{workload:<10} {start + '-' + end + ' ns':>17} "
+        for variant in VARIANTS:
+            report = power[workload]["reports"].get(variant)
+            full = power["full_load"]["reports"].get(variant)
+            if report and full:
+                line += (f"{report[0]['Total'] * 1e3:9.3f} {report[0]['Macro'] * 1e3:9.3f} {cells_mw(report):9.3f} "
+                         f"{100.0 * cells_mw(report) / cells_mw(full):6.1f}%  ")
+            else:
+                line += f"{'not measured':>38}  "
+        enables, verdict, error = runs[workload]
+        print(line + ("pass" if verdict else "FAIL " + error))
+    print("macro power above is an estimate from the fakeram views")
+
+    table = breakdown(power)
+    for workload in WORKLOADS:
+        steps = power[workload]["steps"]
+        table.append(f"timer, {workload}: " + ", ".join(f"{name} at {seconds} s" for name, seconds in steps.items()))
+    table.append(f"parasitics: {power['full_load']['annotation'] or 'not read'}")
+    print()
+    print("\n".join(table))
+    if args.out:
+        os.makedirs(args.out, exist_ok=True)
+        with open(os.path.join(args.out, "power_breakdown.txt"), "w") as output:
+            output.write("\n".join(table) + "\n")
+
     status = 0
+    failures = sorted({power[workload]["parasitics"] for workload in WORKLOADS} - {""})
     for workload in ("idle", "partial"):
-        ratio = 100.0 * cells[workload] / cells["full_load"]
-        note = f"{cells[workload]:.3f} of {cells['full_load']:.3f} mW"
+        without = 100.0 * cells_mw(power[workload]["reports"]["without_parasitics"]) / \
+            cells_mw(power["full_load"]["reports"]["without_parasitics"])
+        if failures:
+            status |= record(args.out, f"{workload}_power", "not measured", f"<= {TARGETS[workload]:.0f}%", False,
+                             f"no power with parasitics: {'; '.join(failures)}; {without:.1f}% without")
+            continue
+        cells = cells_mw(power[workload]["reports"]["with_parasitics"])
+        full = cells_mw(power["full_load"]["reports"]["with_parasitics"])
+        ratio = 100.0 * cells / full
+        note = f"{cells:.3f} of {full:.3f} mW with parasitics; {without:.1f}% without"
         # A workload whose bench failed may not have run as specified, so its activity counts for nothing.
         benches_pass = runs[workload][1] and runs["full_load"][1]
         if not benches_pass:
             note += "; bench failed in a run"
         status |= record(args.out, f"{workload}_power", f"{ratio:.1f}%", f"<= {TARGETS[workload]:.0f}%",
                          ratio <= TARGETS[workload] and benches_pass, note)
-    idle_enables = sum(count + unknown for count, unknown in runs["idle"][0].values())
-    busy = [name for name, (count, unknown) in runs["idle"][0].items() if count or unknown]
-    status |= record(args.out, "idle_sram_enables", f"{idle_enables} enabled cycles", "0",
-                     idle_enables == 0 and runs["idle"][1], ("macros " + " ".join(busy)) if busy else f"{len(runs['idle'][0])} macros counted")
-    return status
+    return status | judge_enables(args, runs)
 
 
 def main():
