@@ -73,6 +73,7 @@
       "+test=suspend_cancel",
       "+test=pressure",
       "+test=errors",
+      "+test=victims",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -665,6 +665,35 @@ after a fill_tlast starts a sector and a sector ends at its fill_tlast. A
 sector that no in-flight read of its die asks for, or whose slot was already
 given, is taken in full and discarded.
 
+A sector that its read asks for takes one of the 16 buffer slots with its
+first beat. A slot can be taken while it is free, or while it holds a
+complete sector that no hit has locked. A hit locks its slot from its lookup
+until the second bank read of its line, which is made in the cycle before the
+line's first beat can be on host_rsp, and during a response stall only while
+the block holds fewer than three beats that the host has not taken. Of the
+slots that can be taken, the first beat takes:
+
+1. a free slot,
+2. else a complete sector that is not fresh, the one with the earliest
+   deadline,
+3. else a complete fresh sector, the one with the earliest deadline,
+
+with ties to the lower slot. A sector is fresh if, when its first beat took
+the slot, its read was a demand read or had a waiting request, until a retire
+of its die has been applied and no request waits to be looked up again. Its
+deadline is its read's, extended by later hints for the sector. The ranking
+is two cycles old: in cycle n the first beat takes the slot that ranked first
+among those that could be taken in cycle n-2, if that slot can still be taken
+in cycle n, and otherwise it waits and tries again in cycle n+1. A slot can
+be taken from the cycle after the write of its last beat, or after the second
+bank read that ends its last lock. So a first beat that finds every slot
+locked or filling takes a slot two cycles after one can be taken at the
+earliest, and then the best of those that could be taken two cycles before.
+For example, when every slot was locked or filling and slot k is unlocked one
+cycle before the previous sector's slot becomes complete, the waiting first
+beat takes slot k whatever the ranks, and when both happen in the same cycle
+it takes the better of the two.
+
 Register ring
 -------------
 
@@ -927,6 +956,12 @@ Requests on one address or resource
        is not held.
    * - Several requests for one line or sector
      - Each is answered on its own. Their order is free.
+   * - Slots that become usable while a first beat waits for one (every slot
+       was locked or filling)
+     - The beat takes a slot two cycles after the first one can be taken at
+       the earliest: the best, in the order given under Decoder fill, of
+       those that could be taken two cycles before. A slot that became usable
+       later is not considered, even if it ranks higher.
    * - Request that hits a slot in the cycle the fill chooses that slot
      - The fill takes the slot. The request is looked up as if the old sector
        were not buffered, so it waits or misses.

@@ -333,6 +333,13 @@ module frs_tb;
   int     limit_bound = 16;             // highest PREFETCH_LIMIT that can be in force in the core
   logic [3:0] read_started [32];        // sectors whose first fill beat was taken
   logic   fill_open = 1'b0;             // a sector is between its first and last beat
+  int     fill_beat_index = 0;          // beat of the open sector taken last
+  logic   release_armed = 1'b0;         // end the response stall at beat release_beat of release_address
+  logic [35:0] release_address = '0;
+  int     release_beat = 0;
+  longint release_cycle = -1;
+  longint release_rsp_cycle = -1;       // first response beat taken after that release
+  longint release_last_cycle = -1;      // last beat of release_address taken after that release
   logic   response_held = 1'b0;
   logic [264:0] response_seen = '0;
   int     status_count [4];
@@ -875,10 +882,20 @@ module frs_tb;
     last_activity = cycle;
     if (!fill_open) begin
       fill_open = 1'b1;
+      fill_beat_index = 0;
       $display("TRACE %0d FILLSTART %h", cycle, fill_address);
       if (read_valid[fill_tid] && read_page[fill_tid] == fill_address[35:7]) begin
         read_started[fill_tid][fill_address[1:0]] = 1'b1;
       end
+    end else begin
+      fill_beat_index++;
+    end
+    // A directed test may end its response stall at a chosen beat of a chosen sector. The ready set here
+    // reaches the port at this same edge, because the drivers run after the observers.
+    if (release_armed && fill_address == release_address && fill_beat_index == release_beat) begin
+      release_armed = 1'b0;
+      release_cycle = cycle;
+      stall_hold = 1'b0;
     end
     if (fill_tlast === 1'b1) begin
       fill_open = 1'b0;
@@ -895,6 +912,9 @@ module frs_tb;
     end
     if (fill_tlast !== 1'b1) begin
       return;
+    end
+    if (release_cycle >= 0 && release_last_cycle < 0 && fill_address == release_address) begin
+      release_last_cycle = cycle;
     end
     key = sector_key(fill_address);
     die = int'(fill_tid);
@@ -946,6 +966,9 @@ module frs_tb;
     tag = int'(host_rsp_tag);
     if (!core_rst_n || (tag_abandoned[tag] >= 0 && cycle - tag_abandoned[tag] < SETTLE)) begin
       return;
+    end
+    if (release_cycle >= 0 && release_rsp_cycle < 0) begin
+      release_rsp_cycle = cycle;
     end
     last_activity = cycle;
     if (!tag_busy[tag]) begin
@@ -3009,6 +3032,164 @@ module frs_tb;
     check_counters("random");
   endtask
 
+  // VICTIMS
+  // Slot victim in its two-cycle window (interface.rst, Decoder fill: the ranking is two cycles old). Sixteen
+  // demand reads fill slots 0 to 15 in turn while host_rsp_ready is low. Their waiters replay and lock their
+  // slots, except slot 0, whose line is read out in full into the output register and buffer; the line of
+  // slot 1 is read half (beat 2L only), so slot 1 stays locked. Sector A (die 16, a demand, so fresh) then
+  // takes slot 0, the only usable slot, and sector B (die 17) follows it on the fill stream, so B's first beat
+  // waits with every slot locked or filling. The stall ends at beat 127 - trigger_back of A: the first beat
+  // that the host takes lets the block read beat 2L+1 of slot 1's line, which unlocks slot 1 in the cycle
+  // before A's last beat is written. Slot 1 can then be taken one cycle before slot 0, so B must take slot 1
+  // whatever the ranks (and slot 1, not fresh, also outranks slot 0), and A stays buffered for its own waiter.
+  // A fill that took a victim from a stale "no slot" ranking would take slot 0 and evict A.
+  task automatic slot_victim_window(input int trigger_back);
+    logic [35:0] held [16];
+    logic [35:0] sector_a;
+    logic [35:0] sector_b;
+    flash.transfer_min = 4;
+    flash.transfer_max = 4;
+    flash.early_final_percent = 0;
+    flash.fill_gap_percent = 0;
+    flash.pop_min = 1;
+    flash.pop_max = 1;
+    for (int index = 0; index < 16; index++) begin
+      held[index] = make_sector_address(29'h5000 + index, 5'(index), 2'd0);
+      flash.force_array[index] = 100 + 200 * index;
+    end
+    sector_a = make_sector_address(29'h5100, 5'd16, 2'd0);
+    sector_b = make_sector_address(29'h5101, 5'd17, 2'd1);
+    flash.force_array[16] = 100 + 200 * 17;
+    flash.force_array[17] = 100 + 200 * 17 + 40;
+    stall_hold = 1'b1;
+    wait_cycles(4);
+    for (int index = 0; index < 16; index++) begin
+      push_request(held[index], 0);
+    end
+    push_request(sector_a, 4);
+    push_request(sector_b, 8);
+    release_address = sector_a;
+    release_beat = 127 - trigger_back;
+    release_cycle = -1;
+    release_rsp_cycle = -1;
+    release_last_cycle = -1;
+    release_armed = 1'b1;
+    wait_responses(12000, "slot victim window");
+    if (release_armed) begin
+      fail("slot victim window: sector A was never filled");
+      release_armed = 1'b0;
+      stall_hold = 1'b0;
+    end
+    drain(100, 4000, "slot victim window");
+
+    // Premise: the host took the first beat after the stall in the cycle that A's last beat was taken, so the
+    // second bank read of slot 1's line, which that beat made room for, came in the cycle before A's last beat
+    // was written. If this moves, trigger_back no longer puts the unlock inside the two-cycle window.
+    if (release_rsp_cycle < 0 || release_rsp_cycle != release_last_cycle) begin
+      fail($sformatf("slot victim window: first response beat after the stall at cycle %0d, last beat of A at cycle %0d, expected the same cycle",
+                     release_rsp_cycle, release_last_cycle));
+    end
+    release_cycle = -1;
+
+    // A was read once: its waiter hit the slot it filled. B was read once and evicted the sector of slot 1.
+    expect_reads(16, 29'h5100, 4'b0001, "slot victim window: sector A must stay buffered");
+    expect_reads(17, 29'h5101, 4'b0010, "slot victim window: sector B");
+    push_request(sector_a, 12);
+    push_request(held[1], 16);
+    push_request(held[2], 20);
+    wait_responses(4000, "slot victim window");
+    drain(100, 4000, "slot victim window");
+    expect_reads(16, 29'h5100, 4'b0001, "slot victim window: sector A hit again");
+    if (read_count[sector_key(held[1])] != 2) begin
+      fail($sformatf("slot victim window: sector of slot 1 read %0d times, expected 2 (B must have evicted it)",
+                     read_count[sector_key(held[1])]));
+    end
+    if (read_count[sector_key(held[2])] != 1) begin
+      fail($sformatf("slot victim window: sector of slot 2 read %0d times, expected 1", read_count[sector_key(held[2])]));
+    end
+    for (int index = 0; index < 18; index++) begin
+      flash.force_array[index] = -1;
+    end
+  endtask
+
+  // Demand victim that the die picks while the enqueue waits (plan.rst, demand enqueue rules 5 to 7). Channel 3
+  // has no command credit left (a READ and an expiry CANCEL of dies 3 and 11 wait in its held FIFO), so die 19
+  // holds six prefetch entries of one priority, the oldest of them picked and offered. A miss on die 19 searches
+  // for a victim, the oldest open entry, and a hint for die 5 in H2 holds the apply back one cycle. The FIFO is
+  // released hold_offset cycles after the request is offered, so the picked READ leaves, and at offsets -1 and 0
+  // the die picks the searched victim in the held cycle: the apply finds it closed and searches again. Open
+  // prefetch entries remain at every offset, so the miss must replace one of them (interface.rst, a miss on a
+  // full die queue), which counts its one hint in HINTS_DROPPED_PRESSURE, and must not be refused to wait for
+  // the die's read to end. No sector fills while the counter is read, so no slot eviction adds to it.
+  task automatic demand_victim_retry(input int hold_offset, input int hint_offset, input int round);
+    logic [1:0] status;
+    logic [31:0] pressure_before;
+    logic [31:0] value;
+    logic [35:0] address;
+    int previous;
+    flash.pop_min = 1;
+    flash.pop_max = 1;
+    flash.transfer_min = 4;
+    flash.transfer_max = 4;
+    flash.pop_hold[3] = 1'b1;
+    flash.force_array[3] = 40;
+    flash.force_array[11] = 40;
+    previous = op_count[OP_CANCEL];
+    push_hint(3, 29'h5400 + round, 0, 8, 1);
+    push_hint(11, 29'h5400 + round, 0, 8, 1);
+    wait_op(OP_CANCEL, previous + 1, 600, "credits of channel 3");
+    wait_cycles(40);
+    if (op_count[OP_CANCEL] != previous + 2) begin
+      fail($sformatf("demand victim retry: %0d CANCEL commands hold channel 3, expected 2", op_count[OP_CANCEL] - previous));
+    end
+    for (int entry = 0; entry < 6; entry++) begin
+      push_hint(19, 29'h5500 + 16 * round + entry, 0, 8, 200);
+    end
+    wait_cycles(40);
+    ring_read(REG_HINTS_DROPPED_PRESSURE, status, pressure_before);
+    wait_cycles(4);
+    address = make_sector_address(29'h5600 + round, 5'd19, 2'd1);
+    flash.array_min = 400;
+    flash.array_max = 400;
+    for (int step = 0; step <= 40; step++) begin
+      if (step == 10) begin
+        push_request(address, 0);
+      end
+      if (step == 10 + hint_offset) begin
+        push_hint(5, 29'h5700 + round, 0, 8, 200);
+      end
+      if (step == 10 + hold_offset) begin
+        flash.pop_hold[3] = 1'b0;
+      end
+      wait_cycles(1);
+    end
+    flash.pop_hold[3] = 1'b0;
+    ring_read(REG_HINTS_DROPPED_PRESSURE, status, value);
+    flash.array_min = 20;
+    flash.array_max = 80;
+    if (value != pressure_before + 1) begin
+      fail($sformatf("demand victim retry (offset %0d): HINTS_DROPPED_PRESSURE went from %0d to %0d, a miss on a die queue with open prefetch entries must replace one",
+                     hold_offset, pressure_before, value));
+    end
+    wait_responses(4000, "demand victim retry");
+    drain(100, 8000, "demand victim retry");
+    for (int die = 0; die < 32; die++) begin
+      flash.force_array[die] = -1;
+    end
+  endtask
+
+  // Both victim rules at the edge of their timing: the slot taken by a fill in the two cycles after slots unlock,
+  // and a die-queue victim picked while its demand enqueue is held back by a hint.
+  task automatic test_victims();
+    watchdog_cycles = 60000;
+    start_run();
+    slot_victim_window(1);
+    for (int offset = -3; offset <= 3; offset++) begin
+      demand_victim_retry(offset, 3, offset + 3);
+    end
+    check_counters("victims");
+  endtask
+
   // MAIN
   initial begin
     for (int tag = 0; tag < 32; tag++) begin
@@ -3052,6 +3233,7 @@ module frs_tb;
       "pressure": test_pressure();
       "errors": test_errors();
       "random": test_random();
+      "victims": test_victims();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
