@@ -133,7 +133,7 @@ $(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_2_route_base.odb $(LAYOUT_W
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(abspath flow/hold_eco.tcl) RUN_LOG_NAME_STEM=5_2_route_hold \
 	  HOLD_ECO_INPUT=5_2_route_base.odb HOLD_ECO_OUTPUT=5_2_route.odb HOLD_ECO_ARGS='$(HOLD_ECO_ARGS)'
 	test -f $@
-	grep -A4 -E "HOLD (BEFORE|AFTER) REPAIR|FLW-097[01]" $(LAYOUT_LOGS)/5_2_route_hold.log > $(LAYOUT_WORK)/hold_repair_report.log
+	grep -A4 -E "HOLD (BEFORE|AFTER) REPAIR|FLW-097[012]" $(LAYOUT_LOGS)/5_2_route_hold.log > $(LAYOUT_WORK)/hold_repair_report.log
 	$(STAGE_REPORT) RUN_LOG_NAME_STEM=5_2_route_report REPORT_DB=5_2_route.odb REPORT_SDC=5_1_grt.sdc REPORT_PARASITICS=extraction
 	{ for log in 5_2_route 5_2_route_hold; do grep "DRT-0199" $(LAYOUT_LOGS)/$$log.log | tail -1; done; cat $(LAYOUT_LOGS)/5_2_route_report.log; } > $(LAYOUT_WORK)/route_report.log
 
