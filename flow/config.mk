@@ -88,9 +88,6 @@ export HOLD_SLACK_MARGIN      = -1000
 # On one routed design, this extraction read hold at most 5.6 ps better than sign-off's at any
 # register-to-register end under 40 ps, and within 2.4 ps at 99% of them.
 export HOLD_ECO_MARGIN        = 6
-# Setup slack kept when cells are swapped to slower flavours on the routed design. Sign-off read
-# setup 1 to 14 ps better than the flow on the routed designs of runs/hold_repair.rst.
-export RECOVER_SETUP_MARGIN   = 25
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/global_route_pre.tcl

@@ -96,58 +96,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   utl::info FLW 971 "hold repair round $round: worst hold slack [format %.2f [worst_slack -min]] ps"
 }
 
-# POWER RECOVERY
-# Slack left at the end is given back, once the hold repair has spent its share. A cell whose output
-# keeps more setup slack than a threshold swaps to the next slower flavour, SLVT to LVT and then LVT
-# to RVT, with thresholds falling from 300 ps. A batch that leaves the design with less than
-# RECOVER_SETUP_MARGIN is taken back, and the step ends. The flavours of a cell share their
-# footprint and pins, so no wire changes, and slower cells only add to hold slack. Clock buffers and
-# gates keep their flavour, since the tree was balanced with them.
-proc output_slack {inst} {
-  set worst ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
-      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
-        set worst $slack
-      }
-    }
-  }
-  return $worst
-}
-
-proc recover_flavour {from to keep} {
-  set db [ord::get_db]
-  set swapped 0
-  foreach threshold {300 240 190 150 120 100 85 70 60 50 40} {
-    set batch {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      set master [[$inst getMaster] getName]
-      if {![string match *_75t_$from $master] || [string match ICG* $master]
-          || [regexp {^(clkbuf|clkload|sram_clock)} [$inst getName]]} {
-        continue
-      }
-      set slack [output_slack $inst]
-      set slower [$db findMaster [regsub "_75t_$from\$" $master "_75t_$to"]]
-      if {$slack ne "" && $slack > $threshold && $slower ne "NULL"} {
-        lappend batch [list $inst [$inst getMaster]]
-        $inst swapMaster $slower
-      }
-    }
-    if {[worst_slack -max] < $keep} {
-      foreach entry $batch {
-        [lindex $entry 0] swapMaster [lindex $entry 1]
-      }
-      break
-    }
-    incr swapped [llength $batch]
-  }
-  utl::info FLW 972 "power recovery: $swapped cells from $from to $to, setup slack [format %.2f [worst_slack -max]] ps"
-}
-
-recover_flavour SL L $::env(RECOVER_SETUP_MARGIN)
-recover_flavour L R $::env(RECOVER_SETUP_MARGIN)
-
 # CHECK
 puts "HOLD AFTER REPAIR"
 report_worst_slack -min
