@@ -31,6 +31,12 @@ route-6      GDS             +32.9        0            +10.4  0 (c)     0    43,
 route-7      GDS             +46.6        0            +12.0  0 (c)     0    43,252 um2, 57% utilized
 route-8      GDS             +46.6        0            +12.0  0 (c)     0    43,252 um2, 57% utilized
 signoff-3    full sign-off   +59 (d)      0 (d)        +10.1  0         0    same layout as route-8
+hold-1       GDS             +48.5        0            +6.5   0 (c)     0    43,064 um2, 56% utilized (f)
+hold-2       GDS             +41.8        0            +8.2   0 (c)     0    42,817 um2, 56% utilized (f)
+hold-3       GDS             +41.7        0            +3.7   0 (c)     0    42,600 um2, 56% utilized (f)
+hold-4       GDS             +58.8        0            +3.2   0 (c)     0    42,552 um2, 56% utilized (f)
+route-9      GDS             +45.5        0            +6.1   0 (c)     0    42,587 um2, 56% utilized (f)
+signoff-4    full sign-off   +47 (d)      0 (d)        +2.1   0         0    same layout as route-9
 ===========  ==============  ===========  ===========  =====  ========  ===  ==================================
 
 (a) Synthesis timing by ideal clocks and wires by fan-out, before any buffering; one unbuffered
@@ -51,11 +57,15 @@ lockup-latch hop.
 (e) From ``route-3`` to ``route-4`` the netlist had lost its register-level clock gates to the
 form of the crossing bounds (``signoff_second.rst``).
 
+(f) Hold repaired after detailed routing on the extracted design, with the margins and chain
+orders of ``hold_repair.rst``. Hold is the flow's reading after that repair.
+
 ``synth-4`` and ``place-4`` carry the fixes of four faults that the testbench found (admission
 count, refresh slot, pick replacement, expired picks). Their worst paths are the channel
 arbiters' credit counters (-24 ps).
 
 Records: ``synth_entries.rst`` (synth-1, synth-2), ``place_trial.rst`` (place-1 to place-3),
 ``route_first.rst`` (route-1 to route-3), ``signoff_first.rst`` (signoff-1),
-``signoff_second.rst`` (synth-6, route-4, signoff-2, synth-7, signoff-3) and ``sram_clock.rst``
-(the SRAM clock feeds, route-5 to route-7).
+``signoff_second.rst`` (synth-6, route-4, signoff-2, synth-7, signoff-3), ``sram_clock.rst``
+(the SRAM clock feeds, route-5 to route-7), ``hold_repair.rst`` (hold-1 to hold-4, route-9) and
+``release.rst`` (signoff-4, the release run).
