@@ -6,103 +6,178 @@ spine along its south edge. Every wide interface enters there, in the order
 of the spine's data flow, and the clocks, resets, register ring and scan
 enter on the west edge. The block uses M2 to M7 for signals, M1 for cell
 pins and M8 and M9 for power, so the chip routes no signals over it. The
-outline is a 5:2 rectangle whose size is set at RTL freeze from the
-synthesized area. At the current setting the die is 444.15 x 177.66 um.
+outline is a 5:2 rectangle fixed at RTL freeze, 444.15 x 177.66 um.
+
+Every figure below names the run it comes from, as the project's run table
+names them. ``route-9`` is the layout that ``signoff-4`` signed off.
 
 Pins
 ----
 
-South edge
-~~~~~~~~~~
-
-The interfaces follow one another from west to east. Within an interface
-the ports go in the order of their table in the interface specification, and
-the bits of a bus go from bit 0 at the west end upwards. The neighbours
-present their signals in the same order.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 20 52 10 12
-
-   * - Order
-     - Interface
-     - Ports
-     - Pins
-     - Budget
-   * - 1
-     - flash completions
-     - flash_cpl_valid, flash_cpl_die[4:0], flash_cpl_status[1:0],
-       flash_cpl_mask[3:0], flash_cpl_credit
-     - 13
-     - 640 ps
-   * - 2
-     - flash commands
-     - flash_cmd_valid, flash_cmd_op[1:0], flash_cmd_die[4:0],
-       flash_cmd_page[28:0], flash_cmd_mask[3:0], flash_cmd_credit[7:0]
-     - 49
-     - 640 ps
-   * - 3
-     - prefetch hints
-     - hint_valid, hint_data[63:0], hint_ready
-     - 66
-     - 470 ps
-   * - 4
-     - host requests
-     - host_req_valid, host_req_addr[41:0], host_req_tag[4:0],
-       host_req_ready
-     - 49
-     - 470 ps
-   * - 5
-     - host responses
-     - host_rsp_valid, host_rsp_tag[4:0], host_rsp_data[255:0],
-       host_rsp_last, host_rsp_status[1:0], host_rsp_ready
-     - 266
-     - 470 ps
-   * - 6
-     - decoder fill
-     - fill_tvalid, fill_tdata[255:0], fill_tlast, fill_tid[4:0],
-       fill_tuser[2:0], fill_tready
-     - 267
-     - 530 ps
-
-The south edge carries 710 pins, about 0.63 um apart on average over 444 um.
-The flash interfaces sit at the west end next to the die queues, and the fill
-and response buses at the east end next to the page buffer. The exact pin
-positions come with the LEF view at hand-off.
-
-West edge
+Pin order
 ~~~~~~~~~
 
-From south to north:
+The south edge runs from west to east in the order of the spine: flash
+completions, flash commands, prefetch hints, host requests, host responses
+and decoder fill. The flash interfaces sit at the west end next to the die
+queues, and the fill and response buses at the east end next to the page
+buffer. The west edge runs from south to north with scan, then the clocks
+and resets, then the register ring.
+
+Within an interface the ports follow the order of their table in the
+interface specification, and the bits of a bus go from bit 0 upwards (west
+to east, or south to north). The west edge holds scan_en, scan_in[7:0] and
+scan_out[7:0], then core_clk, core_rst_n, ring_clk and ring_rst_n, then
+ring_in_valid, ring_in_data[47:0], ring_out_valid and ring_out_data[47:0].
+The neighbours present their signals in the same order.
+
+The table below is generated from the final DEF by ``scripts/pin_table.py``
+(``route-9``, the same as in ``route-8``). Positions are pin centres along
+the edge, measured from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 60 14 16
+   :widths: 10 26 8 14 14 14 14
 
-   * - Order
-     - Ports
+   * - Edge
+     - Interface
      - Pins
-     - Budget
-   * - 1
-     - core_clk, core_rst_n
-     - 2
-     - clock, asynchronous
-   * - 2
-     - ring_clk, ring_rst_n
-     - 2
-     - clock, asynchronous
-   * - 3
-     - ring_in_valid, ring_in_data[47:0]
+     - From (um)
+     - To (um)
+     - Pitch (um)
+     - Layer
+   * - south
+     - flash completions
+     - 13
+     - 17.868
+     - 24.780
+     - 0.576
+     - M5
+   * - south
+     - flash commands
      - 49
-     - 4 ns
-   * - 4
-     - ring_out_valid, ring_out_data[47:0]
+     - 25.356
+     - 53.004
+     - 0.576
+     - M5
+   * - south
+     - prefetch hints
+     - 66
+     - 53.580
+     - 91.020
+     - 0.576
+     - M5
+   * - south
+     - host requests
      - 49
-     - 4 ns
-   * - 5
-     - scan_en, scan_in[7:0], scan_out[7:0]
+     - 91.596
+     - 119.244
+     - 0.576
+     - M5
+   * - south
+     - host responses
+     - 266
+     - 119.820
+     - 272.460
+     - 0.576
+     - M5
+   * - south
+     - decoder fill
+     - 267
+     - 273.036
+     - 426.252
+     - 0.576
+     - M5
+   * - west
+     - scan
      - 17
-     - 4 ns (shift)
+     - 8.940
+     - 18.924
+     - 0.624
+     - M4
+   * - west
+     - clocks and resets
+     - 4
+     - 19.548
+     - 21.420
+     - 0.624
+     - M4
+   * - west
+     - register ring
+     - 98
+     - 22.044
+     - 82.572
+     - 0.624
+     - M4
+
+The south edge carries 710 pins and the west edge 119. The west pins stay
+below the column of the hint table and payload store in the north-west
+corner. ``pin_order.csv`` in the hand-off lists every pin.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the external delay allowed outside the block within the
+clock period, for an input before it and for an output after it. The
+minimum external delay is taken as zero in both directions. Hold at the
+neighbour's registers beyond that is left to the chip's timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 14 16
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget
+   * - flash completions
+     - flash_cpl_valid, flash_cpl_die[4:0], flash_cpl_status[1:0],
+       flash_cpl_mask[3:0], flash_cpl_credit
+     - core_clk
+     - 640 ps
+   * - flash commands
+     - flash_cmd_valid, flash_cmd_op[1:0], flash_cmd_die[4:0],
+       flash_cmd_page[28:0], flash_cmd_mask[3:0], flash_cmd_credit[7:0]
+     - core_clk
+     - 640 ps
+   * - prefetch hints
+     - hint_valid, hint_data[63:0], hint_ready
+     - core_clk
+     - 470 ps
+   * - host requests
+     - host_req_valid, host_req_addr[41:0], host_req_tag[4:0],
+       host_req_ready
+     - core_clk
+     - 470 ps
+   * - host responses
+     - host_rsp_valid, host_rsp_tag[4:0], host_rsp_data[255:0],
+       host_rsp_last, host_rsp_status[1:0], host_rsp_ready
+     - core_clk
+     - 470 ps
+   * - decoder fill
+     - fill_tvalid, fill_tdata[255:0], fill_tlast, fill_tid[4:0],
+       fill_tuser[2:0], fill_tready
+     - core_clk
+     - 530 ps
+   * - register ring
+     - ring_in_valid, ring_in_data[47:0], ring_out_valid,
+       ring_out_data[47:0]
+     - ring_clk
+     - 4 ns
+   * - scan (shift)
+     - scan_en, scan_in[7:0], scan_out[7:0]
+     - ring_clk for scan_in[0], core_clk for the rest
+     - 4 ns
+   * - resets
+     - core_rst_n, ring_rst_n
+     - asynchronous
+     - synchronized
+
+The budgets are counted from the block's own clock arrival. The constraints
+take the register whose clock arrival is nearest the mean of its tree as
+the reference, so the neighbour's registers must be clocked at the block's
+mean insertion delay (see Clock insertion delay). Any difference between
+the two comes out of the budget.
 
 The block is timed with a BUFx4_ASAP7_75t_R driving each clock pin and a
 BUFx2_ASAP7_75t_R driving every other input, with 10 fF on each flash output
@@ -130,23 +205,160 @@ Clocks
      - asynchronous to core_clk in functional mode, in phase with it in
        shift
 
-In shift both clock pins must be driven from one 100 MHz source, in phase.
-Where a chain passes from the ring domain into the core domain a lockup latch
-covers up to half a cycle of skew between the two trees. In functional mode
-the block makes no assumption about the phase or frequency ratio of the two
-clocks. The core clock's uncertainty is taken as 35 ps for setup and 8 ps for
-hold, and the chip's clock source must keep its jitter within that.
+In functional mode the block makes no assumption about the phase or
+frequency ratio of the two clocks. Both are timed with 35 ps of setup and 8
+ps of hold uncertainty, and the chip's clock sources must keep their jitter
+within that. The shift clocking is described under Scan.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The insertion delay is the arrival of the rising clock at a register's
+clock pin after the edge at the block's clock pin. It is taken midway
+between the early and late arrival, which leaves out the 5% derates and is
+the same reference that the port budgets use. The figures come from
+``scripts/clock_insertion.tcl``, which reads the final layout with the
+functional constraints, propagated clocks and sign-off's extraction, at the
+slow corner (SS) and the fast corner (FF), one corner per session
+(``route-9``, parasitics of ``signoff-4``).
+
+Port registers are the flops whose D input comes from an interface input
+through at most one gate, and the flops that drive an interface output
+through at most one gate (the valid and ready AND). Buffers, inverters and
+hold delay cells do not count as gates. Clocks, resets and scan ports are
+left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 22 10 11 11 11 11
+
+   * - Clock
+     - Corner
+     - Registers
+     - Count
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Spread (ps)
+   * - core_clk
+     - SS
+     - port registers
+     - 706
+     - 398.3
+     - 407.6
+     - 422.7
+     - 24.5
+   * - core_clk
+     - SS
+     - all flops
+     - 21,703
+     - 393.5
+     - 412.0
+     - 426.1
+     - 32.6
+   * - core_clk
+     - FF
+     - port registers
+     - 706
+     - 246.2
+     - 254.1
+     - 267.8
+     - 21.6
+   * - core_clk
+     - FF
+     - all flops
+     - 21,703
+     - 240.4
+     - 250.0
+     - 268.2
+     - 27.8
+   * - ring_clk
+     - SS
+     - port registers
+     - 99
+     - 98.2
+     - 101.3
+     - 103.7
+     - 5.5
+   * - ring_clk
+     - SS
+     - all flops
+     - 156
+     - 98.2
+     - 101.2
+     - 103.7
+     - 5.5
+   * - ring_clk
+     - FF
+     - port registers
+     - 99
+     - 52.8
+     - 57.6
+     - 61.1
+     - 8.3
+   * - ring_clk
+     - FF
+     - all flops
+     - 156
+     - 52.8
+     - 58.3
+     - 61.1
+     - 8.3
+
+Of the 706 core port registers, 396 take inputs and 310 drive outputs. Of
+the 99 ring port registers, 56 are loaded from ring_in and 49 drive
+ring_out, six of them both. Four core inputs have no port register,
+because they reach their first flop only through two gates or more:
+hint_valid, host_req_valid, fill_tvalid and host_rsp_ready. The same holds
+for ring_in_data[44], [45] and [47], which pass the node's decode logic.
+
+At SS the core port registers lie between 13.7 ps before and 10.7 ps after
+the mean of the whole tree, and at FF between 3.8 ps before and 17.8 ps
+after it. The SRAM clock pins are fed ahead of the tree and are not in
+these figures.
 
 Resets
 ------
 
 core_rst_n and ring_rst_n are active low and may be asserted at any time,
-asynchronously. Each must stay low for at least 80 ns (8 ring cycles). Either
-may be applied alone, or both together. Both clocks must run during a reset,
-because each reset is synchronized into both domains.
+asynchronously. Each passes a two-flop synchronizer into its own domain and
+another into the other domain, where it clears that side of the crossings.
+Each reset must stay low for at least 80 ns (8 ring cycles, or 68 core
+cycles), and both clocks must run while it is low. Either reset may be
+applied alone, or both together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Behaviour
+   * - core alone
+     - The core ports stop within 4 core cycles: hint_ready,
+       host_req_ready, fill_tready, flash_cmd_valid, flash_cpl_credit and
+       host_rsp_valid go low, and flash_cpl_valid and flash_cmd_credit are
+       ignored. A response cut off by the reset is not finished. The ring
+       keeps forwarding packets and answers counter reads with
+       CORE_IN_RESET. The configuration stays in the ring registers and the
+       counters are cleared. After core_rst_n rises, host_req_ready and
+       fill_tready rise within 8 ring cycles (80 ns), once the configuration
+       copy has landed, and hint_ready within 260 core cycles (306 ns),
+       once the hint table has also been cleared. The block is then empty,
+       with 4 command credits per channel and 8 completion credits.
+   * - ring alone
+     - ring_out_valid is low and ring_in is ignored. The configuration
+       returns to its reset values, and the core keeps running on its old
+       copy until the ring leaves reset. The new copy reaches the core
+       within 8 ring cycles of ring_rst_n rising. The counters are kept.
+   * - both together
+     - As a core reset alone, with the 8 ring cycles counted from the later
+       of the two releases. The configuration is the reset values.
+
+After ring_rst_n rises the ring master must send its first packet in the
+fourth ring cycle or later. A packet in the first three may be lost.
 
 The credit link and the fill stream must be reset with core_rst_n at both
-ends. core_rst_n must reset the channel sequencers' link logic and the
+ends. core_rst_n must also reset the channel sequencers' link logic and the
 decoder's output stage, and make them abandon every read that was accepted,
 suspended or being decoded at the reset. After the reset ends, none of them
 may send a completion, a command credit or a fill beat of such a read. The
@@ -157,14 +369,12 @@ keep to this rule and assert it.
 Host requests and hints taken before a core reset are never answered. The
 host side must be reset with core_rst_n or abandon its outstanding tags.
 
-After core_rst_n rises the core ports stay not ready until the configuration
-has been copied from the ring side, which takes at most 8 ring cycles while
-the ring is out of reset. hint_ready stays low for up to 260 core cycles
-while the hint table is cleared. After ring_rst_n rises the ring master must wait 4
-ring cycles before it sends a packet.
-
 Credit link
 -----------
+
+Commands and completions are pulses with no ready. The block sends at most
+one command per cycle, and the sequencers together send at most one
+completion per cycle.
 
 .. list-table::
    :header-rows: 1
@@ -175,40 +385,47 @@ Credit link
      - Rule
    * - command, per channel
      - 4
-     - The block's counter for channel c starts at 4. Every command to the
-       channel takes one, and a pulse on flash_cmd_credit[c] returns one when
-       the sequencer pops the command. Each channel sequencer's command FIFO
-       must hold at least 4 commands.
+     - The block's counter for channel c (die[2:0]) starts at 4. Every
+       command to the channel, of any op, takes one, and a pulse on
+       flash_cmd_credit[c] returns one when the sequencer pops the command
+       from its FIFO. Several bits may pulse in one cycle.
    * - completion, shared
      - 8
      - The sequencers' shared count starts at 8. Every completion takes one,
-       and a pulse on flash_cpl_credit returns one. A completion must never
-       be sent without a credit.
+       and the block pulses flash_cpl_credit once for every completion it
+       pops from its 8-entry FIFO.
 
 Both counts restart with core_rst_n at both ends, so the ends never disagree
-after a reset.
+after a reset. Each channel sequencer must keep to the following:
 
-What the neighbours must do
----------------------------
-
-Channel sequencers:
-
-* Honour SUSPEND only before the read's data transfer starts, and answer it
-  with SUSPENDED.
-* End every READ or RESUME in exactly one SUSPENDED or one final completion
-  (DONE, CANCELLED or ERROR), whose mask lists the sectors that were or will
-  be sent to the decoder. A sector left out of a DONE or CANCELLED is read
+* Its command FIFO holds at least 4 commands, and it executes one channel's
+  commands in the order received. A late SUSPEND, RESUME or CANCEL
+  therefore reaches it before any later read of the same die.
+* It honours SUSPEND only before the read's data transfer starts, and
+  answers it with SUSPENDED (mask 0). A read whose transfer has started
+  runs on to its final completion, and the SUSPEND gets no answer of its
+  own.
+* It restarts a suspended read on RESUME, and that read ends like any other.
+* It ends a read on CANCEL as early as it can, with CANCELLED, or with DONE
+  or ERROR if the read finishes first.
+* It ignores a SUSPEND, RESUME or CANCEL that names a die with no matching
+  read, sends no completion for it and returns its credit.
+* It ends every READ or RESUME in exactly one SUSPENDED or one final
+  completion (DONE, CANCELLED or ERROR). The final completion's mask lists
+  the sectors of the read that were or will be sent to the decoder, a subset
+  of the command's mask. A sector left out of a DONE or CANCELLED is read
   again only if a host request wants it.
-* Ignore a SUSPEND, RESUME or CANCEL that names a die with no matching read,
-  with no completion, and return its credit.
-* Keep the order of one channel's commands.
-* Send completions at most one per cycle over all channels. A completion
-  sent without a credit finds the block's FIFO full and is lost.
+* It sends a completion only with a credit. A completion sent without one
+  finds the block's FIFO full and is lost.
+
+Other neighbours
+----------------
 
 Decoder:
 
 * Send every sector listed in a final completion, including an uncorrectable
-  one with fill_tuser[2] set on every beat.
+  one with fill_tuser[2] set on every beat. The final completion and the
+  fill of its sectors may come in either order.
 * Send the 128 beats of a sector contiguously, with fill_tid the die,
   fill_tuser[1:0] the sector in page and fill_tlast on beat 127.
 * Keep to AXI4-Stream. fill_tready may stay low for long periods when the
@@ -230,64 +447,199 @@ Ring master:
 * Address the node by its ID (RING_NODE_ID, 1 unless the chip sets the
   parameter). The node adds one ring cycle to every packet that passes it.
 
-Tester:
-
-* Drive scan_en high only in shift, with both clocks from one source. The 8
-  chains are balanced to within one flop. Each scan flop inverts, so a chain
-  of odd length inverts its data. Chain lengths and order come with the
-  netlist at hand-off.
-
 Supply and bumps
 ----------------
 
 The block takes its supply from bumps at 50 um pitch over it, VDD and VSS
-alternating in a checkerboard, about 8 x 3 over the estimated core. The bumps
-land on M9. VDD and VSS straps interleave on M8 and M9 with a same-net pitch
-of at most 10 um, half the 20 um pad, so the block does not depend on where
-the chip's bump grid falls over it, as long as the pitch is 50 um and the
-nets alternate.
+alternating in a checkerboard. With the bump grid centred on the die, 8 x 3
+bumps fall over the block, the first column at x = 47.1 um and the first
+row at y = 38.8 um, with VDD on the south-west bump. The bumps land on M9.
 
-The block's static IR drop limit is 3% per rail at 1.25 times full-load
-power, which is 2.4% at full-load power (15 mV at 0.63 V). It covers the drop
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 18 46
+
+   * - Layer
+     - Width
+     - Same-net pitch
+     - Use
+   * - M9
+     - 1.6 um
+     - 6.4 um
+     - vertical straps, VDD and VSS alternating 3.2 um apart, the block's
+       supply pins
+   * - M8
+     - 1.6 um
+     - 6.4 um
+     - horizontal straps, as M9
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - sparse straps
+   * - M5, M6
+     - 0.12 um, 0.288 um
+     - 5.4 um
+     - straps, with M5 also over each SRAM's M4 supply pins
+   * - M1, M2
+     - 0.018 um
+     - cell rows
+     - cell rails
+
+Because the same-net pitch is well under the 20 um pad, every pad covers
+several straps of its own net on both layers wherever the chip's bump grid
+falls, as long as the pitch is 50 um and the nets alternate. Each bump is fed where its own net's M9 straps cross its own
+net's M8 straps within 10 um of the bump centre, which gives 9 or 12 feed
+points a bump, 117 for VDD and 108 for VSS (``signoff-4``). A feed at the pad centre would
+find a strap of the wrong net under half the bumps.
+
+The chip's static drop limit is 3% per rail at 1.25 times full-load power,
+which is 2.4% at full-load power (15.1 mV at 0.63 V). It covers the drop
 from the bumps to the cells. Drop in the package and above the bumps is the
-chip's own share. The SRAM power in the analysis (4.0 mW per 256x256, 1.5 mW
-per 256x64, every SRAM enabled in every cycle) is an estimate, and every IR
-figure that rests on it is marked as one.
+chip's own. Sign-off computes the drop at SS for the
+full-load workload, with ideal supplies at the feed points (``signoff-4``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 22 24
+
+   * - Rail
+     - Drop
+     - Share of 2.4%
+     - At 1.25 x full load
+     - Worst point
+   * - VSS
+     - 1.70% (10.7 mV)
+     - 71%
+     - 2.12% of 3%
+     - payload store SRAM, north-west corner
+   * - VDD
+     - 1.44% (9.05 mV)
+     - 60%
+     - 1.79% of 3%
+     - a buffer at (397.7, 108.3) um, under the east banks
+
+The full-load power is 67.9 mW at SS, of which 47.0 mW is the SRAMs
+(``signoff-4``). The SRAM power rests on 4.0 mW per 256x256 and 1.5 mW per
+256x64, every SRAM enabled in every cycle, added to the fakerams' own
+typical-only Liberty power. Both the power and the drop are therefore
+estimates.
+
+Scan
+----
+
+Full scan runs in 8 chains, scan_in[c] to scan_out[c], stitched in layout
+by clusters of the flops under one clock gate, walked by location. The
+lengths below are traced from the final netlist (``route-9``). Every scan flop has only a QN output, so a chain of odd
+length delivers its data inverted at scan_out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 14 14 24
+
+   * - Chain
+     - Input
+     - Output
+     - Flops
+     - Inverts
+     - Head
+   * - 0
+     - scan_in[0]
+     - scan_out[0]
+     - 2,733
+     - yes
+     - 156 ring_clk flops, then the lockup latch
+   * - 1, 2
+     - scan_in[1], [2]
+     - scan_out[1], [2]
+     - 2,733
+     - yes
+     - core_clk flops
+   * - 3 to 7
+     - scan_in[3] to [7]
+     - scan_out[3] to [7]
+     - 2,732
+     - no
+     - core_clk flops
+
+The chains hold 21,859 flops, each in exactly one chain. The order of each
+chain can be traced in the hand-off netlist from scan_out back to scan_in.
+
+In shift, scan_en is high and both clock pins are driven in phase from one
+100 MHz source. scan_en also opens every clock gate (all 3,540 take their
+test enable from it, ``route-9``) and holds every SRAM enable low. Chain 0
+starts with the ring-domain flops, so scan_in[0] is timed on ring_clk and
+the other scan ports on core_clk, each with a 4 ns budget. Shift setup has
++445 ps of slack at SS (``signoff-4``).
+
+Where chain 0 passes from the ring domain to the core domain, a lockup
+latch (scan_lockup_0, a DLLx1 on ring_clk) follows the last ring flop. It is
+transparent while ring_clk is low, so the ring flop's new value reaches the
+first core flop half a cycle after the ring edge, and the old value is held
+through the core edge that follows the ring edge. With the clocks in
+phase the core flops are clocked about 310 ps after the ring flops at SS
+and 190 ps at FF (the mean insertion delays of ``route-9``), well within
+the 5 ns half cycle. scan_en must be low in functional mode, and no chain
+ends on the first stage of a synchronizer.
 
 Hand-off
 --------
 
-``make handoff`` writes the hand-off into ``build/handoff`` from the routed
-layout and the last full sign-off run. It holds:
+``make handoff`` writes the hand-off into ``build/handoff`` from the layout
+that the final layout stage left and from the last full sign-off run. It
+does not rebuild the layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 32 68
 
    * - File
      - Contents
    * - frs.gds, frs.def, frs.v
-     - layout, final DEF and final netlist
+     - layout merged with the cells' and SRAMs' GDS, final DEF and final
+       netlist with the scan chains
    * - frs.lef
      - abstract with signal pins on M4 and M5, VDD and VSS on M9, and
        obstructions up to M9
-   * - frs_slow.lib, frs_fast.lib
-     - timing views of mode func at SS and FF, each written with its own
-       corner alone and without the ports' driving cells
-   * - frs.spef
-     - parasitics extracted from the final layout
+   * - frs_SS.spef, frs_FF.spef, frs_TT.spef
+     - sign-off's extraction of the final layout, one file per corner
+   * - frs_router.spef
+     - the router's own extraction of the same layout, for comparison
    * - frs_func.sdc, frs_shift.sdc
      - the mode constraints, flattened, with scan enable held low in func
+   * - frs_slow.lib, frs_fast.lib
+     - timing views of mode func at SS and FF (SRAM arcs are estimates)
    * - pin_order.csv
      - every signal pin with its edge, position along the edge and layer
-   * - power_ir.json, power_instances.tsv, ir_*.log, ir_*_voltage.csv
-     - power and static drop from sign-off
+   * - power_ir.json, power_instances.tsv, ir_VDD.log, ir_VSS.log,
+       ir_VDD_voltage.csv, ir_VSS_voltage.csv
+     - sign-off's power and static drop results, per instance and per rail
+       (estimates)
    * - MANIFEST.txt
      - the files with their sizes, and whether the power and drop reports
        belong to this DEF
 
+The layout, DEF, netlist and sign-off reports are copied as they are. The
+router's timer writes the views from the final database in sessions of
+their own: the abstract with the func constraints, the shift constraints,
+and each timing view with only its own corner's Liberty loaded, so that no
+delay of the other corner can enter it. Each view is timed with sign-off's
+extraction, and it is written without the ports' driving cells, so that the
+clock driver is not counted into every arc. The pin list is read from the
+DEF.
+
+Sign-off extracts the final layout once with the kit's rules and writes it
+under each corner's name, so the three SPEF files hold the same extraction.
+The router's extraction is given beside it for comparison. It gives the nets
+about 14% more capacitance, and hold at a register-to-register end up to
+5.6 ps better than sign-off's (``route-8``). On the SRAM clock feeds the two
+agree within a few ps: at FF, sign-off's extraction puts the SRAM clock pins
+1.6 to 3.6 ps later than the router's, and the core registers 2.7 ps later
+on average, so the SRAM leads differ by less than 1.2 ps (``route-9``).
+
 The make step checks that the abstract's signal pins equal the netlist's
-ports, that its size equals the die and that it has both supply pins, and
-that every clock-to-output arc of the fast view is faster than the slow one.
-The SRAM arcs in the timing views, the power and the drop rest on the SRAMs'
-typical-only models and are estimates.
+ports and lie on M1 to M7, that it has both supply pins and that its size
+equals the die, and that both timing views have the same clock-to-output
+arcs with every fast arc faster than its slow twin. A failed check stops
+the step. The manifest compares the DEF's checksum with the one in the
+sign-off report and says whether the power and drop reports were signed off
+on this DEF.

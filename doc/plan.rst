@@ -806,7 +806,9 @@ Scan
 ----
 
 Full scan runs in 8 chains whose lengths differ by at most one flop. The
-chains are stitched by location after the first global placement. ASAP7's
+chains are stitched after the first global placement, in clusters of the
+flops under one clock gate (at most 16, about one leaf of the tree) walked by
+location, so that most hops stay below one gate and see little skew. ASAP7's
 SDFH scan flops have only a QN output, so a chain inverts at every flop. A
 value shifted through a chain of n flops arrives at scan_out inverted when n
 is odd.
@@ -944,7 +946,9 @@ hold on every input, and a flop's clock-to-output at the fast corner is about
 buffers in the channels. The early clock costs the same 30 ps of setup on the
 SRAM inputs and gives it back on the read data. Hold buffers are counted by
 class (SRAM inputs, scan, other) and their area is kept within the channel
-budget. The ring_clk tree is small and stays at the west edge.
+budget. Hold is repaired once, on the extracted routed design, since the
+estimates before routing read hold on thousands of paths worse than the
+extraction does. The ring_clk tree is small and stays at the west edge.
 
 Power grid and bumps
 --------------------
