@@ -36,12 +36,12 @@ drop reports were signed off on this frs.def."
 Attempts
 --------
 
-Two earlier attempts at this run gave no release.
+Two earlier attempts at this run, both on commit aea3d4c, gave no release.
 
 - The first ran out of disk space during sign-off (``No space left on device``): gatesim, power,
   ir, parasitics, slack and eight more checks could not run and reported ERROR. We removed old
   build folders and started again.
-- The second (commit aea3d4c) had a power recovery step on the routed design, which swapped
+- The second had a power recovery step on the routed design, which swapped
   13,245 cells from SLVT to LVT and 12,585 from LVT to RVT while keeping 25 ps of setup slack. It
   failed the electrical check at SS in both modes::
 
@@ -52,8 +52,9 @@ Two earlier attempts at this run gave no release.
   The step had checked setup slack alone, and buffers that had gone to RVT could no longer drive
   their loads within 320 ps. It was taken out, and the third attempt is ``signoff-4``.
 
-Before the release run, the same layout (``hold-7``, made by the same scripts in the working
-folder) passed every check of sign-off but those that run the bench, in a run with ``--only``.
+Before the release run, the same layout, built by the same scripts in the working folder, went
+through every check of sign-off but bench, coverage, mutants and gatesim, in a run with ``--only``.
+All passed except goals, which lacked the bench's figures.
 
 Figures against signoff-3
 -------------------------
