@@ -66,6 +66,8 @@ commit, layout                              f3f1e06, route-8    a22f97e, route-9
 setup slack, func, SS / TT / FF (ps)        +59 / +202 / +278   +47 / +192 / +267
 hold slack, func, SS / TT / FF (ps)         +20 / +18 / +10     +11 / +9 / +2
 setup slack, shift, SS (ps)                 +414                +445
+hold slack, shift, FF (ps)                  +10                 +2
+SRAM clock leads, FF (ps)                   38 to 78            34 to 71
 clock skew (ps)                             35                  33
 port register skew, FF (ps)                 22                  18
 clock slew, TT (ps)                         28.3                26.4
