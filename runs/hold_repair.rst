@@ -24,12 +24,14 @@ SRAM clock feeds (18 nets), median         1.01            1.01
 
 Hold slack, sign-off's minus the router's, at the ends with less than 40 ps in either:
 
-=====  =======  ========  =============  ========  ========  ===========
-corner ends     median    1st percentile minimum   maximum   worst end
-=====  =======  ========  =============  ========  ========  ===========
-FF     20,296   -0.6 ps   -3.1 ps        -8.0 ps   +3.9 ps   10.1 / 12.0
-SS     11       +2.2 ps   -0.7 ps        -0.7 ps   +2.5 ps   19.9 / 18.3
-=====  =======  ========  =============  ========  ========  ===========
+=======  =======  ========  ==============  ========  ========  =============
+corner   ends     median    1st percentile  minimum   maximum   worst end
+=======  =======  ========  ==============  ========  ========  =============
+FF       20,296   -0.6 ps   -3.1 ps         -8.0 ps   +3.9 ps   10.1 / 12.0
+SS       11       +2.2 ps   -0.7 ps         -0.7 ps   +2.5 ps   19.9 / 18.3
+=======  =======  ========  ==============  ========  ========  =============
+
+The worst end is sign-off's slack against the router's, in ps.
 
 The two extractions agree on the SRAM clock feeds. The ends that differ most (-5 to -8 ps) are
 registers behind input ports, whose budgets count from the mean clock arrival, and all of them

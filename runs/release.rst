@@ -88,8 +88,8 @@ idle / full load, with parasitics           8.9% (a)            10.7%
 idle / full load, without parasitics        9.8%                12.0%
 partial / full load, with parasitics        40.2% (a)           39.7%
 partial / full load, without parasitics     40.4%               39.9%
-full-load standard-cell power (mW), with    27.48 (a)           28.24
-full-load standard-cell power (mW), without 22.76               23.63
+full-load cell power with parasitics (mW)   27.48 (a)           28.24
+full-load cell power without (mW)           22.76               23.63
 coverage, lines / branches                  99.54% / 98.53%     99.69% / 98.71%
 mutants, all / control                      93.3% / 90%         96.7% / 95%
 bench runs                                  15 items            16 items (run victims added)
