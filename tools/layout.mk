@@ -4,6 +4,7 @@
 
 LAYOUT_TOOL    ?= /usr/local/bin/laypnr
 PICTURE_TOOL   ?= openroad
+EXTRACT_TOOL   ?= openroad
 LAYOUT_NETLIST ?= build/synth/frs.v
 LAYOUT_SDC     ?= constraints/frs_func.sdc
 LAYOUT_WORK    ?= build/flow
@@ -12,7 +13,9 @@ LAYOUT_THREADS ?= 8
 LAYOUT_RESULTS = $(abspath $(LAYOUT_WORK))/results/asap7/frs/base
 LAYOUT_REPORTS = $(abspath $(LAYOUT_WORK))/reports/asap7/frs/base
 LAYOUT_LOGS    = $(abspath $(LAYOUT_WORK))/logs/asap7/frs/base
-ROUTE_HOOKS    = flow/cts_pre.tcl flow/cts_post.tcl flow/scan_hops.tcl flow/global_route_pre.tcl flow/hold_eco.tcl
+ROUTE_HOOKS    = flow/cts_pre.tcl flow/cts_post.tcl flow/scan_hops.tcl flow/global_route_pre.tcl \
+                 flow/global_route_post.tcl flow/hold_eco.tcl flow/extract.tcl flow/power_recovery.tcl \
+                 flow/vt_census.tcl
 FINAL_HOOKS    = flow/final_pre.tcl flow/final_post.tcl flow/final_picture.tcl flow/stage_report.tcl \
                  flow/layout_report.tcl flow/sram_clock.tcl
 LAYOUT_INPUTS  = $(LAYOUT_NETLIST) $(LAYOUT_SDC) \
@@ -102,7 +105,7 @@ route: $(LAYOUT_RESULTS)/5_2_route.odb
 final: $(LAYOUT_WORK)/final.png
 
 $(eval $(call content_sum_rule,$(LAYOUT_WORK)/cts_hooks.sum,flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl flow/scan_hops.tcl))
-$(eval $(call content_sum_rule,$(LAYOUT_WORK)/global_route_hooks.sum,flow/global_route_pre.tcl))
+$(eval $(call content_sum_rule,$(LAYOUT_WORK)/global_route_hooks.sum,flow/global_route_pre.tcl flow/global_route_post.tcl))
 $(eval $(call content_sum_rule,$(LAYOUT_WORK)/final_hooks.sum,flow/final_pre.tcl flow/final_post.tcl $(REPORT_HOOKS)))
 $(eval $(call content_sum_rule,$(LAYOUT_WORK)/picture_hooks.sum,flow/final_picture.tcl))
 
@@ -117,25 +120,53 @@ $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_WORK)/global
 	$(STAGE_REPORT) RUN_LOG_NAME_STEM=5_1_grt_report REPORT_DB=5_1_grt.odb REPORT_SDC=5_1_grt.sdc REPORT_PARASITICS=global_routing
 	{ grep -i -E "overflow" $(LAYOUT_LOGS)/5_1_grt.log; cat $(LAYOUT_LOGS)/5_1_grt_report.log; } > $(LAYOUT_WORK)/global_route_report.log
 
-# Detailed routing leaves 5_2_route_base.odb. The hold repair on its extracted parasitics then
-# writes 5_2_route.odb, which the later stages read. Without -hold_missed_only, laypnr's repair
-# also pads ends that already meet the margin: it added 2,647 cells where 495 mended every end
-# (hold-5 and hold-6).
-HOLD_ECO_ARGS ?= -hold_missed_only
-$(eval $(call content_sum_rule,$(LAYOUT_WORK)/hold_repair_hooks.sum,flow/hold_eco.tcl))
+# Detailed routing leaves 5_2_route_base.odb. The hold repair on its extracted parasitics writes
+# 5_2_route_hold.odb, and the power recovery then writes 5_2_route.odb, which the later stages
+# read. Without -hold_missed_only, laypnr's repair also pads ends that already meet the margin: it
+# added 2,647 cells where 495 mended every end (hold-5 and hold-6). Both stages time parasitics
+# that openroad extracts from a DEF of the routed design, as sign-off does, because laypnr's own
+# extraction read 8% more capacitance.
+HOLD_ECO_ARGS   ?= -hold_missed_only
+EXTRACT_COMMAND  = $(EXTRACT_TOOL) -no_init -exit -threads $(LAYOUT_THREADS) $(abspath flow/extract.tcl)
+$(eval $(call content_sum_rule,$(LAYOUT_WORK)/hold_repair_hooks.sum,flow/hold_eco.tcl flow/extract.tcl))
+$(eval $(call content_sum_rule,$(LAYOUT_WORK)/recovery_hooks.sum,flow/power_recovery.tcl))
 
 $(LAYOUT_RESULTS)/5_2_route_base.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
 	$(ORFS_LAYOUT) do-5_2_route
 	mv $(LAYOUT_RESULTS)/5_2_route.odb $@
 
-$(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_2_route_base.odb $(LAYOUT_WORK)/hold_repair_hooks.sum
+$(LAYOUT_RESULTS)/5_2_route_hold.odb: $(LAYOUT_RESULTS)/5_2_route_base.odb $(LAYOUT_WORK)/hold_repair_hooks.sum
 	rm -f $@
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(abspath flow/hold_eco.tcl) RUN_LOG_NAME_STEM=5_2_route_hold \
-	  HOLD_ECO_INPUT=5_2_route_base.odb HOLD_ECO_OUTPUT=5_2_route.odb HOLD_ECO_ARGS='$(HOLD_ECO_ARGS)'
+	  HOLD_ECO_INPUT=5_2_route_base.odb HOLD_ECO_OUTPUT=5_2_route_hold.odb HOLD_ECO_ARGS='$(HOLD_ECO_ARGS)' \
+	  EXTRACT_COMMAND='$(EXTRACT_COMMAND)'
 	test -f $@
-	grep -A4 -E "HOLD (BEFORE|AFTER) REPAIR|FLW-097[012]" $(LAYOUT_LOGS)/5_2_route_hold.log > $(LAYOUT_WORK)/hold_repair_report.log
-	$(STAGE_REPORT) RUN_LOG_NAME_STEM=5_2_route_report REPORT_DB=5_2_route.odb REPORT_SDC=5_1_grt.sdc REPORT_PARASITICS=extraction
+	grep -A4 -E "HOLD (BEFORE|AFTER) REPAIR|FLW-097[01]" $(LAYOUT_LOGS)/5_2_route_hold.log > $(LAYOUT_WORK)/hold_repair_report.log
+
+$(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_2_route_hold.odb $(LAYOUT_WORK)/recovery_hooks.sum
+	rm -f $@
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(abspath flow/power_recovery.tcl) RUN_LOG_NAME_STEM=5_2_route_recovery \
+	  RECOVERY_INPUT=5_2_route_hold.odb RECOVERY_OUTPUT=5_2_route.odb
+	test -f $@
+	grep -E "FLW-097[2-7]|^(Total|Group)|LIMITS AT|^Pin |VIOLATED" $(LAYOUT_LOGS)/5_2_route_recovery.log > $(LAYOUT_WORK)/recovery_report.log
+	$(STAGE_REPORT) RUN_LOG_NAME_STEM=5_2_route_report REPORT_DB=5_2_route.odb REPORT_SDC=5_1_grt.sdc REPORT_PARASITICS=extraction \
+	  REPORT_SPEF=5_2_route_hold.spef
 	{ for log in 5_2_route 5_2_route_hold; do grep "DRT-0199" $(LAYOUT_LOGS)/$$log.log | tail -1; done; cat $(LAYOUT_LOGS)/5_2_route_report.log; } > $(LAYOUT_WORK)/route_report.log
+
+# FLAVOUR CENSUS
+# Cells of each flavour after every stage, and the units where each stage took cells to SLVT.
+CENSUS_STAGES = synthesis:1_synth floorplan:2_1_floorplan global_place:3_3_place_gp place_repair:3_4_place_resized \
+                cts:4_cts global_route:5_1_grt hold_repair:5_2_route_hold recovery:5_2_route
+.PHONY: vt-census
+vt-census: $(LAYOUT_RESULTS)/5_2_route.odb
+	mkdir -p $(LAYOUT_WORK)/census
+	for stage in $(CENSUS_STAGES); do \
+	  VT_CENSUS_DB=$(LAYOUT_RESULTS)/$${stage#*:}.odb VT_CENSUS_OUT=$(abspath $(LAYOUT_WORK))/census/$${stage#*:}.tsv \
+	    $(LAYOUT_TOOL) -no_init -exit -threads 1 $(abspath flow/vt_census.tcl) > $(LAYOUT_WORK)/census/$${stage#*:}.log 2>&1 \
+	    || exit 1; \
+	done
+	python3 scripts/vt_census.py $(foreach stage,$(CENSUS_STAGES),$(word 1,$(subst :, ,$(stage)))=$(LAYOUT_WORK)/census/$(word 2,$(subst :, ,$(stage))).tsv) \
+	  | tee $(LAYOUT_WORK)/vt_census.txt
 
 # Fill cells, the final report, DEF, netlist and GDS. The flow's metal fill has no rules for this
 # platform, so its stage only copies the database.
