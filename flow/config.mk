@@ -45,6 +45,18 @@ OUTLINE := $(shell awk 'BEGIN { \
 export DIE_AREA  = 0 0 $(word 1,$(OUTLINE)) $(word 2,$(OUTLINE))
 export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) $(word 3,$(OUTLINE)) $(word 4,$(OUTLINE))
 
+# FLAVOURS BY STAGE
+# SLVT leaks about six times as much as LVT at SS. The stages ahead of the clock tree time ideal
+# clocks on estimated wires, and in release 1.0 they took 9,657 cells to SLVT that later stages
+# did not need, so they size with RVT and LVT alone. After the tree and after global routing,
+# setup is repaired with RVT and LVT first, and SLVT is allowed in a second pass only while an
+# end misses SLVT_SETUP_MARGIN. Hold repair and the recovery stage never take SLVT.
+export SLVT_CELLS           = *_ASAP7_75t_SL
+export SLVT_SETUP_MARGIN    = 0
+export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/flavours.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/flavours.tcl
+export PRE_RESIZE_TCL       = $(FLOW_SCRIPTS)/flavours.tcl
+
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS     = $(FLOW_SCRIPTS)/pins.tcl
 
@@ -85,12 +97,23 @@ export TREE_SDC_FILE          = $(SDC_FILE)
 # of paths, and repairs there added buffers that the routed design did not need. The tree stage
 # therefore repairs setup alone, and at global routing a hold margin far below zero pads no end.
 export HOLD_SLACK_MARGIN      = -1000
-# On one routed design, this extraction read hold at most 5.6 ps better than sign-off's at any
-# register-to-register end under 40 ps, and within 2.4 ps at 99% of them.
+# The hold repair extracts the routed design as sign-off does, and on the signed-off layout of
+# release 1.0 the flow's timer read sign-off's parasitics within 0.1 ps of sign-off's own setup
+# and hold. The margin is the 5 ps that sign-off must see at FF, and 1 ps for the changes of
+# the recovery stage, which may take hold down to this margin.
 export HOLD_ECO_MARGIN        = 6
+
+# POWER RECOVERY
+# After the hold repair, cells with spare setup slack move to slower flavours on the routed
+# design (flow/power_recovery.tcl). Sign-off must see at least 20 ps of setup at SS, and the
+# recovery keeps 5 ps more. A swapped cell's output slew at SS stays under 280 ps, which leaves
+# an eighth of the library's 320 ps limit in hand.
+export RECOVERY_SETUP_MARGIN  = 25
+export RECOVERY_SLEW_PS       = 280
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route_post.tcl
 
 # The technology LEF has no antenna rules, so there is nothing to repair.
 export SKIP_ANTENNA_REPAIR          = 1

@@ -267,10 +267,17 @@ set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC_FILE)
 
 # TIMING REPAIR
-# Setup only. Hold is repaired after detailed routing, on the extracted design.
+# Setup only. Hold is repaired after detailed routing, on the extracted design. The first pass
+# has RVT and LVT, and SLVT is let in only for the ends that the first pass leaves short.
 estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_hops.tcl]
 scan_hop_report "before repair" 20
 repair_timing_helper -setup
+if {[worst_slack -max] < $::env(SLVT_SETUP_MARGIN)} {
+  utl::info FLW 973 "setup repair with SLVT, worst slack [format %.2f [worst_slack -max]] ps with RVT and LVT"
+  unset_dont_use $::env(SLVT_CELLS)
+  repair_timing_helper -setup
+  set_dont_use $::env(SLVT_CELLS)
+}
 detailed_placement
 check_placement -verbose

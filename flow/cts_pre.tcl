@@ -1,3 +1,7 @@
+# FLAVOURS
+# SLVT waits for the second pass of the setup repair in flow/cts_post.tcl.
+set_dont_use $::env(SLVT_CELLS)
+
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M4 and above, so it is
 # estimated with M5 values instead.

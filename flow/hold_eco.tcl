@@ -3,21 +3,19 @@ load_design $::env(HOLD_ECO_INPUT) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set margin $::env(HOLD_ECO_MARGIN)
-set spef $::env(RESULTS_DIR)/[file rootname $::env(HOLD_ECO_INPUT)].spef
+set spef $::env(RESULTS_DIR)/[file rootname $::env(HOLD_ECO_OUTPUT)].spef
 
 # PARASITICS
-# The technology LEF gives the cuts no resistance. They get the kit's values per cut, those of the
-# platform's RC settings, so that the extraction reads the routed design as sign-off does.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-
+# The router's own extraction read 8% more capacitance than sign-off's on the same routed design
+# (13.6% at the median net), which hid 4 ps of hold misses. The design is therefore written as
+# DEF and extracted by EXTRACT_COMMAND, the tool, rules and cut resistances that sign-off uses.
 # The constraints are read again once the parasitics are in, as sign-off reads them, because the
 # port budgets count from the mean clock arrival of the extracted tree.
 proc extract_routed {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set ::env(EXTRACT_DEF) [file rootname $spef].def
+  set ::env(EXTRACT_SPEF) $spef
+  write_def $::env(EXTRACT_DEF)
+  exec {*}$::env(EXTRACT_COMMAND) > [file rootname $spef].extract.log 2>@1
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -32,8 +30,9 @@ report_tns -min
 report_check_types -min_delay -violators
 
 # The HB delay cells fall under the small-cell pattern of DONT_USE_CELLS. Hold repair may use them,
-# because they give more delay for their area than buffers.
+# because they give more delay for their area than buffers. It never needs SLVT.
 unset_dont_use [get_lib_cells */HB*]
+set_dont_use $::env(SLVT_CELLS)
 
 # REPAIR ROUNDS
 # Only the ends that miss the margin on the extracted design are repaired (HOLD_ECO_MARGIN in

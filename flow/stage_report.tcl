@@ -10,11 +10,8 @@ switch $::env(REPORT_PARASITICS) {
     estimate_parasitics -global_routing
   }
   extraction {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/5_2_route.spef
     foreach corner {slow fast} {
-      read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
+      read_spef -corner $corner $::env(RESULTS_DIR)/$::env(REPORT_SPEF)
     }
   }
 }

@@ -1,0 +1,191 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(RECOVERY_INPUT) 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# PARASITICS
+# The hold repair extracted the routed design last as sign-off does, and a change of flavour moves
+# no wire, so its parasitics hold for the whole stage.
+set spef $::env(RESULTS_DIR)/[file rootname $::env(RECOVERY_INPUT)].spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(TREE_SDC_FILE)
+
+proc limit_counts {} {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+}
+
+proc report_state {label} {
+  set flavours [dict create R 0 L 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+      dict incr flavours $flavour
+    }
+  }
+  utl::info FLW 975 "$label: RVT [dict get $flavours R], LVT [dict get $flavours L],\
+    SLVT [dict get $flavours SL]; setup [format %.2f [worst_slack -max]] ps,\
+    hold [format %.2f [worst_slack -min]] ps; slew, capacitance and fanout violations [limit_counts]"
+}
+
+# CANDIDATES
+# Clock gates, the tree's buffers and the SRAM clock feeds keep the flavours that the tree was
+# balanced with, and so does every cell that drives a clock net.
+proc candidate {inst from} {
+  set master [[$inst getMaster] getName]
+  if {![string match *_75t_$from $master] || [string match ICG* $master]
+      || [regexp {^(clkbuf|clkload|clknet|sram_clock)} [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc output_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+proc worst_of {pins property} {
+  set worst ""
+  foreach pin $pins {
+    set value [get_property $pin $property]
+    if {$value ne "" && $value ne "INF" && ($worst eq "" || $value < $worst)} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+proc largest_of {pins property} {
+  set largest 0.0
+  foreach pin $pins {
+    set value [get_property $pin $property]
+    if {$value ne "" && $value > $largest} {
+      set largest $value
+    }
+  }
+  return $largest
+}
+
+# RECOVERY
+# Cells whose outputs keep more setup slack than a threshold swap to the next slower flavour, in
+# batches from the largest slack down. The flavours of a cell share footprint and pins, so no wire
+# changes. A cell goes back if its output slew at SS then lies above RECOVERY_SLEW_PS, which keeps
+# a reserve under the library's 320 ps limit that sign-off applies. A batch goes back whole if the
+# count of slew, capacitance or fanout violations grows, or if hold at FF falls below the hold
+# repair's margin. When setup falls below RECOVERY_SETUP_MARGIN, the batch's cells that now lie on
+# short paths go back, and the step ends if that is not enough.
+set keep_setup $::env(RECOVERY_SETUP_MARGIN)
+set keep_hold $::env(HOLD_ECO_MARGIN)
+set slew_limit $::env(RECOVERY_SLEW_PS)
+set thresholds {300 240 190 150 120 100 85 70 60 50 45 40 35 30}
+
+proc recover_flavour {from to} {
+  global keep_setup keep_hold slew_limit thresholds db block
+  set swapped 0
+  set refused [dict create]
+  set counts_before [limit_counts]
+  set hold_floor [expr {min($keep_hold, [worst_slack -min])}]
+  foreach threshold $thresholds {
+    if {$threshold < $keep_setup} {
+      break
+    }
+    set batch {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $refused [$inst getName]] || ![candidate $inst $from]} {
+        continue
+      }
+      set pins [output_pins $inst]
+      set slack [worst_of $pins slack_max]
+      set slower [$db findMaster [regsub "_75t_$from\$" [[$inst getMaster] getName] "_75t_$to"]]
+      if {$slack ne "" && $slack > $threshold && $slower ne "NULL"} {
+        lappend batch [list $inst [$inst getMaster] $pins]
+        $inst swapMaster $slower
+      }
+    }
+
+    # Slew of each swapped cell
+    set kept {}
+    foreach entry $batch {
+      lassign $entry inst master pins
+      if {[largest_of $pins slew_max] > $slew_limit} {
+        $inst swapMaster $master
+        dict set refused [$inst getName] 1
+      } else {
+        lappend kept $entry
+      }
+    }
+    set batch $kept
+
+    # Setup on the batch's paths
+    set setup [worst_slack -max]
+    if {$setup < $keep_setup} {
+      set kept {}
+      foreach entry $batch {
+        lassign $entry inst master pins
+        set slack [worst_of $pins slack_max]
+        if {$slack ne "" && $slack < $keep_setup + 10.0} {
+          $inst swapMaster $master
+          dict set refused [$inst getName] 1
+        } else {
+          lappend kept $entry
+        }
+      }
+      set batch $kept
+      set setup [worst_slack -max]
+    }
+
+    # Limits and hold over the whole design
+    set counts [limit_counts]
+    set hold [worst_slack -min]
+    set grown 0
+    foreach now $counts was $counts_before {
+      if {$now > $was} {
+        set grown 1
+      }
+    }
+    if {$grown || $hold < $hold_floor || $setup < $keep_setup} {
+      foreach entry $batch {
+        lassign $entry inst master pins
+        $inst swapMaster $master
+      }
+      utl::info FLW 976 "$from to $to below $threshold ps taken back: setup [format %.2f $setup] ps,\
+        hold [format %.2f $hold] ps, violations $counts"
+      break
+    }
+    incr swapped [llength $batch]
+    utl::info FLW 977 "$from to $to above $threshold ps: [llength $batch] cells, setup [format %.2f $setup] ps,\
+      hold [format %.2f $hold] ps, [dict size $refused] refused"
+  }
+  utl::info FLW 972 "power recovery: $swapped cells from $from to $to"
+}
+
+puts "BEFORE RECOVERY"
+report_state "before recovery"
+report_power -corner slow
+recover_flavour SL L
+recover_flavour L R
+puts "AFTER RECOVERY"
+report_state "after recovery"
+report_power -corner slow
+foreach corner {slow fast} {
+  puts "LIMITS AT CORNER $corner"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner
+}
+report_worst_slack -max
+report_worst_slack -min
+orfs_write_db $::env(RESULTS_DIR)/$::env(RECOVERY_OUTPUT)
