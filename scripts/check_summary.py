@@ -8,12 +8,16 @@ import sys
 ORDER = [
     ("gated_flops", "flops behind clock gates"),
     ("slvt_cells", "SLVT share of cells"),
+    ("slvt_cells_release", "SLVT share of cells, release 1.1"),
+    ("hold_buffers", "hold buffers after layout, release 1.1"),
     ("outline", "outline and utilization"),
     ("scan_shift", "scan shift through every chain"),
     ("reset_x", "no unknown control output after reset"),
     ("idle_power", "idle standard-cell power / full load"),
     ("partial_power", "partial-load standard-cell power / full load"),
     ("idle_sram_enables", "SRAM enables in the idle window"),
+    ("cell_leakage", "standard-cell leakage at full load, release 1.1"),
+    ("idle_power_release", "idle power ratio below release 1.0, release 1.1"),
 ]
 
 

@@ -69,7 +69,12 @@ check-gating-bad:
 	@$(call expect_failure,check-gating CHECK_NETLIST=tests/cases/small_bad.v CHECK_DIR=$(CHECK_BAD_DIR)/gating,$(CHECK_BAD_DIR)/gating.log,^FAIL gated_flops,a netlist with one flop of two behind a gate)
 
 check-vt-bad:
-	@$(call expect_failure,check-vt CHECK_NETLIST=tests/cases/small_bad.v CHECK_DIR=$(CHECK_BAD_DIR)/vt,$(CHECK_BAD_DIR)/vt.log,^FAIL slvt_cells,a netlist with half its cells SLVT)
+	@$(call expect_failure,check-vt CHECK_NETLIST=tests/cases/small_bad.v CHECK_DIR=$(CHECK_BAD_DIR)/vt,$(CHECK_BAD_DIR)/vt.log,^FAIL slvt_cells:,a netlist with half its cells SLVT)
+	@$(call expect_failure,check-vt CHECK_NETLIST=tests/cases/small_bad.v CHECK_DIR=$(CHECK_BAD_DIR)/vt,$(CHECK_BAD_DIR)/vt_release.log,^FAIL slvt_cells_release:,the same netlist against the release target)
+	mkdir -p $(CHECK_BAD_DIR)/hold_buffers
+	$(CHECK_PYTHON) scripts/add_hold_buffers.py --netlist $(CHECK_NETLIST) --port hint_ready --count 1001 \
+	  --output $(CHECK_BAD_DIR)/hold_buffers/padded.v
+	@$(call expect_failure,check-vt CHECK_NETLIST=$(CHECK_BAD_DIR)/hold_buffers/padded.v CHECK_DIR=$(CHECK_BAD_DIR)/hold_buffers,$(CHECK_BAD_DIR)/hold_buffers.log,^FAIL hold_buffers:,a netlist with 1001 more hold buffers)
 
 # OUTLINE
 check-outline:
@@ -142,5 +147,13 @@ check-power: check-cells
 	echo "timer reports in $$(( $$(date +%s) - start )) s"
 	$(CHECK_PYTHON) scripts/power_window.py judge --work $(POWER_WORK) --out $(CHECK_DIR)
 
+# One bad run serves the power targets: the idle window takes the partial workload, and every cell of the
+# netlist is swapped to its SLVT twin, which leaks about six times as much as LVT.
 check-power-bad:
-	@$(call expect_failure,check-power POWER_TEST_idle=partial CHECK_DIR=$(CHECK_BAD_DIR)/power,$(CHECK_BAD_DIR)/power.log,^FAIL (idle_power|idle_sram_enables),the partial workload in place of idle)
+	mkdir -p $(CHECK_BAD_DIR)/power_netlist
+	sed -E 's/_ASAP7_75t_(R|L)\b/_ASAP7_75t_SL/g' $(CHECK_NETLIST) > $(CHECK_BAD_DIR)/power_netlist/slvt.v
+	@$(call expect_failure,check-power POWER_TEST_idle=partial CHECK_NETLIST=$(CHECK_BAD_DIR)/power_netlist/slvt.v CHECK_DIR=$(CHECK_BAD_DIR)/power,$(CHECK_BAD_DIR)/power.log,^FAIL (idle_power|idle_sram_enables):,the partial workload in place of idle)
+	@grep -E '^FAIL (cell_leakage|idle_power_release):' $(CHECK_BAD_DIR)/power.log | wc -l | grep -qx 2 \
+	  && grep -E '^FAIL (cell_leakage|idle_power_release):' $(CHECK_BAD_DIR)/power.log \
+	  && echo "the release 1.1 power targets failed on the SLVT netlist, as they must" \
+	  || { echo "FAIL: the release 1.1 power targets did not both fail on the SLVT netlist"; exit 1; }

@@ -12,6 +12,10 @@ from netlist import Netlist
 
 WORKLOADS = ("full_load", "partial", "idle")
 TARGETS = {"idle": 15.0, "partial": 45.0}
+# Release 1.1 targets against the signed-off figures of release 1.0: standard-cell leakage at full load
+# halved from 1.948 mW, and the idle ratio with parasitics below 10.7%.
+LEAKAGE_MW = 0.974
+IDLE_RELEASE_PCT = 10.7
 MARKERS = {"full_load": "load", "partial": "load", "idle": "idle"}   # window names that each bench run prints
 
 
@@ -265,7 +269,7 @@ def judge(args):
         for problem in problems:
             print(f"power: {problem}")
         status = 1
-        for name in ("idle_power", "partial_power", "idle_sram_enables"):
+        for name in ("idle_power", "partial_power", "idle_sram_enables", "cell_leakage", "idle_power_release"):
             status |= record(args.out, name, "not measured", "see the power check", False,
                              f"runs incomplete; {problems[0]}")
         return status
@@ -289,6 +293,10 @@ def judge(args):
         for workload in ("idle", "partial"):
             status |= record(args.out, f"{workload}_power", "not measured", f"<= {TARGETS[workload]:.0f}%", False,
                              f"timer reports incomplete; {problems[0]}")
+        status |= record(args.out, "cell_leakage", "not measured", f"<= {LEAKAGE_MW} mW", False,
+                         f"timer reports incomplete; {problems[0]}")
+        status |= record(args.out, "idle_power_release", "not measured", f"< {IDLE_RELEASE_PCT}%", False,
+                         f"timer reports incomplete; {problems[0]}")
         return status | judge_enables(args, runs)
 
     # The macro figures come from the fakeram Liberty views and are estimates; the ratios leave them out.
@@ -342,7 +350,23 @@ def judge(args):
             note += "; bench failed in a run"
         status |= record(args.out, f"{workload}_power", f"{ratio:.1f}%", f"<= {TARGETS[workload]:.0f}%",
                          ratio <= TARGETS[workload] and benches_pass, note)
-    return status | judge_enables(args, runs)
+        if workload == "idle":
+            status |= record(args.out, "idle_power_release", f"{ratio:.1f}%", f"< {IDLE_RELEASE_PCT}%",
+                             ratio < IDLE_RELEASE_PCT and benches_pass, note)
+    if failures:
+        status |= record(args.out, "idle_power_release", "not measured", f"< {IDLE_RELEASE_PCT}%", False,
+                         f"no power with parasitics: {'; '.join(failures)}")
+    return status | judge_leakage(args, power) | judge_enables(args, runs)
+
+
+# Leakage hardly depends on the parasitics, so the report without them stands in when the other is missing.
+def judge_leakage(args, power):
+    reports = power["full_load"]["reports"]
+    variant = "with_parasitics" if "with_parasitics" in reports else "without_parasitics"
+    parts = reports[variant][1]
+    leakage = 1e3 * sum(parts[group][3] for group in ("Clock", "Sequential", "Combinational"))
+    return record(args.out, "cell_leakage", f"{leakage:.3f} mW", f"<= {LEAKAGE_MW} mW", leakage <= LEAKAGE_MW,
+                  f"full load at SS, {variant.replace('_', ' ')}; clock network, registers and combinational cells")
 
 
 def main():

@@ -74,3 +74,17 @@ scheme = "qualified"
 from = ["u_ring_cdc.snapshot_hold"]
 to = ["u_ring_node.answer_data", "u_ring_node.ring_out_data"]
 reason = "snapshot held from its load until the next request; the ring reads it after the synchronized acknowledge toggle"
+
+# RELEASE 1.1
+# Setup kept after the power recovery, and hold margin where sign-off measures it.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
