@@ -94,6 +94,31 @@ set keep_hold $::env(HOLD_ECO_MARGIN)
 set slew_limit $::env(RECOVERY_SLEW_PS)
 set thresholds {300 240 190 150 120 100 85 70 60 50 45 40 35 30}
 
+# Cells of a batch that fail a test go back to their old master and are not tried again.
+proc take_back {batch test refused_name} {
+  upvar $refused_name refused
+  set kept {}
+  foreach entry $batch {
+    lassign $entry inst master pins
+    if {[$test $pins]} {
+      $inst swapMaster $master
+      dict set refused [$inst getName] 1
+    } else {
+      lappend kept $entry
+    }
+  }
+  return $kept
+}
+
+proc slew_over {pins} {
+  return [expr {[largest_of $pins slew_max] > $::slew_limit}]
+}
+
+proc setup_short {pins} {
+  set slack [worst_of $pins slack_max]
+  return [expr {$slack ne "" && $slack < $::keep_setup + 10.0}]
+}
+
 proc recover_flavour {from to} {
   global keep_setup keep_hold slew_limit thresholds db block
   set swapped 0
@@ -118,34 +143,11 @@ proc recover_flavour {from to} {
       }
     }
 
-    # Slew of each swapped cell
-    set kept {}
-    foreach entry $batch {
-      lassign $entry inst master pins
-      if {[largest_of $pins slew_max] > $slew_limit} {
-        $inst swapMaster $master
-        dict set refused [$inst getName] 1
-      } else {
-        lappend kept $entry
-      }
-    }
-    set batch $kept
-
-    # Setup on the batch's paths
+    # Slew of each swapped cell, then setup on the batch's paths
+    set batch [take_back $batch slew_over refused]
     set setup [worst_slack -max]
     if {$setup < $keep_setup} {
-      set kept {}
-      foreach entry $batch {
-        lassign $entry inst master pins
-        set slack [worst_of $pins slack_max]
-        if {$slack ne "" && $slack < $keep_setup + 10.0} {
-          $inst swapMaster $master
-          dict set refused [$inst getName] 1
-        } else {
-          lappend kept $entry
-        }
-      }
-      set batch $kept
+      set batch [take_back $batch setup_short refused]
       set setup [worst_slack -max]
     }
 
