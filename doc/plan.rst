@@ -797,10 +797,64 @@ Sizing) that puts about 95% behind a gate, against the target of 92%.
    * - static IR drop per rail at 1.25 times full-load power
      - at most 3%
 
-Leakage at SS and 100 C is a large share of idle power, and an SLVT cell
-leaks about six times as much as an LVT cell. SLVT is kept to the paths that
-need it, and slack left at the end is given back by swapping cells to slower
-flavours.
+Threshold flavours
+~~~~~~~~~~~~~~~~~~
+
+Leakage at SS and 100 C is a large share of idle power. At SS an LVT cell
+leaks about seven times as much as its RVT twin, and an SLVT cell about six
+times as much as LVT (BUFx2: 1.5, 11.1 and 71 nW). SLVT is therefore kept to
+the paths that need it, and slack left at the end is given back by swapping
+cells to slower flavours.
+
+Each stage of the layout may use the flavours below (``flow/config.mk``,
+``SLVT_CELLS`` and the hooks it names). The stages before the clock tree time
+ideal clocks on estimated wires, and in release 1.0 they took 9,657 cells to
+SLVT (the floorplan's repair on wire-load models 1,734, global placement
+7,770), most in the die queues, that the routed design did not need. The
+repair after global routing took 6,179 more from a worst slack of +14.5 ps
+that already met setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Stage
+     - Flavours
+     - Reason
+   * - synthesis
+     - RVT, LVT, SLVT
+     - SLVT priced a third above its twins, so only 594 cells take it
+   * - floorplan and placement repairs
+     - RVT, LVT
+     - ideal clocks and estimated wires, so no repair there is final
+   * - setup repair after the tree
+     - RVT, LVT, then SLVT
+     - SLVT in a second pass, only while an end misses 0 ps
+   * - setup repair after global routing
+     - RVT, LVT, then SLVT
+     - as after the tree
+   * - hold repair on the routed design
+     - RVT, LVT
+     - delay is wanted, never speed
+   * - power recovery
+     - to LVT and RVT only
+     - gives setup slack above 25 ps back
+
+The power recovery is the last stage on the routed database. Cells whose
+outputs keep more setup slack than a threshold move to the next slower
+flavour (SLVT to LVT, then LVT to RVT), in batches with thresholds falling
+from 300 ps to 30 ps. The flavours of a cell share footprint and pins, so no
+wire moves. A swapped cell goes back if its output slew at SS exceeds 280 ps
+(the library's limit is 320 ps), and a batch goes back if the count of slew,
+capacitance or fanout violations grows, or if hold at FF falls below the hold
+repair's margin. When setup falls below 25 ps, the batch's cells on the short
+paths go back. Clock gates, tree buffers, the SRAM clock feeds and every cell
+that drives a clock net keep the flavours the tree was balanced with.
+
+Both the hold repair and the recovery time parasitics extracted from a DEF of
+the routed design with the tool, rules and cut resistances that sign-off uses.
+The router's own extraction gave the same design 8% more capacitance in all
+(13.6% at the median net), which read hold about 4 ps better than sign-off.
 
 Scan
 ----

@@ -37,6 +37,8 @@ hold-3       GDS             +41.7        0            +3.7   0 (c)     0    42,
 hold-4       GDS             +58.8        0            +3.2   0 (c)     0    42,552 um2, 56% utilized (f)
 route-9      GDS             +45.5        0            +6.1   0 (c)     0    42,587 um2, 56% utilized (f)
 signoff-4    full sign-off   +47 (d)      0 (d)        +2.1   0         0    same layout as route-9
+route-10     GDS             +31.9        0            +6.1   0 (c)     0    42,929 um2, 56% utilized (g)
+so-route-10  sign-off timing +33 (d)      0 (d)        +6.0   0         0    same layout as route-10
 ===========  ==============  ===========  ===========  =====  ========  ===  ==================================
 
 (a) Synthesis timing by ideal clocks and wires by fan-out, before any buffering; one unbuffered
@@ -60,6 +62,10 @@ form of the crossing bounds (``signoff_second.rst``).
 (f) Hold repaired after detailed routing on the extracted design, with the margins and chain
 orders of ``hold_repair.rst``. Hold is the flow's reading after that repair.
 
+(g) Flavours chosen by stage, hold repaired on the extraction that sign-off uses, and a power
+recovery stage on the routed design (``power_recovery.rst``). ``so-route-10`` ran sign-off's timing
+checks only.
+
 ``synth-4`` and ``place-4`` carry the fixes of four faults that the testbench found (admission
 count, refresh slot, pick replacement, expired picks). Their worst paths are the channel
 arbiters' credit counters (-24 ps).
@@ -68,4 +74,5 @@ Records: ``synth_entries.rst`` (synth-1, synth-2), ``place_trial.rst`` (place-1 
 ``route_first.rst`` (route-1 to route-3), ``signoff_first.rst`` (signoff-1),
 ``signoff_second.rst`` (synth-6, route-4, signoff-2, synth-7, signoff-3), ``sram_clock.rst``
 (the SRAM clock feeds, route-5 to route-7), ``hold_repair.rst`` (hold-1 to hold-4, route-9) and
-``release.rst`` (signoff-4, the release run).
+``release.rst`` (signoff-4, the release run of 1.0) and ``power_recovery.rst`` (route-10,
+so-route-10).
