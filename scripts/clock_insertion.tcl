@@ -54,7 +54,8 @@ read_sdc $sdc
 
 # PARASITICS
 # A driver whose net has no load has no wire to extract (unused SRAM read bits, open carry outputs),
-# so only loaded nets count as unannotated.
+# so only loaded nets count as unannotated. An output left without any net (the timer returns NULL
+# for it) has no load either.
 read_spef $spef
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unloaded 0
@@ -66,6 +67,10 @@ foreach line [split $annotation \n] {
   }
   set driver [get_pins -quiet $name]
   set net [expr {$driver eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $driver]}]
+  if {$driver ne "" && $net in {"" NULL}} {
+    incr unloaded
+    continue
+  }
   if {$net eq ""} {
     lappend unannotated $name
     continue
