@@ -9,7 +9,7 @@ pins and M8 and M9 for power, so the chip routes no signals over it. The
 outline is a 5:2 rectangle fixed at RTL freeze, 444.15 x 177.66 um.
 
 Every figure below names the run it comes from, as the project's run table
-names them. ``route-9`` is the layout that ``signoff-4`` signed off.
+names them. ``route-10`` is the layout that ``signoff-5`` signed off for release 1.1.
 
 Pins
 ----
@@ -32,7 +32,7 @@ ring_in_valid, ring_in_data[47:0], ring_out_valid and ring_out_data[47:0].
 The neighbours present their signals in the same order.
 
 The table below is generated from the final DEF by ``scripts/pin_table.py``
-(``route-9``, the same as in ``route-8``). Positions are pin centres along
+(``route-10``, the same as in ``route-9`` and ``route-8``). Positions are pin centres along
 the edge, measured from the die's south-west corner.
 
 .. list-table::
@@ -220,7 +220,7 @@ the same reference that the port budgets use. The figures come from
 ``scripts/clock_insertion.tcl``, which reads the final layout with the
 functional constraints, propagated clocks and sign-off's extraction, at the
 slow corner (SS) and the fast corner (FF), one corner per session
-(``route-9``, parasitics of ``signoff-4``).
+(``route-10``, parasitics of ``signoff-5``).
 
 Port registers are the flops whose D input comes from an interface input
 through at most one gate, and the flops that drive an interface output
@@ -244,66 +244,66 @@ left out.
      - SS
      - port registers
      - 706
-     - 398.3
-     - 407.6
-     - 422.7
-     - 24.5
+     - 408.3
+     - 417.5
+     - 426.7
+     - 18.4
    * - core_clk
      - SS
      - all flops
      - 21,703
-     - 393.5
-     - 412.0
-     - 426.1
-     - 32.6
+     - 406.4
+     - 424.5
+     - 439.3
+     - 32.9
    * - core_clk
      - FF
      - port registers
      - 706
-     - 246.2
-     - 254.1
-     - 267.8
-     - 21.6
+     - 258.7
+     - 264.3
+     - 271.6
+     - 12.9
    * - core_clk
      - FF
      - all flops
      - 21,703
-     - 240.4
-     - 250.0
-     - 268.2
-     - 27.8
+     - 245.0
+     - 256.9
+     - 271.9
+     - 26.9
    * - ring_clk
      - SS
      - port registers
      - 99
-     - 98.2
-     - 101.3
-     - 103.7
-     - 5.5
+     - 122.5
+     - 123.8
+     - 125.0
+     - 2.5
    * - ring_clk
      - SS
      - all flops
      - 156
-     - 98.2
-     - 101.2
-     - 103.7
-     - 5.5
+     - 122.5
+     - 123.8
+     - 125.0
+     - 2.5
    * - ring_clk
      - FF
      - port registers
      - 99
-     - 52.8
-     - 57.6
-     - 61.1
-     - 8.3
+     - 66.5
+     - 70.3
+     - 73.2
+     - 6.7
    * - ring_clk
      - FF
      - all flops
      - 156
-     - 52.8
-     - 58.3
-     - 61.1
-     - 8.3
+     - 66.5
+     - 70.9
+     - 73.2
+     - 6.7
 
 Of the 706 core port registers, 396 take inputs and 310 drive outputs. Of
 the 99 ring port registers, 56 are loaded from ring_in and 49 drive
@@ -312,9 +312,8 @@ because they reach their first flop only through two gates or more:
 hint_valid, host_req_valid, fill_tvalid and host_rsp_ready. The same holds
 for ring_in_data[44], [45] and [47], which pass the node's decode logic.
 
-At SS the core port registers lie between 13.7 ps before and 10.7 ps after
-the mean of the whole tree, and at FF between 3.8 ps before and 17.8 ps
-after it. The SRAM clock pins are fed ahead of the tree and are not in
+At SS the core port registers lie between 16.2 ps before and 2.2 ps after
+the mean of the whole tree, and at FF between 1.8 ps and 14.7 ps after it. The SRAM clock pins are fed ahead of the tree and are not in
 these figures.
 
 Resets
@@ -489,14 +488,14 @@ Because the same-net pitch is well under the 20 um pad, every pad covers
 several straps of its own net on both layers wherever the chip's bump grid
 falls, as long as the pitch is 50 um and the nets alternate. Each bump is fed where its own net's M9 straps cross its own
 net's M8 straps within 10 um of the bump centre, which gives 9 or 12 feed
-points a bump, 117 for VDD and 108 for VSS (``signoff-4``). A feed at the pad centre would
+points a bump, 117 for VDD and 108 for VSS (``signoff-5``). A feed at the pad centre would
 find a strap of the wrong net under half the bumps.
 
 The chip's static drop limit is 3% per rail at 1.25 times full-load power,
 which is 2.4% at full-load power (15.1 mV at 0.63 V). It covers the drop
 from the bumps to the cells. Drop in the package and above the bumps is the
 chip's own. Sign-off computes the drop at SS for the
-full-load workload, with ideal supplies at the feed points (``signoff-4``).
+full-load workload, with ideal supplies at the feed points (``signoff-5``).
 
 .. list-table::
    :header-rows: 1
@@ -513,13 +512,13 @@ full-load workload, with ideal supplies at the feed points (``signoff-4``).
      - 2.12% of 3%
      - payload store SRAM, north-west corner
    * - VDD
-     - 1.44% (9.05 mV)
-     - 60%
-     - 1.79% of 3%
-     - a buffer at (397.7, 108.3) um, under the east banks
+     - 1.29% (8.12 mV)
+     - 54%
+     - 1.61% of 3%
+     - payload store SRAM, north-west corner
 
-The full-load power is 67.9 mW at SS, of which 47.0 mW is the SRAMs
-(``signoff-4``). The SRAM power rests on 4.0 mW per 256x256 and 1.5 mW per
+The full-load power is 66.1 mW at SS, of which 46.9 mW is the SRAMs
+(``signoff-5``). The SRAM power rests on 4.0 mW per 256x256 and 1.5 mW per
 256x64, every SRAM enabled in every cycle, added to the fakerams' own
 typical-only Liberty power. Both the power and the drop are therefore
 estimates.
@@ -529,7 +528,7 @@ Scan
 
 Full scan runs in 8 chains, scan_in[c] to scan_out[c], stitched in layout
 by clusters of the flops under one clock gate, walked by location. The
-lengths below are traced from the final netlist (``route-9``). Every scan flop has only a QN output, so a chain of odd
+lengths below are traced from the final netlist (``route-10``, as in ``route-9``). Every scan flop has only a QN output, so a chain of odd
 length delivers its data inverted at scan_out.
 
 .. list-table::
@@ -566,18 +565,18 @@ chain can be traced in the hand-off netlist from scan_out back to scan_in.
 
 In shift, scan_en is high and both clock pins are driven in phase from one
 100 MHz source. scan_en also opens every clock gate (all 3,540 take their
-test enable from it, ``route-9``) and holds every SRAM enable low. Chain 0
+test enable from it, ``route-10``) and holds every SRAM enable low. Chain 0
 starts with the ring-domain flops, so scan_in[0] is timed on ring_clk and
 the other scan ports on core_clk, each with a 4 ns budget. Shift setup has
-+445 ps of slack at SS (``signoff-4``).
++430 ps of slack at SS (``signoff-5``).
 
 Where chain 0 passes from the ring domain to the core domain, a lockup
 latch (scan_lockup_0, a DLLx1 on ring_clk) follows the last ring flop. It is
 transparent while ring_clk is low, so the ring flop's new value reaches the
 first core flop half a cycle after the ring edge, and the old value is held
 through the core edge that follows the ring edge. With the clocks in
-phase the core flops are clocked about 310 ps after the ring flops at SS
-and 190 ps at FF (the mean insertion delays of ``route-9``), well within
+phase the core flops are clocked about 300 ps after the ring flops at SS
+and 186 ps at FF (the mean insertion delays of ``route-10``), well within
 the 5 ns half cycle. scan_en must be low in functional mode, and no chain
 ends on the first stage of a synchronizer.
 
@@ -629,12 +628,12 @@ DEF.
 
 Sign-off extracts the final layout once with the kit's rules and writes it
 under each corner's name, so the three SPEF files hold the same extraction.
-The router's extraction is given beside it for comparison. It gives the nets
-about 14% more capacitance, and hold at a register-to-register end up to
-5.6 ps better than sign-off's (``route-8``). On the SRAM clock feeds the two
-agree within a few ps: at FF, sign-off's extraction puts the SRAM clock pins
-1.6 to 3.6 ps later than the router's, and the core registers 2.7 ps later
-on average, so the SRAM leads differ by less than 1.2 ps (``route-9``).
+The router's extraction is given beside it for comparison. With the same
+rules it gives the nets 8.4% more capacitance in all, most of it grounded
+capacitance on M2 (``route-9``). The layout flow therefore repairs hold and
+recovers power on an extraction made as sign-off makes it, and on that
+extraction its timer read the final setup and hold slack within 1.2 ps of
+sign-off's (``route-10``).
 
 The make step checks that the abstract's signal pins equal the netlist's
 ports and lie on M1 to M7, that it has both supply pins and that its size

@@ -13,17 +13,17 @@ Where the SLVT cells came from
 ``make vt-census`` dumps the database of every stage and counts the flavours
 (``scripts/vt_census.py``). On ``route-9``'s databases (physical cells left out):
 
-=================  =======  ======  ======  ======  =======
-stage              cells    RVT     LVT     SLVT    SLVT %
-=================  =======  ======  ======  ======  =======
-synthesis          95,188   83,217  11,377  594     0.62
-floorplan          95,127   77,070  16,104  1,953   2.05
-global placement   108,144  78,934  19,901  9,309   8.61
-placement repair   108,995  79,408  19,930  9,657   8.86
-clock tree         111,661  78,837  23,400  9,424   8.44
-global routing     111,703  77,515  19,128  15,060  13.48
-hold repair        112,349  78,161  19,128  15,060  13.40
-=================  =======  ======  ======  ======  =======
+=================  =======  =======  ======  ======  =======
+stage              cells    RVT      LVT     SLVT    SLVT %
+=================  =======  =======  ======  ======  =======
+synthesis          95,188   83,217   11,377  594     0.62
+floorplan          95,127   77,070   16,104  1,953   2.05
+global placement   108,144  78,934   19,901  9,309   8.61
+placement repair   108,995  79,408   19,930  9,657   8.86
+clock tree         111,661  78,837   23,400  9,424   8.44
+global routing     111,703  77,515   19,128  15,060  13.48
+hold repair        112,349  78,161   19,128  15,060  13.40
+=================  =======  =======  ======  ======  =======
 
 - The floorplan stage repairs setup on wire-load models, with no cell placed. It started at -1,484 ps
   on 14,248 ends and took 1,734 cells to SLVT, 1,296 of them in the die queues.
@@ -89,18 +89,18 @@ First layout with the fixes
 
 ``route-10`` ran the whole flow from synthesis in 15 minutes at 8 threads.
 
-=================  =======  ======  ======  ======  =======
-stage              cells    RVT     LVT     SLVT    SLVT %
-=================  =======  ======  ======  ======  =======
-synthesis          95,188   83,217  11,377  594     0.62
-floorplan          95,212   83,471  11,667  74      0.08
-global placement   110,000  74,925  35,010  65      0.06
-placement repair   110,708  75,370  35,273  65      0.06
-clock tree         114,129  72,463  41,583  83      0.07
-global routing     114,268  71,575  42,614  79      0.07
-hold repair        115,087  72,394  42,614  79      0.07
-power recovery     115,087  100,222 14,842  23      0.02
-=================  =======  ======  ======  ======  =======
+=================  =======  =======  ======  ======  =======
+stage              cells    RVT      LVT     SLVT    SLVT %
+=================  =======  =======  ======  ======  =======
+synthesis          95,188   83,217   11,377  594     0.62
+floorplan          95,212   83,471   11,667  74      0.08
+global placement   110,000  74,925   35,010  65      0.06
+placement repair   110,708  75,370   35,273  65      0.06
+clock tree         114,129  72,463   41,583  83      0.07
+global routing     114,268  71,575   42,614  79      0.07
+hold repair        115,087  72,394   42,614  79      0.07
+power recovery     115,087  100,222  14,842  23      0.02
+=================  =======  =======  ======  ======  =======
 
 - The setup repair after the tree started at -324 ps and reached +4.1 ps with RVT and LVT, so the
   SLVT pass never ran. After global routing the repair ended at +23.6 ps. The 23 SLVT cells left
@@ -112,8 +112,10 @@ power recovery     115,087  100,222 14,842  23      0.02
   6.09 ps, no slew, capacitance or fanout violation before or after. The flow's leakage estimate
   (default activity) fell from 0.90 to 0.63 mW of standard cells, of which 0.34 mW is the clock
   network.
-- Sign-off's timing group on ``route-10`` (``so-route-10``): setup +33.1 ps at SS in func, hold
-  +6.0 ps at FF in func and shift, electrical clean. The flow had read +31.9 and +6.09 ps.
+- Sign-off's timing group on ``route-10`` (``so-route-10``, ``--only timing``) passed all eight
+  checks: setup +33.1 ps at SS in func, hold +6.0 ps at FF in func and shift, electrical clean,
+  clock skew 33 ps, port register skew 16 ps, clock slew 30.3 ps at TT. The flow had read +31.9
+  and +6.09 ps.
 - The project's own checks on ``route-10`` with the parasitics of ``so-route-10`` met all 12
   targets: standard-cell leakage at full load 0.662 mW (release 1.0: 1.948), idle ratio 7.1% (10.7%),
   partial 39.4% (39.7%), full-load cell power 25.98 mW with parasitics (28.24), SLVT 0.02%, 892 hold

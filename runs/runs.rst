@@ -38,7 +38,8 @@ hold-4       GDS             +58.8        0            +3.2   0 (c)     0    42,
 route-9      GDS             +45.5        0            +6.1   0 (c)     0    42,587 um2, 56% utilized (f)
 signoff-4    full sign-off   +47 (d)      0 (d)        +2.1   0         0    same layout as route-9
 route-10     GDS             +31.9        0            +6.1   0 (c)     0    42,929 um2, 56% utilized (g)
-so-route-10  sign-off timing +33 (d)      0 (d)        +6.0   0         0    same layout as route-10
+so-route-10  timing checks   +33 (d)      0 (d)        +6.0   0         0    same layout as route-10
+signoff-5    full sign-off   +33 (d)      0 (d)        +6.0   0         0    route-10 built again, clean checkout
 ===========  ==============  ===========  ===========  =====  ========  ===  ==================================
 
 (a) Synthesis timing by ideal clocks and wires by fan-out, before any buffering; one unbuffered
@@ -74,5 +75,5 @@ Records: ``synth_entries.rst`` (synth-1, synth-2), ``place_trial.rst`` (place-1 
 ``route_first.rst`` (route-1 to route-3), ``signoff_first.rst`` (signoff-1),
 ``signoff_second.rst`` (synth-6, route-4, signoff-2, synth-7, signoff-3), ``sram_clock.rst``
 (the SRAM clock feeds, route-5 to route-7), ``hold_repair.rst`` (hold-1 to hold-4, route-9) and
-``release.rst`` (signoff-4, the release run of 1.0) and ``power_recovery.rst`` (route-10,
-so-route-10).
+``release.rst`` (signoff-4, the release run of 1.0), ``power_recovery.rst`` (route-10,
+so-route-10) and ``release_1_1.rst`` (signoff-5, the release run of 1.1).

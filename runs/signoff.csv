@@ -8,16 +8,16 @@ frs,bench_idle_end_ns,10068
 frs,bench_idle_start_ns,660
 frs,bench_load_end_ns,9159
 frs,bench_load_start_ns,2103
-frs,cell_area_um2,18632.5
+frs,cell_area_um2,18973.6
 frs,core_area_um2,76240.1
 frs,die_area_um2,78907.7
 frs,excepted_endpoints,454
 frs,exceptions,16
-frs,hold_slack_ns,0.002078
+frs,hold_slack_ns,0.006005
 frs,max_delays_ns,1.176
 frs,period_ns,1.176
-frs,power_mw,67.9022
-frs,setup_slack_ns,0.046826
+frs,power_mw,66.1352
+frs,setup_slack_ns,0.033113
 frs,synth_cells,95188
 frs,timed_endpoints,99716
-frs,wire_length_um,1.30231e+06
+frs,wire_length_um,1.29009e+06
