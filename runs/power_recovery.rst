@@ -82,7 +82,8 @@ alone counted ``rebuffer11492/Y`` (320.03 ps), and sign-off alone ``rebuffer2191
 and ``rebuffer11652/Y`` (320.04 ps). The two counts thus differ only on pins within 0.4 ps of the
 limit, and the recovery's own limit of 280 ps per swapped cell keeps 40 ps from it. On ``route-10``
 the unguarded swap of every LVT cell to RVT gave no violation at all (setup -305 ps), which is why
-the comparison was made on the older layout.
+the comparison was made on the older layout. It ran beside the first sign-off timing run of
+``route-10`` (``so-route-10``) and ended after that run had started, not before it.
 
 First layout with the fixes
 ---------------------------
