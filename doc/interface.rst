@@ -860,6 +860,12 @@ Register map
      - RO
      - 0
      - sectors stored in the page buffer (discarded sectors not counted)
+   * - 0x1D
+     - DEMANDS
+     - core
+     - RO
+     - 0
+     - demand enqueues accepted by a die queue (release 1.2 on, see below)
 
 Counters are 32 bits, wrap and clear on a core reset. CTRL keeps bits [3:0]
 and PREFETCH_LIMIT bits [4:0], and their higher bits read as 0. A write to ID
@@ -887,6 +893,31 @@ or 5) and its deadline has not passed. When a live ID is reused, HINTS_REPLACED
 counts one, and the older hint's entry is freed if that hint created it, no
 other hint joined it, it is still queued and unpicked and no host request
 waits on it. Otherwise the entry stays. The freed entry counts no hints.
+
+DEMANDS counts one for every demand enqueue that a die queue accepts: a new
+entry, a merge into a queued entry, a suspended, picked or issued read of the
+page marked as demand, or a queued prefetch entry replaced by the demand. A
+request makes an enqueue at every lookup that misses, so a request that waits
+and misses again when it is looked up after its die's read ends enqueues and
+counts again, as HOST_HITS counts the second lookup. A request that hits, or
+that waits on a read that holds its sector, counts nothing. An enqueue that
+the die refuses, because every entry is a demand, issued, suspended or picked,
+counts nothing, and the request counts when a later enqueue of it is
+accepted.
+
+For example, with suspend_enable = 0, a request for a sector of page A of an
+idle die and then one for page B of the same die count 2 at their lookups,
+and A's read goes out. When A's read ends, the waiting requests are looked up
+again in tag order, one per cycle, while the die's next read (B) is picked
+and sent. If B's request has the lower tag it is looked up before B's read is
+in flight, misses again and counts 1 more, so the example counts 3. If A's
+request has the lower tag, B's lookup can find B's read already in flight
+and count nothing, so the example counts 2 or 3. Each request hits when the
+read of its sector ends.
+
+Release 1.1 has no DEMANDS register and answers NO_REGISTER at 0x1D. Reads
+and writes of 0x1D otherwise follow the rules for counters above, and 0x1E to
+0xFF stay unlisted.
 
 Configuration effects
 ~~~~~~~~~~~~~~~~~~~~~
