@@ -2,3 +2,4 @@
 include tools/synth.mk
 include tools/layout.mk
 include tools/handoff.mk
+include tools/eco.mk
