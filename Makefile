@@ -19,6 +19,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
+include scripts/eco.mk
 include tools/tools.mk
 include scripts/checks.mk
 -include model/murphi/murphi.mk
@@ -32,6 +33,8 @@ test: ci
 ci:
 	$(MAKE) bench-signoff
 	$(MAKE) check-trace
+	$(MAKE) eco-bench
+	$(MAKE) eco-check-trace
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) place-checks
@@ -76,7 +79,14 @@ power-sources:
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 
-signoff: final
+# make signoff signs off both levels in turn: the block as release 1.1 and the release 1.2 ECO on it.
+.PHONY: signoff-block
+signoff:
+	$(MAKE) signoff-block; status=$$?; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-block: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff; status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-bad || status=1; \

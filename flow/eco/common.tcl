@@ -1,0 +1,162 @@
+# SHARED BY THE ECO STEPS
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Every step adds the nets whose pins it changed to a property of the block, and the route step
+# routes those nets again.
+proc note_touched {names} {
+  set block [ord::get_db_block]
+  set property [odb::dbStringProperty_find $block eco_touched_nets]
+  if {$property eq "NULL"} {
+    set property [odb::dbStringProperty_create $block eco_touched_nets ""]
+  }
+  $property setValue [lsort -unique [concat [$property getValue] $names]]
+}
+
+proc touched_nets {} {
+  set block [ord::get_db_block]
+  set property [odb::dbStringProperty_find $block eco_touched_nets]
+  if {$property eq "NULL"} {
+    return {}
+  }
+  return [$property getValue]
+}
+
+# Every cell of the start database carries the property eco_start and is LOCKED while new cells are
+# legalized, so that no start cell moves. A start cell that repair resized keeps its footprint.
+proc legalize_new {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[odb::dbBoolProperty_find $inst eco_start] ne "NULL" && [$inst getPlacementStatus] eq "PLACED"
+        && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The new cells of the patch: copied gates, new registers, leaf buffers and what repair added.
+proc new_cells {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[odb::dbBoolProperty_find $inst eco_start] eq "NULL"} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Repair may change the new cells and the drivers of the old nets that the patch touched, since those
+# nets now carry more wire and pins than the start database sized them for. Registers, clock gates,
+# latches and macros stay.
+proc patch_cells {new_cells} {
+  set names [lmap inst $new_cells {$inst getName}]
+  foreach name [touched_nets] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver ne "" && ![regexp {^(SDF|DFF|ICG|DLL|fakeram)} [[$driver getMaster] getName]]} {
+      lappend names [$driver getName]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+proc patch_nets {} {
+  set names {}
+  foreach name [touched_nets] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend names $name
+    }
+  }
+  return [concat $names [lmap net [[ord::get_db_block] getNets] \
+    {expr {[string match eco_net_* [$net getName]] ? [$net getName] : [continue]}}]]
+}
+
+proc worst_of_patch {} {
+  global block
+  set touched [dict create]
+  foreach name [touched_nets] {
+    dict set touched $name 1
+  }
+  set worst 1e9
+  set worst_pin ""
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDF|DFF|ICG)} $master]} {
+      continue
+    }
+    foreach pin {D ENA} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {![dict exists $touched [[$iterm getNet] getName]]} {
+        continue
+      }
+      set slack [get_property [get_pins [$iterm getName /]] slack_max]
+      if {$slack < $worst} {
+        set worst $slack
+        set worst_pin [$iterm getName /]
+      }
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
+
+# PARASITICS
+# As in the hold repair: the routed design is written as DEF and extracted with sign-off's rules,
+# and the constraints are read again once the parasitics are in.
+proc extract_routed {spef} {
+  set ::env(EXTRACT_DEF) [file rootname $spef].def
+  set ::env(EXTRACT_SPEF) $spef
+  write_def $::env(EXTRACT_DEF)
+  exec {*}$::env(EXTRACT_COMMAND) > [file rootname $spef].extract.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(TREE_SDC_FILE)
+}
+
+# The cells whose master or place differ from a snapshot, and the nets on their pins.
+proc snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+proc changed_since {cells} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}

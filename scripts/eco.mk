@@ -1,0 +1,85 @@
+# RELEASE 1.2 ECO
+# The released rtl/, tb/ and model/ stay as they are. The ECO's sources are copies under the build folder
+# with the patches of eco/ applied in order, and everything of the ECO is built from those copies.
+ECO_DIR     := $(BUILD)/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_CONFIG  := signoff/frs_eco.toml
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
+ECO_COPIED  := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py))
+
+.PHONY: eco-sources eco-bench eco-check-trace
+
+eco-sources: $(ECO_SRC)/patched.stamp
+
+$(eval $(call content_sum_rule,$(ECO_DIR)/sources.sum,$(ECO_COPIED) $(wildcard $(ECO_PATCHES))))
+
+$(ECO_SRC)/patched.stamp: $(ECO_DIR)/sources.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(wildcard $(ECO_PATCHES)); do \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward --batch < $$patch || exit 1; \
+	done
+	touch $@
+
+eco-bench: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff_eco_bench
+
+# The ECO's bench logs are replayed against the patched reference model, after its own good and bad
+# traces of DEMANDS.
+eco-check-trace: eco-sources
+	python3 $(ECO_SRC)/model/check_trace.py tests/cases/trace_demands.log
+	if python3 $(ECO_SRC)/model/check_trace.py tests/cases/trace_demands_miscount.log; then \
+	  echo "trace_demands_miscount.log was accepted"; exit 1; fi
+	logs=$$(ls $(BUILD)/signoff_eco_bench/bench/run.*.log); test -n "$$logs"; \
+	for log in $$logs; do echo "$$log"; python3 $(ECO_SRC)/model/check_trace.py "$$log" || exit 1; done
+
+# SYNTHESIS OF THE PATCHED COPY
+# The frozen synthesis script and settings, on the patched sources. Its netlist is the ECO's files.synth.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_RTL        = $(addprefix $(ECO_SRC)/,$(SYNTH_RTL))
+
+.PHONY: eco-synth
+eco-synth: eco-sources
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)"
+
+# LAYOUT SETTINGS
+# Setup on the patch's paths is repaired up to release 1.1's recovery margin, 5 ps above the setup
+# goal at sign-off (in ps).
+ECO_SETUP_GOAL   ?= 20
+ECO_SETUP_MARGIN ?= 25
+
+# FROZEN CHECK EXCEPTIONS
+# The gates that the patch removed and the new registers and leaf buffers, from the ECO's own files. The
+# committed list must equal the one that the layout gives, or the sign-off run stops.
+.PHONY: eco-frozen eco-frozen-compare
+eco-frozen: eco-final
+	python3 scripts/eco_frozen.py --steps $(ECO_DIR)/flow/steps.txt --netlist $(ECO_DIR)/flow/final.v \
+	  --output signoff/frs_eco_frozen.toml
+
+eco-frozen-compare: eco-final
+	python3 scripts/eco_frozen.py --steps $(ECO_DIR)/flow/steps.txt --netlist $(ECO_DIR)/flow/final.v \
+	  --output $(ECO_DIR)/frs_eco_frozen.toml
+	diff signoff/frs_eco_frozen.toml $(ECO_DIR)/frs_eco_frozen.toml
+
+# SIGN-OFF OF THE ECO
+# The release 1.1 layout is rebuilt as far as its inputs changed, the ECO runs on it, and the ECO's
+# configuration is signed off. The project's own checks then run on the ECO layout, with the patched
+# bench for the power workloads.
+ECO_SIGNOFF_DIR := $(BUILD)/signoff_eco
+ECO_CHECKS = CHECK_NETLIST=$(ECO_DIR)/flow/final.v CHECK_DEF=$(ECO_DIR)/flow/final.def \
+  CHECK_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef CHECK_DIR=$(BUILD)/checks_eco CHECK_BAD_DIR=$(BUILD)/checks_eco_bad \
+  CHECK_BENCH="$(addprefix $(ECO_SRC)/,tb/frs_tb_pkg.sv tb/frs_tb_flash.sv tb/frs_tb.sv)"
+
+.PHONY: signoff-eco eco-own-checks eco-own-checks-bad
+signoff-eco: eco-frozen-compare
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR); status=$$?; \
+	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-own-checks-bad || status=1; \
+	exit $$status
+
+eco-own-checks:
+	$(MAKE) own-checks $(ECO_CHECKS)
+
+eco-own-checks-bad:
+	$(MAKE) own-checks-bad $(ECO_CHECKS)
