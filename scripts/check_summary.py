@@ -12,6 +12,7 @@ ORDER = [
     ("hold_buffers", "hold buffers after layout, release 1.1"),
     ("outline", "outline and utilization"),
     ("scan_shift", "scan shift through every chain"),
+    ("scan_balance", "scan chain lengths"),
     ("reset_x", "no unknown control output after reset"),
     ("idle_power", "idle standard-cell power / full load"),
     ("partial_power", "partial-load standard-cell power / full load"),

@@ -97,6 +97,10 @@ check-scan-bad:
 	$(CHECK_PYTHON) scripts/break_chain.py --netlist $(CHECK_NETLIST) --case tests/cases/scan_broken_chain.txt \
 	  --output $(CHECK_BAD_DIR)/scan/broken.v
 	@$(call expect_failure,check-scan CHECK_NETLIST=$(CHECK_BAD_DIR)/scan/broken.v CHECK_DIR=$(CHECK_BAD_DIR)/scan,$(CHECK_BAD_DIR)/scan.log,^chain 3: .*from scan_in\[5\].*FAIL,a chain with one scan input taken from another chain)
+	mkdir -p $(CHECK_BAD_DIR)/scan_lengths
+	$(CHECK_PYTHON) scripts/break_chain.py --netlist $(CHECK_NETLIST) --case tests/cases/scan_unbalanced_chain.txt \
+	  --output $(CHECK_BAD_DIR)/scan_lengths/unbalanced.v
+	@$(call expect_failure,check-scan CHECK_NETLIST=$(CHECK_BAD_DIR)/scan_lengths/unbalanced.v CHECK_DIR=$(CHECK_BAD_DIR)/scan_lengths,$(CHECK_BAD_DIR)/scan_lengths.log,^FAIL scan_balance:,a chain that takes 1900 flops of another)
 
 # RESET
 check-reset-x: check-cells

@@ -13,6 +13,7 @@ from netlist import Netlist
 CHAINS = 8
 TAIL_CYCLES = 256  # shifted beyond the longest chain, so every chain compares at least this many bits
 TARGET = "every chain shifts its pattern through"
+BALANCE_TARGET = "chains within one flop of each other"
 
 
 # CHAIN TRACE
@@ -191,7 +192,14 @@ def judge(args):
     if not structure_ok:
         note += f"; {trace['unchained']} flops unchained"
     figure = f"{CHAINS - len(failures)} of {CHAINS} chains pass"
-    return record(args.out, "scan_shift", figure, TARGET, not failures and structure_ok, note)
+    shift = record(args.out, "scan_shift", figure, TARGET, not failures and structure_ok, note)
+
+    # LENGTHS
+    counts = [chain["length"] for chain in trace["chains"]]
+    spread = max(counts) - min(counts)
+    balance = record(args.out, "scan_balance", f"{spread} flops between the longest and the shortest",
+                     BALANCE_TARGET, len(counts) == CHAINS and spread <= 1, note.split(";")[0])
+    return shift or balance
 
 
 def main():
