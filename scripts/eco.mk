@@ -40,8 +40,14 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_RTL        = $(addprefix $(ECO_SRC)/,$(SYNTH_RTL))
 
 .PHONY: eco-synth
-eco-synth: eco-sources
+eco-synth: $(ECO_SYNTH_DIR)/frs.v
+
+# The sub-make decides by the content of the patched sources whether synthesis runs again. It reads
+# these files too, with its own rule for the netlist, so this one stands only in the calling make.
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
+$(ECO_SYNTH_DIR)/frs.v: $(ECO_SRC)/patched.stamp FORCE
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)"
+endif
 
 # LAYOUT SETTINGS
 # Setup on the patch's paths is repaired up to release 1.1's recovery margin, 5 ps above the setup

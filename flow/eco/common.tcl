@@ -36,21 +36,31 @@ proc touched_nets {} {
   return [$property getValue]
 }
 
-# Every cell of the start database carries the property eco_start and is LOCKED while new cells are
-# legalized, so that no start cell moves. A start cell that repair resized keeps its footprint.
-proc legalize_new {} {
-  set locked {}
+# Every cell of the start database carries the property eco_start. Start cells are LOCKED while
+# buffers are added and while new cells are legalized, so that only new cells move: repair legalizes
+# the buffers that it adds, and that pushed start cells a site aside. They are free only for threshold
+# swaps, which keep a cell's size and place.
+proc lock_start_cells {} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[odb::dbBoolProperty_find $inst eco_start] ne "NULL" && [$inst getPlacementStatus] eq "PLACED"
         && ![[$inst getMaster] isBlock]} {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+}
+
+proc unlock_start_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[odb::dbBoolProperty_find $inst eco_start] ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
+}
+
+proc legalize_new {} {
+  lock_start_cells
+  detailed_placement
+  unlock_start_cells
 }
 
 # The new cells of the patch: copied gates, new registers, leaf buffers and what repair added.

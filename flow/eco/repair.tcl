@@ -24,7 +24,7 @@ estimate_parasitics -global_routing
 # Every path through the new cells ends at a register, clock gate or scan input whose data net is new
 # or touched, so the worst of those ends is the patch's own slack.
 set margin [expr {$::env(ECO_SETUP_MARGIN) * 1.0}]
-set repair_limits {-skip_last_gasp -skip_cell_moves -skip_gate_cloning}
+set repair_limits {-skip_last_gasp -skip_cell_moves -skip_gate_cloning -skip_placing_again}
 
 lassign [worst_of_patch] worst worst_pin
 utl::info FLW 1000 "setup before repair: worst slack [format %.1f $worst] ps on the patch ($worst_pin),\
@@ -33,8 +33,8 @@ report_checks -path_delay max -through [get_pins $worst_pin] -format full_clock_
 
 # REPAIR
 # Only the patch is repaired: every other cell and net of the start database is dont_touch, so that
-# the repair sizes and buffers the new cells and nets, then swaps the drivers of the nets they load
-# within their footprint. Synthesis
+# the repair sizes and buffers the new cells and nets, then swaps the threshold of the drivers of the
+# nets they load, which keeps each start cell's size and place. Synthesis
 # leaves the buffering of its wide nets to layout, so the new cones first get the electrical repair,
 # then setup repair under release 1.1's flavour rules: LVT first, and SLVT only in a second pass where
 # LVT leaves an end short. Repair moves no start cell and leaves the clock tree as it is.
@@ -48,6 +48,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+lock_start_cells
 set_dont_use $::env(SLVT_CELLS)
 repair_design
 lassign [worst_of_patch] worst worst_pin
@@ -55,11 +56,12 @@ utl::info FLW 1003 "after the electrical repair: worst slack [format %.1f $worst
 if {$worst < $margin} {
   repair_timing -setup -setup_margin $margin {*}$repair_limits
   unset_dont_touch [get_cells [patch_cells [new_cells]]]
-  repair_timing -setup -setup_margin $margin -match_cell_footprint {*}$repair_limits
+  unlock_start_cells
+  repair_timing -setup -setup_margin $margin -sequence vt_swap {*}$repair_limits
   lassign [worst_of_patch] worst worst_pin
   if {$worst < 0} {
     unset_dont_use $::env(SLVT_CELLS)
-    repair_timing -setup -setup_margin 0 -match_cell_footprint {*}$repair_limits
+    repair_timing -setup -setup_margin 0 -sequence vt_swap {*}$repair_limits
   }
 }
 set changed {}
@@ -77,6 +79,7 @@ foreach inst [$block getInsts] {
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 legalize_new
+unlock_start_cells
 utl::info FLW 1001 "repair changed or added [llength $changed] cells"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 

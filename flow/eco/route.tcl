@@ -55,13 +55,13 @@ utl::info FLW 1012 "$rerouted nets routed again"
 
 # SETUP ON THE ROUTED PATCH
 # The patch's ends are timed on sign-off's extraction. Where one is short of the margin, a repair
-# round changes the new cells first, then the cells of the paths that still fall short within their
-# own footprint (a threshold swap), so that no start cell moves. Only ends under the margin are
+# round changes the new cells first, then swaps the threshold of the cells of the paths that still
+# fall short, which keeps each start cell's size and place. Only ends under the margin are
 # worked on, and the block's other ends lie above it. SLVT comes in only where LVT leaves an end
 # under the sign-off goal. The changed cells' nets are routed again.
 set spef $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)].spef
 set margin [expr {$::env(ECO_SETUP_MARGIN) * 1.0}]
-set repair_limits {-skip_last_gasp -skip_cell_moves -skip_gate_cloning}
+set repair_limits {-skip_last_gasp -skip_cell_moves -skip_gate_cloning -skip_placing_again}
 set_propagated_clock [all_clocks]
 extract_routed $spef
 lassign [worst_of_patch] worst worst_pin
@@ -70,6 +70,7 @@ utl::info FLW 1013 "routed setup: worst slack [format %.1f $worst] ps on the pat
 if {$worst < $margin} {
   set before [snapshot]
   global_route -start_incremental
+  lock_start_cells
   set new_cells [new_cells]
   set_dont_use $::env(SLVT_CELLS)
   set_dont_touch [get_cells *]
@@ -79,14 +80,16 @@ if {$worst < $margin} {
   repair_timing -setup -setup_margin $margin {*}$repair_limits
   unset_dont_touch [get_cells *]
   unset_dont_touch [get_nets *]
-  repair_timing -setup -setup_margin $margin -match_cell_footprint {*}$repair_limits
+  unlock_start_cells
+  repair_timing -setup -setup_margin $margin -sequence vt_swap {*}$repair_limits
   lassign [worst_of_patch] worst worst_pin
   if {$worst < $::env(ECO_SETUP_GOAL)} {
     unset_dont_use $::env(SLVT_CELLS)
-    repair_timing -setup -setup_margin $margin -match_cell_footprint {*}$repair_limits
+    repair_timing -setup -setup_margin $margin -sequence vt_swap {*}$repair_limits
   }
   set changed [changed_since $before]
   legalize_new
+  unlock_start_cells
   set touched {}
   foreach inst [changed_since $before] {
     foreach iterm [$inst getITerms] {
