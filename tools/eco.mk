@@ -80,17 +80,12 @@ $(ECO_RESULTS)/eco_5_repair.odb: $(ECO_RESULTS)/eco_4_scan.odb $(ECO_WORK)/repai
 $(ECO_RESULTS)/5_2_route_base.odb: $(ECO_RESULTS)/eco_5_repair.odb $(ECO_WORK)/route.sum
 	$(call eco_step,route.tcl,eco_5_repair.odb,5_2_route_base.odb)
 
-# Hold over every end, with release 1.1's repair and margin, on sign-off's extraction.
-$(eval $(call content_sum_rule,$(ECO_WORK)/hold_repair_hooks.sum,flow/hold_eco.tcl flow/extract.tcl))
+# Hold over every end, with release 1.1's margin, on sign-off's extraction.
+$(eval $(call content_sum_rule,$(ECO_WORK)/hold.sum,flow/eco/hold.tcl flow/eco/common.tcl))
 
-$(ECO_RESULTS)/5_2_route.odb: $(ECO_RESULTS)/5_2_route_base.odb $(ECO_WORK)/hold_repair_hooks.sum
-	rm -f $@ $(ECO_RESULTS)/5_2_route_hold.odb
-	$(ECO_LAYOUT) run RUN_SCRIPT=$(abspath flow/hold_eco.tcl) RUN_LOG_NAME_STEM=5_2_route_hold \
-	  HOLD_ECO_INPUT=5_2_route_base.odb HOLD_ECO_OUTPUT=5_2_route_hold.odb HOLD_ECO_ARGS='$(HOLD_ECO_ARGS)' \
-	  EXTRACT_COMMAND='$(EXTRACT_COMMAND)'
-	test -f $(ECO_RESULTS)/5_2_route_hold.odb
-	grep -A4 -E "HOLD (BEFORE|AFTER) REPAIR|FLW-097[01]" $(ECO_LOGS)/5_2_route_hold.log > $(ECO_WORK)/hold_repair_report.log
-	cp $(ECO_RESULTS)/5_2_route_hold.odb $@
+$(ECO_RESULTS)/5_2_route.odb: $(ECO_RESULTS)/5_2_route_base.odb $(ECO_WORK)/hold.sum
+	$(call eco_step,hold.tcl,5_2_route_base.odb,5_2_route.odb)
+	grep -A4 -E "HOLD (BEFORE|AFTER) REPAIR|FLW-102[01]" $(ECO_LOGS)/5_2_route.log > $(ECO_WORK)/hold_repair_report.log
 
 # FINAL
 # Fill, the final report, DEF, netlist and GDS, as for release 1.1.
