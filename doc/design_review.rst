@@ -6,7 +6,8 @@ from the requirements and the plan alone. It took concrete cases through the
 plan step by step, recomputed the area, pin and timing budgets, and reported
 only faults that it could show with a failing case. The plan was changed for
 each of them. The second review covered the architecture as changed, in the
-same way, and found four more cases.
+same way, and found four more cases. The DEMANDS counter of release 1.2 had
+a review of its own.
 
 Severity is high where the fault breaks a requirement, loses data or hangs,
 medium where it misses a target or would cost a redesign later, and low
@@ -232,3 +233,73 @@ Second review
        their die operations running across a link reset and assert that
        nothing stale is sent.
      - +test=resets
+
+Release 1.2 review
+------------------
+
+The DEMANDS counter of release 1.2 was reviewed on the requirements, its
+plan and the released design, by reading only, in the same way. Each case
+was checked against the RTL or a run of the sign-off lock before the plan
+was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A waiting request whose lookup misses again when its die's read ends
+       enqueues a second demand, because the pending table asks for an
+       enqueue on every miss and leaves a refused one to the next lookup. A
+       count of one per request is then wrong: two misses for two pages of
+       one die with suspend_enable = 0 give 2, and each replay that misses
+       adds one.
+     - high
+     - DEMANDS counts accepted demand enqueues, second lookups included, as
+       HOST_HITS counts second lookups. A refused enqueue counts nothing.
+       The interface specification and the reference model say so, with
+       the tag order that decides the two-page example.
+     - ``+test=victims +then=demands`` against the model: the two-page case
+       both ways, the full-queue refusal, a core reset
+   * - E2
+     - With no locked limits of its name, the ECO configuration passes the
+       lock with any limits that it includes.
+     - medium
+     - A locked ``signoff/frs_eco.limits.toml``, equal to the block's, which
+       the ECO configuration includes.
+     - the sign-off lock of frs_eco
+   * - E3
+     - An ECO configuration with only limits, design, files and crossings
+       drops the scan entry, the lockup latch allowance and mode shift. The
+       equivalence checks then compare scan_out, which the RTL ties low, the
+       structure check fails on the lockup latches, and hold in shift is
+       never timed.
+     - high
+     - ``signoff/frs_eco.toml`` carries every table of ``signoff/frs.toml``
+       but design and files, and adds its frozen table and goals.
+     - the ECO's sign-off run
+   * - E4
+     - Each new flop joins the nearest chain, and chains are stitched by
+       horizontal bands, so all new flops land in one or two chains, which
+       end up 16 to 33 flops longer than the others.
+     - high
+     - The new flops join the chains of their bands, then the surplus moves
+       band by band: at each boundary a few flops move from the tail of one
+       chain to the head of the next, or back. The 34 new flops give 5 x
+       2,737 and 3 x 2,736.
+     - the scan chain length check and scan shift through every chain on
+       the ECO layout
+   * - E5
+     - Repairing hold on the touched paths alone misses the ends that the
+       reroute moves: the clock leaves that gain sinks and the wires beside
+       the patch, where release 1.1 left ends at 6.0 to 6.2 ps of hold.
+     - medium
+     - After the incremental route, hold is repaired over every end to the
+       6 ps margin on sign-off's extraction, and its buffers count in the
+       ECO's added cells and against the 1,000 hold buffers.
+     - the ECO's hold goals in both modes at FF
+

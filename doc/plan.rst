@@ -1037,6 +1037,130 @@ At that density a centre feed per bump would read about 4%, so the pad feed
 and the strap widths are checked by an early drop estimate at placement,
 before routing.
 
+Release 1.2: the DEMANDS counter as an ECO
+------------------------------------------
+
+Release 1.2 adds DEMANDS, a read-only core counter at ring address 0x1D
+(counter index 13). It counts the demand enqueues that a die queue accepts,
+as the interface specification gives in its register map. The event is the
+demand sequencer's registered answer with its accepted flag set, and it
+enters the counters' event register on the ungated clock like the other
+thirteen.
+
+The change is built as a functional ECO on release 1.1's routed database, so
+the released ``rtl/``, ``tb/``, ``model/``, constraints and layout scripts stay
+as they are and ``make final`` still rebuilds the release 1.1 database. The
+RTL, bench and model changes are patches in ``eco/`` that make applies to a
+copy under the build folder. The patched copy is synthesized with the frozen
+synthesis script and settings, and its netlist is the ECO configuration's
+synthesized netlist (``signoff/frs_eco.toml``, level ``frs_eco``).
+
+RTL patch
+~~~~~~~~~
+
+* ``frs_regs``: 14 counters, one more event bit (bit 20, so that the other
+  bits keep their register names), the wider snapshot select, and the wider
+  OR in the counters' gate enable and the block wake term.
+* ``frs_ring_node``: the last counter address is 0x1D.
+* ``frs_demand_enq``, ``frs_sched``, ``frs``: the accepted event, the AND of
+  the registered answer and its accepted flag, is passed up to ``frs_regs``.
+
+Synthesis gives 34 new registers, not 33: the accepted flag of the demand
+sequencer had no load in release 1.1, so synthesis dropped its register, and
+the event now reads it.
+
+Bench patch
+~~~~~~~~~~~
+
+The patched bench keeps the 12 runs of release 1.1, and its victims run
+goes on into ``test_demands`` (``+test=victims +then=demands``, the bench put
+back to its start values in between), because sign-off takes at most 12
+runs. ``test_demands`` checks DEMANDS against the model and against exact
+counts: misses on six dies, a hit and a wait on a read in flight, a request
+behind an expiry CANCEL, the full-queue refusal (refused, then accepted when
+the die's read ends), the two-page example in both tag orders, reads during
+a core reset (CORE_IN_RESET) and right after it (counting from 0), and a
+write to 0x1D and a read of 0x1E (NO_REGISTER). Four existing checks
+treated 0x1D as unlisted and now take it as a counter: the counter-latency
+branch of ``ring_check`` and its capture of counter reads (0x10 to 0x1D),
+and the loops over every counter in ``check_counters`` and the idle run.
+
+Functional patch
+~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so ``scripts/eco_patch.py`` finds it
+between the netlist written from the start database and the new netlist,
+with registers matched by name.
+
+* Both netlists are simulated on the same values at every register output,
+  input port and macro output: 11 rounds of 1,024 patterns, with ones drawn
+  at 50, 10, 90, 3 and 97%, and directed rounds. These hold what the patch
+  decodes, because a change that shows at one ring address in 256 hides
+  from random values: a ring request for this node at 0x1D, every address
+  in turn for a read and a write, the counter events at zero, and the
+  demand sequencer in its apply state with no victim in any die queue, so
+  that refused demands come up.
+* A register changes when its next state (with the enables of the clock
+  gates in front of it) differs, and a clock gate of the RTL when its enable
+  does. The block wake register is taken as changed too, because its new
+  term only shows in states where the sequencer is busy anyway, and the
+  equivalence check compares next states from free register values.
+* The new and changed registers get the fan-in cones of the new netlist. A
+  new net is taken from the placed netlist where a placed net has the same
+  signature and reads the same cut values, or the complement through one
+  inverter. Else its driver is copied. Gates that then drive nothing are
+  removed.
+
+The patch has 34 new registers, 91 changed ones (32 snapshot hold bits, 58
+ring node registers whose logic reads the counter address range, and the
+block wake register) and one changed clock gate enable (the counters' gate).
+It copies 597 gates and removes 409 (``build/eco/flow/patch.log``).
+
+Physical steps
+~~~~~~~~~~~~~~
+
+Each step is a script in ``flow/eco/`` on the database of the step before.
+
+* Placement: each new cell starts at the centre of the placed cells that
+  share its nets, and a new register behind the counters' gate at the centre
+  of that gate's registers. Inputs then move to the nearest tap of their
+  buffer tree (the core reset, for one). The start cells are LOCKED while
+  the new cells take free sites.
+* Clock: each new register joins the nearest leaf of its tree (the
+  counters' gate, or the ungated clock for the event bit and the accepted
+  flag) that has room. A leaf holds at most as many sinks as the largest
+  leaf of the tree builder. The counter bits that find no room get three
+  leaf buffers at the depth of the nearest leaf.
+* Scan: a new flop joins the chain of its band after the nearest flop of
+  that chain. The chains are then balanced band by band: at each boundary a
+  few flops move between the tail of one chain and the head of the next,
+  beside the scan pins, and the scan output keeps its port buffer. The
+  chains go from 3 x 2,733 and 5 x 2,732 flops to 5 x 2,737 and 3 x 2,736.
+* Setup repair, at global route and again on the routed patch with
+  sign-off's extraction: the new cells are sized and buffered, and the start
+  cells on short paths only change threshold, LVT first. SLVT comes in only
+  where LVT leaves an end under the 20 ps goal. Start cells never move, and
+  the clock tree is left alone.
+* Routing: the touched nets are routed again, globally and in detail.
+* Hold: every end is repaired to the 6 ps margin on sign-off's extraction, as
+  in release 1.1, with the start cells dont_touch and LOCKED. Then fill, the
+  final report and the GDS, as for release 1.1.
+
+Release 1.2 targets
+~~~~~~~~~~~~~~~~~~~
+
+Every locked limit, every target of the requirements and release 1.1's own
+targets hold for the ECO layout, and these are its own:
+
+* The frozen check passes with ports, pins, pin order, outline, placement
+  and clock tree kept, and only the removed gates, the new registers and the
+  new leaf buffers excepted.
+* At most 1,150 cells added (1% of release 1.1's 115,087 placed cells, hold
+  buffers included) and at most 2,361 nets rerouted (2% of its 118,093).
+* The 8 chains within one flop of each other, every chain shifting.
+* The ECO netlist equal to the resynthesized patched RTL and to the patched
+  RTL.
+
 Verification
 ------------
 

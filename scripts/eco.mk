@@ -89,3 +89,40 @@ eco-own-checks:
 
 eco-own-checks-bad:
 	$(MAKE) own-checks-bad $(ECO_CHECKS)
+
+# HAND-OFF OF THE ECO LAYOUT
+# The views follow the ECO's final database and sign-off folder. The picture of the README is drawn
+# from the ECO's final DEF.
+.PHONY: eco-handoff eco-picture eco-clock-insertion
+eco-handoff:
+	$(MAKE) handoff LAYOUT_WORK=$(ECO_DIR)/flow HANDOFF_DIR=$(BUILD)/handoff_eco HANDOFF_SIGNOFF=$(ECO_SIGNOFF_DIR)
+
+eco-clock-insertion:
+	$(MAKE) clock-insertion INSERTION_DIR=$(BUILD)/clock_insertion_eco INSERTION_NETLIST=$(ECO_DIR)/flow/final.v \
+	  INSERTION_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics
+
+eco-picture:
+	python3 scripts/layout_picture.py --def $(ECO_DIR)/flow/final.def --lef $(PICTURE_LEFS) \
+	  --output doc/images/frs_final.png --width 900
+
+# PATHS THROUGH THE PATCH
+# The worst paths that pass the patch, on the ECO's final netlist and sign-off's extraction, one
+# corner a session and the four sessions side by side, in the folder layout of sign-off's timing
+# reports. The excerpt fails on a report with fewer paths than it takes.
+ECO_PATHS_DIR = $(ECO_DIR)/paths
+ECO_PATHS_CASES = func:SS:max:setup shift:SS:max:setup func:FF:min:hold shift:FF:min:hold
+
+.PHONY: eco-paths
+eco-paths:
+	set -e; for case in $(ECO_PATHS_CASES); do \
+	  IFS=: read mode corner delay kind <<< "$$case"; \
+	  mkdir -p $(ECO_PATHS_DIR)/$$mode/$$corner; \
+	  if [ $$corner = SS ]; then libs="$(SYNTH_LIBS)"; else libs="$(subst _SS_,_FF_,$(SYNTH_CELL_LIBS)) $(SYNTH_MACRO_LIBS)"; fi; \
+	  PATHS_LIBS="$$libs" PATHS_NETLIST=$(ECO_DIR)/flow/final.v PATHS_MODE=$$mode PATHS_SDC=constraints/frs_$$mode.sdc \
+	    PATHS_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/$$corner.spef PATHS_DELAY=$$delay \
+	    PATHS_REPORT=$(ECO_PATHS_DIR)/$$mode/$$corner/$$kind.rpt \
+	    sta -no_init -exit -threads 2 scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$$mode.$$corner.log 2>&1 & \
+	done; \
+	wait
+	python3 scripts/path_excerpts.py --timing $(ECO_PATHS_DIR) --run "$(ECO_PATHS_RUN)" > $(ECO_PATHS_DIR)/excerpt.txt
+	cat $(ECO_PATHS_DIR)/excerpt.txt
