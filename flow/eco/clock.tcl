@@ -3,37 +3,9 @@ load_design $::env(ECO_INPUT) 5_1_grt.sdc
 source [file join [file dirname [info script]] common.tcl]
 
 # TREE LEAVES
-# The leaves below a start net are the nets that clock a register or a clock gate, reached through the
-# tree's buffers and inverters. The ungated tree stops at the clock gates, so that a register on the
-# ungated clock joins a leaf of that clock and not one behind a gate. Only registers count as sinks.
+# The leaves below a start net are the nets that clock a register. Only registers count as sinks.
 proc leaves {start} {
-  set found {}
-  set queue [list $start]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      } elseif {[regexp {^(SDF|DFF)} $master]} {
-        incr sinks
-      }
-    }
-    if {$sinks > 0} {
-      lappend found $net
-    }
-  }
-  return $found
+  return [lmap pair [tree_registers $start] {lindex $pair 0}]
 }
 
 proc sink_count {net} {

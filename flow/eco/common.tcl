@@ -170,3 +170,90 @@ proc changed_since {cells} {
   }
   return $changed
 }
+
+# CLOCK TREE
+# The registers below a start net, net by net in the order of a walk down the tree's buffers and
+# inverters. The walk stops at clock gates, so that the ungated tree holds only the registers of the
+# ungated clock.
+proc tree_registers {start} {
+  set found {}
+  set queue [list $start]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend registers $inst
+      }
+    }
+    if {[llength $registers] > 0} {
+      lappend found [list $net $registers]
+    }
+  }
+  return $found
+}
+
+# REROUTING
+# The wires of the touched nets are taken off inside an incremental global route. With
+# reconnect set, each net's driver is disconnected and connected again as well, which marks a net
+# whose pins changed in an earlier session for the global router.
+proc unroute_touched {reconnect} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name [touched_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    if {$reconnect} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver ne ""} {
+        $driver disconnect
+        $driver connect $net
+      }
+    }
+    incr count
+  }
+  return $count
+}
+
+# The nets on the pins of changed cells lose their wires and join the touched nets.
+proc unroute_cells {insts} {
+  set touched {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched [$net getName]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  note_touched $touched
+  return $touched
+}

@@ -38,22 +38,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   legalize_new
   unlock_start_cells
 
-  set touched {}
   set changed [changed_since $before]
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend touched [$net getName]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-      }
-    }
-  }
-  note_touched [lsort -unique $touched]
-  utl::info FLW 1020 "hold repair round $round: [llength $changed] cells added, [llength [lsort -unique $touched]] nets routed again"
+  set touched [unroute_cells $changed]
+  utl::info FLW 1020 "hold repair round $round: [llength $changed] cells added, [llength $touched] nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_hold_drc.rpt -verbose 1
   global_connect

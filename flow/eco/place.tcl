@@ -17,23 +17,9 @@ proc gate_sinks_center {gate} {
   set sum_x 0
   set sum_y 0
   set count 0
-  set queue [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      } elseif {[regexp {^(SDF|DFF)} $master] && [$inst isPlaced]} {
+  foreach pair [tree_registers [[$gate findITerm GCLK] getNet]] {
+    foreach inst [lindex $pair 1] {
+      if {[$inst isPlaced]} {
         lassign [center $inst] x y
         incr sum_x $x
         incr sum_y $y

@@ -7,16 +7,7 @@ set_propagated_clock [all_clocks]
 # The touched nets are routed globally, and the timer takes their global routes while every other net
 # keeps its own.
 global_route -start_incremental
-foreach name [touched_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+unroute_touched 0
 global_route -end_incremental
 estimate_parasitics -global_routing
 

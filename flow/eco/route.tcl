@@ -4,32 +4,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 # INCREMENTAL ROUTE
 # Every net that a step touched loses its wires and is routed again, globally and then in detail.
-# The earlier steps changed the pins in sessions of their own, so each touched net's driver is
-# disconnected and connected again inside the incremental window, which is what marks a net for the
-# global router.
+# The earlier steps changed the pins in sessions of their own, so the drivers are connected again.
 global_route -start_incremental
-set rerouted 0
-foreach name [touched_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver ne ""} {
-    $driver disconnect
-    $driver connect $net
-  }
-  incr rerouted
-}
+set rerouted [unroute_touched 1]
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 global_connect
@@ -90,20 +67,7 @@ if {$worst < $margin} {
   set changed [changed_since $before]
   legalize_new
   unlock_start_cells
-  set touched {}
-  foreach inst [changed_since $before] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend touched [$net getName]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-      }
-    }
-  }
-  note_touched [lsort -unique $touched]
+  unroute_cells [changed_since $before]
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_repair_drc.rpt -verbose 1
   global_connect
