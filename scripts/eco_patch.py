@@ -342,7 +342,13 @@ def main():
         return None
 
     # CONE COPY
+    # A new cell reads an input port at the output of the port's buffer, as every placed cell does.
     placed_ports = set(placed.port_bits("input")) | set(placed.port_bits("output"))
+    port_buffer = {}
+    for port in placed.port_bits("input"):
+        port_loads = placed.loads.get(port, [])
+        if len(port_loads) == 1 and placed.instances[port_loads[0][0]][0].startswith("BUF"):
+            port_buffer[port] = placed.net(port_loads[0][0], "Y")
     steps = []
     copied = {}
     new_nets = []
@@ -379,7 +385,7 @@ def main():
             driver = new.drivers.get(current)
             if driver is None:
                 if current in placed_ports or current in placed.drivers:
-                    copied[current] = current
+                    copied[current] = port_buffer.get(current, current)
                     stack.pop()
                     continue
                 raise ValueError(f"net {current} has no driver in the new netlist and is not a port")

@@ -36,6 +36,9 @@ while {[gets $steps line] >= 0} {
       if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(\w+)$} $master_name -> edge drive flavour]} {
         utl::error FLW 981 "no scan twin for $master_name"
       }
+      # The database keeps the brackets of a register's name escaped, as the netlist reader left them
+      # in the start database, so that DEF, netlist and parasitics name the new register alike.
+      set name [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
       set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_${flavour}] $name]
       set eco_clock($name) $clock
     }

@@ -145,7 +145,7 @@ proc choose_taps {new_cells} {
       set best_distance -1
       foreach candidate [buffer_tree $net] {
         set driver [driver_of $candidate]
-        if {$driver eq ""} {
+        if {$driver eq "" || [llength [$candidate getBTerms]] > 0} {
           continue
         }
         lassign [center $driver] driver_x driver_y
