@@ -11,6 +11,24 @@ outline is a 5:2 rectangle fixed at RTL freeze, 444.15 x 177.66 um.
 Every figure below names the run it comes from, as the project's run table
 names them. ``route-10`` is the layout that ``signoff-5`` signed off for release 1.1.
 
+Release 1.2
+-----------
+
+Release 1.2 adds one register, DEMANDS at ring address 0x1D, a read-only
+counter of the demand enqueues that the die queues accept (interface
+specification, Register ring). Release 1.1 answers NO_REGISTER at 0x1D, so
+software can tell the releases apart by a read of 0x1D. Nothing else changes
+at the boundary: the ports, pin shapes and pin order, the outline, the
+clocks, modes, budgets, resets and macros are those of release 1.1, and the
+ECO's frozen check holds the ports, pins, pin order and outline to them.
+
+The layout of release 1.2 is release 1.1's routed layout with a functional
+ECO, so its views change: ``make eco-handoff`` writes them into
+``build/handoff_eco`` from the ECO's final database and sign-off run, with
+the same files as below. The netlist gains 34 registers and three clock leaf
+buffers, the scan chains change length (Scan), and the timing views follow
+the ECO's extraction.
+
 Pins
 ----
 
@@ -528,7 +546,10 @@ Scan
 
 Full scan runs in 8 chains, scan_in[c] to scan_out[c], stitched in layout
 by clusters of the flops under one clock gate, walked by location. The
-lengths below are traced from the final netlist (``route-10``, as in ``route-9``). Every scan flop has only a QN output, so a chain of odd
+lengths below are traced from the final netlist of release 1.2, where the
+34 new flops joined the chains of their bands and the chains were balanced
+again at the band boundaries. Release 1.1 had 3 x 2,733 and 5 x 2,732 flops
+(``route-10``). Every scan flop has only a QN output, so a chain of odd
 length delivers its data inverted at scan_out.
 
 .. list-table::
@@ -544,23 +565,23 @@ length delivers its data inverted at scan_out.
    * - 0
      - scan_in[0]
      - scan_out[0]
-     - 2,733
+     - 2,737
      - yes
      - 156 ring_clk flops, then the lockup latch
-   * - 1, 2
-     - scan_in[1], [2]
-     - scan_out[1], [2]
-     - 2,733
+   * - 1 to 4
+     - scan_in[1] to [4]
+     - scan_out[1] to [4]
+     - 2,737
      - yes
      - core_clk flops
-   * - 3 to 7
-     - scan_in[3] to [7]
-     - scan_out[3] to [7]
-     - 2,732
+   * - 5 to 7
+     - scan_in[5] to [7]
+     - scan_out[5] to [7]
+     - 2,736
      - no
      - core_clk flops
 
-The chains hold 21,859 flops, each in exactly one chain. The order of each
+The chains hold 21,893 flops, each in exactly one chain. The order of each
 chain can be traced in the hand-off netlist from scan_out back to scan_in.
 
 In shift, scan_en is high and both clock pins are driven in phase from one
