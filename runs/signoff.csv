@@ -21,3 +21,25 @@ frs,setup_slack_ns,0.033113
 frs,synth_cells,95188
 frs,timed_endpoints,99716
 frs,wire_length_um,1.29009e+06
+frs_eco,bench_fill_bytes_per_cycle,32
+frs_eco,bench_hint_interval_cycles,2
+frs_eco,bench_hit_bytes_per_cycle,32
+frs_eco,bench_hit_first_beat_cycles,4
+frs_eco,bench_host_req_interval_cycles,1
+frs_eco,bench_idle_end_ns,10068
+frs_eco,bench_idle_start_ns,660
+frs_eco,bench_load_end_ns,9159
+frs_eco,bench_load_start_ns,2103
+frs_eco,cell_area_um2,19016
+frs_eco,core_area_um2,76240.1
+frs_eco,die_area_um2,78907.7
+frs_eco,excepted_endpoints,454
+frs_eco,exceptions,16
+frs_eco,hold_slack_ns,0.005957
+frs_eco,max_delays_ns,1.176
+frs_eco,period_ns,1.176
+frs_eco,power_mw,66.0694
+frs_eco,setup_slack_ns,0.026138
+frs_eco,synth_cells,95897
+frs_eco,timed_endpoints,99852
+frs_eco,wire_length_um,1.29976e+06
