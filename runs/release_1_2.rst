@@ -98,8 +98,10 @@ full-load cell power with parasitics        25.98 mW                26.06 mW
 ==========================================  ======================  ======================
 
 The worst setup path of the block at SS is an old one, counter 9's increment (+26.1 ps, ``runs/excerpts/paths-signoff-6.txt``), whose
-counter bits share the counters' gate with the new counter. The patch's own worst paths, on the ECO's
-extraction, are in ``runs/excerpts/paths-eco-signoff-6.txt`` (``make eco-paths`` in the same checkout). The clock arrival at the counters' registers was read with one timer session a
+counter bits share the counters' gate with the new counter. The worst setup path through the patch at SS in func
+has +24.0 ps, from an input port to the block wake register, whose cone the patch replaced
+(``runs/excerpts/paths-eco-signoff-6.txt``, ``make eco-paths`` in the same checkout; that excerpt's
+times were reported in ps and divided by 1,000 for the excerpt script, which reads ns). The clock arrival at the counters' registers was read with one timer session a
 layout (``get_fanout`` of the counters' gate, sign-off's SS extraction): the three new leaf
 buffers put the counter bits of counter 13 at most 7.5 ps after the latest of release 1.1.
 
