@@ -35,6 +35,7 @@ ci:
 	$(MAKE) check-trace
 	$(MAKE) eco-bench
 	$(MAKE) eco-check-trace
+	$(MAKE) eco-proof-cases
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) place-checks

@@ -1106,15 +1106,20 @@ with registers matched by name.
   term only shows in states where the sequencer is busy anyway, and the
   equivalence check compares next states from free register values.
 * The new and changed registers get the fan-in cones of the new netlist. A
-  new net is taken from the placed netlist where a placed net has the same
-  signature and reads the same cut values, or the complement through one
-  inverter. Else its driver is copied. Gates that then drive nothing are
-  removed.
+  placed net is offered for a new net where it has the same signature and
+  reads the same cut values, or the complement through one inverter.
+* Every offered pair is proved before it is taken: a SAT miter of the two
+  cones over the cut values they share (scan enable held low), one output a
+  pair, each output proved on its own by ABC. A pair that is satisfiable or
+  undecided is refused, and the next pass offers the next candidate or
+  copies the new net's driver; the passes end when every taken pair is
+  proved. Gates that then drive nothing are removed.
 
 The patch has 34 new registers, 91 changed ones (32 snapshot hold bits, 58
 ring node registers whose logic reads the counter address range, and the
 block wake register) and one changed clock gate enable (the counters' gate).
-It copies 597 gates and removes 409 (``build/eco/flow/patch.log``).
+It copies 597 gates and removes 407, and takes 368 placed nets, each
+proved (``build/eco/flow/patch.log``).
 
 Physical steps
 ~~~~~~~~~~~~~~

@@ -34,6 +34,12 @@ eco-check-trace: eco-sources
 	logs=$$(ls $(BUILD)/signoff_eco_bench/bench/run.*.log); test -n "$$logs"; \
 	for log in $$logs; do echo "$$log"; python3 $(ECO_SRC)/model/check_trace.py "$$log" || exit 1; done
 
+# The functional patch's proof of taken nets, on a small case with equal, complementary and
+# differing pairs.
+.PHONY: eco-proof-cases
+eco-proof-cases:
+	python3 tests/eco_proof_cases.py
+
 # SYNTHESIS OF THE PATCHED COPY
 # The frozen synthesis script and settings, on the patched sources. Its netlist is the ECO's files.synth.
 ECO_SYNTH_DIR := $(ECO_DIR)/synth

@@ -3,18 +3,23 @@
 
 Registers are matched by name. Both netlists are simulated on the same random values at every register
 output, input port and macro output, so that a net of the new netlist that has the signature of a net
-of the placed one can be taken from it. A register whose next state differs, a new register and a named
+of the placed one can be offered for it. A register whose next state differs, a new register and a named
 clock gate whose enable differs get the fan-in cone of the new netlist, copied down to nets that the
-placed netlist already has. Gates of the placed netlist that then drive nothing are removed.
+placed netlist already has. An offered net is taken only once a SAT proof shows it equal to the new
+net over the cut values that both cones share; a refused one is copied instead. Gates of the placed
+netlist that then drive nothing are removed.
 """
 
 import argparse
 import gzip
 import hashlib
 import json
+import os
 import random
 import re
+import subprocess
 import sys
+import tempfile
 from collections import Counter, defaultdict
 
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
@@ -52,6 +57,9 @@ MASK = (1 << PATTERNS) - 1
 # A signature this close to all zeros or all ones can be shared by different functions, so such a net
 # is never taken from the placed netlist: its driver is copied instead.
 MIN_ONES = 24
+
+# Passes of copy and proof before the patch is given up.
+MAX_PASSES = 12
 
 # Named clock gates are instantiated in the RTL and keep their names; gates that synthesis infers are
 # numbered afresh by every run.
@@ -277,6 +285,131 @@ def registers(netlist):
     return {name for name, (master, _) in netlist.instances.items() if is_flop(master)}
 
 
+# PROOF
+# A placed net that the signatures offer for a new one is taken only once a SAT proof shows the two
+# equal, or complementary, for every value of the cut points that their cones share; scan enable is
+# held low as in the signatures. All offered pairs of one pass go into one file of miter outputs, and
+# the prover answers each output alone. Only an output proved unsatisfiable counts: a pair that is
+# satisfiable, undecided or unanswered is refused, and the next pass copies the new net's driver.
+PROVER = "yosys-abc"
+PROVER_CONFLICTS = 200000
+PROVER_TIMEOUT = 3600
+
+
+def truth_rows(function, count):
+    """The on-set of a cell function of count inputs, as rows of a cover."""
+    width = 1 << count
+    mask = (1 << width) - 1
+    patterns = [sum(1 << minterm for minterm in range(width) if (minterm >> index) & 1) for index in range(count)]
+    names, compiled = function
+    value = compiled(*patterns, mask) if names else compiled(mask)
+    return ["".join("1" if (minterm >> index) & 1 else "0" for index in range(count))
+            for minterm in range(width) if (value >> minterm) & 1]
+
+
+class Miter:
+    def __init__(self, simulations):
+        self.simulations = simulations
+        self.lines = []
+        self.signals = [{} for _ in simulations]
+        self.inputs = {}
+        self.outputs = []
+        self.rows = {}
+
+    def input(self, label):
+        if label not in self.inputs:
+            self.inputs[label] = f"c{len(self.inputs)}"
+        return self.inputs[label]
+
+    def signal(self, side, net):
+        """The miter's signal for a net of one netlist, defined down to the cut points."""
+        simulation = self.simulations[side]
+        signals = self.signals[side]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in signals:
+                stack.pop()
+                continue
+            if current in ("1'b0", "1'h0") or current == "scan_en":
+                signals[current] = "k0"
+                stack.pop()
+                continue
+            if current in ("1'b1", "1'h1"):
+                signals[current] = "k1"
+                stack.pop()
+                continue
+            if current in simulation.alias:
+                source = simulation.alias[current]
+                if source not in signals:
+                    stack.append(source)
+                    continue
+                signals[current] = signals[source]
+                stack.pop()
+                continue
+            label = simulation.cut_label(current)
+            if label is not None:
+                signals[current] = self.input(label)
+                stack.pop()
+                continue
+            instance, pin = simulation.netlist.drivers[current]
+            master, pins = simulation.netlist.instances[instance]
+            key = (master, pin)
+            if key not in simulation.compiled:
+                simulation.compiled[key] = compile_function(simulation.functions[master][pin])
+            names = simulation.compiled[key][0]
+            inputs = [pins[name][0] if pins.get(name) else "1'b0" for name in names]
+            missing = [input_net for input_net in inputs if input_net not in signals]
+            if missing:
+                stack.extend(missing)
+                continue
+            if key not in self.rows:
+                self.rows[key] = truth_rows(simulation.compiled[key], len(names))
+            output = f"s{side}_{len(signals)}"
+            self.lines.append(".names " + " ".join([signals[input_net] for input_net in inputs] + [output]))
+            self.lines.extend(f"{row} 1" if row else "1" for row in self.rows[key])
+            signals[current] = output
+            stack.pop()
+        return signals[net]
+
+    def add(self, new_net, placed_net, inverted):
+        """One output that is 1 where the new net differs from the placed net (or its complement)."""
+        new_signal = self.signal(0, new_net)
+        placed_signal = self.signal(1, placed_net)
+        output = f"o{len(self.outputs)}"
+        self.lines.append(f".names {new_signal} {placed_signal} {output}")
+        self.lines.extend(["11 1", "00 1"] if inverted else ["10 1", "01 1"])
+        self.outputs.append(output)
+
+    def prove(self, folder):
+        """Proves every output constant 0; returns one of proved, differs or undecided for each."""
+        if not self.outputs:
+            return []
+        os.makedirs(folder, exist_ok=True)
+        model = os.path.join(folder, "miter.blif")
+        with open(model, "w") as output:
+            output.write(".model miter\n")
+            output.write(".inputs " + " ".join(self.inputs.values()) + "\n")
+            output.write(".outputs " + " ".join(self.outputs) + "\n")
+            output.write(".names k0\n.names k1\n1\n")
+            output.write("\n".join(self.lines) + "\n.end\n")
+        commands = [f"read_blif {model}", "strash", "&get"]
+        for index in range(len(self.outputs)):
+            commands += ["&put", f"cone -O {index}", f"iprove -C {PROVER_CONFLICTS}"]
+        script = os.path.join(folder, "miter.abc")
+        with open(script, "w") as output:
+            output.write("\n".join(commands) + "\n")
+        result = subprocess.run([PROVER, "-F", script], capture_output=True, text=True, timeout=PROVER_TIMEOUT,
+                                cwd=folder, env=dict(os.environ, TMPDIR="/tmp"))
+        with open(os.path.join(folder, "miter.log"), "w") as output:
+            output.write(result.stdout + result.stderr)
+        answers = re.findall(r"^(UNSATISFIABLE|SATISFIABLE|UNDECIDED)", result.stdout, re.M)
+        if result.returncode != 0 or len(answers) != len(self.outputs):
+            raise RuntimeError(f"the prover gave {len(answers)} answers for {len(self.outputs)} outputs "
+                               f"(exit {result.returncode}); see {folder}/miter.log")
+        return [{"UNSATISFIABLE": "proved", "SATISFIABLE": "differs"}.get(answer, "undecided") for answer in answers]
+
+
 # PATCH
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -285,6 +418,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--steps", required=True, help="ECO steps for the database script")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--proof", help="folder for the proofs of taken nets (default: proof beside the steps)")
     args = parser.parse_args()
 
     functions = liberty_functions(args.liberty)
@@ -331,179 +465,217 @@ def main():
         if MIN_ONES <= ones <= PATTERNS - MIN_ONES:
             known.setdefault(signature, []).append(net)
 
-    # A placed net stands for a new one only if both also reach the same cut values. Two functions
-    # that differ on a few input values can share every signature, and most such pairs read
-    # different inputs.
-    def placed_match(signature, net):
-        support = new_sim.support(net)
-        for candidate in known.get(signature, [])[:8]:
-            if placed_sim.support(candidate) == support:
-                return candidate
-        return None
+    # PATCH PASSES
+    # A pass copies the cones with the placed nets that signatures offer, less those refused so far.
+    # The pairs that it took are then proved; a pass that took only proved pairs is the patch.
+    def build(refused):
+        # A placed net stands for a new one only if both also reach the same cut values. Two functions
+        # that differ on a few input values can share every signature, and most such pairs read
+        # different inputs.
+        def placed_match(signature, net):
+            support = new_sim.support(net)
+            for candidate in known.get(signature, [])[:8]:
+                if candidate not in refused[net] and placed_sim.support(candidate) == support:
+                    return candidate
+            return None
 
-    # CONE COPY
-    # A new cell reads an input port at the output of the port's buffer, as every placed cell does.
-    placed_ports = set(placed.port_bits("input")) | set(placed.port_bits("output"))
-    port_buffer = {}
-    for port in placed.port_bits("input"):
-        port_loads = placed.loads.get(port, [])
-        if len(port_loads) == 1 and placed.instances[port_loads[0][0]][0].startswith("BUF"):
-            port_buffer[port] = placed.net(port_loads[0][0], "Y")
-    steps = []
-    copied = {}
-    new_nets = []
-    cells = Counter()
-    origins = Counter()
+        taken = []
 
-    def new_net():
-        name = f"eco_net_{len(new_nets)}"
-        new_nets.append(name)
-        steps.append(f"net {name}")
-        return name
+        # CONE COPY
+        # A new cell reads an input port at the output of the port's buffer, as every placed cell does.
+        placed_ports = set(placed.port_bits("input")) | set(placed.port_bits("output"))
+        port_buffer = {}
+        for port in placed.port_bits("input"):
+            port_loads = placed.loads.get(port, [])
+            if len(port_loads) == 1 and placed.instances[port_loads[0][0]][0].startswith("BUF"):
+                port_buffer[port] = placed.net(port_loads[0][0], "Y")
+        steps = []
+        copied = {}
+        new_nets = []
+        cells = Counter()
+        origins = Counter()
 
-    register_output = {}
-    for name in added:
-        register_output[name] = new_net()
+        def new_net():
+            name = f"eco_net_{len(new_nets)}"
+            new_nets.append(name)
+            steps.append(f"net {name}")
+            return name
 
-    def copy(net):
-        if net in copied:
-            return copied[net]
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in copied:
-                stack.pop()
-                continue
-            if current in new_sim.alias:
-                source = new_sim.alias[current]
-                if source not in copied:
-                    stack.append(source)
-                    continue
-                copied[current] = copied[source]
-                stack.pop()
-                continue
-            driver = new.drivers.get(current)
-            if driver is None:
-                if current in placed_ports or current in placed.drivers:
-                    copied[current] = port_buffer.get(current, current)
+        register_output = {}
+        for name in added:
+            register_output[name] = new_net()
+
+        def copy(net):
+            if net in copied:
+                return copied[net]
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in copied:
                     stack.pop()
                     continue
-                raise ValueError(f"net {current} has no driver in the new netlist and is not a port")
-            instance, pin = driver
-            master, pins = new.instances[instance]
-            if master.startswith(SEQUENTIAL) or new_sim.cut_label(current):
-                if instance in register_output:
-                    copied[current] = register_output[instance]
-                elif instance in placed.instances:
-                    copied[current] = placed.net(instance, pin)
-                else:
-                    raise ValueError(f"cone reaches {instance}, which the placed netlist lacks")
-                stack.pop()
-                continue
-            signature = new_sim.value(current)
-            match = placed_match(signature, current)
-            if match is not None:
-                copied[current] = match
-                stack.pop()
-                continue
+                if current in new_sim.alias:
+                    source = new_sim.alias[current]
+                    if source not in copied:
+                        stack.append(source)
+                        continue
+                    copied[current] = copied[source]
+                    stack.pop()
+                    continue
+                driver = new.drivers.get(current)
+                if driver is None:
+                    if current in placed_ports or current in placed.drivers:
+                        copied[current] = port_buffer.get(current, current)
+                        stack.pop()
+                        continue
+                    raise ValueError(f"net {current} has no driver in the new netlist and is not a port")
+                instance, pin = driver
+                master, pins = new.instances[instance]
+                if master.startswith(SEQUENTIAL) or new_sim.cut_label(current):
+                    if instance in register_output:
+                        copied[current] = register_output[instance]
+                    elif instance in placed.instances:
+                        copied[current] = placed.net(instance, pin)
+                    else:
+                        raise ValueError(f"cone reaches {instance}, which the placed netlist lacks")
+                    stack.pop()
+                    continue
+                signature = new_sim.value(current)
+                match = placed_match(signature, current)
+                if match is not None:
+                    taken.append((current, match, False))
+                    copied[current] = match
+                    stack.pop()
+                    continue
 
-            # The complement of a placed net costs one inverter, never more than copying the driver.
-            complement = placed_match(~signature & MASK, current)
-            if complement is not None:
+                # The complement of a placed net costs one inverter, never more than copying the driver.
+                complement = placed_match(~signature & MASK, current)
+                if complement is not None:
+                    taken.append((current, complement, True))
+                    output = new_net()
+                    cell = f"eco_cell_{sum(cells.values())}"
+                    cells[INVERTER] += 1
+                    origins["inverted"] += 1
+                    steps.append(f"cell {cell} {INVERTER}")
+                    steps.append(f"connect {cell} A {complement}")
+                    steps.append(f"connect {cell} Y {output}")
+                    copied[current] = output
+                    stack.pop()
+                    continue
+                inputs = [nets[0] for input_pin, nets in pins.items() if input_pin not in functions[master] and nets]
+                missing = [input_net for input_net in inputs if input_net not in copied]
+                if missing:
+                    stack.extend(missing)
+                    continue
                 output = new_net()
                 cell = f"eco_cell_{sum(cells.values())}"
-                cells[INVERTER] += 1
-                origins["inverted"] += 1
-                steps.append(f"cell {cell} {INVERTER}")
-                steps.append(f"connect {cell} A {complement}")
-                steps.append(f"connect {cell} Y {output}")
+                cells[master] += 1
+                origins[re.sub(r"\.[^.]*$", "", instance) if "." in instance else "top"] += 1
+                steps.append(f"cell {cell} {master}")
+                for input_pin, nets in pins.items():
+                    if not nets:
+                        continue
+                    if input_pin in functions[master]:
+                        if input_pin == pin:
+                            steps.append(f"connect {cell} {input_pin} {output}")
+                        continue
+                    steps.append(f"connect {cell} {input_pin} {copied[nets[0]]}")
                 copied[current] = output
                 stack.pop()
+            return copied[net]
+
+        # New registers: data cone, then the clock, which the database script joins to the tree.
+        for name in added:
+            master, pins = new.instances[name]
+            data = copy(pins["D"][0])
+            _, gates, root = new_sim.clock_enables(name)
+            stable = [gate for gate in gates if STABLE_GATE.search(gate)]
+            if len(stable) != len(gates):
+                raise ValueError(f"{name} sits behind an inferred clock gate")
+            clock = stable[0] if stable else f"port:{root}"
+            steps.append(f"flop {name} {master} {clock}")
+            steps.append(f"connect {name} D {data}")
+            steps.append(f"connect {name} QN {register_output[name]}")
+
+        rewired = []
+        for name in changed:
+            data = copy(new.net(name, "D"))
+            steps.append(f"reconnect {name} D {data}")
+            rewired.append((name, "D", data))
+        for name in gates_changed:
+            enable = copy(new.net(name, "ENA"))
+            steps.append(f"reconnect {name} ENA {enable}")
+            rewired.append((name, "ENA", enable))
+
+        # DEAD GATES
+        # After the new cones take over, a gate of the placed netlist whose every load is gone or removed
+        # is removed too, down to register outputs and ports.
+        loads = defaultdict(set)
+        for net, pin_list in placed.loads.items():
+            for instance, pin in pin_list:
+                loads[net].add((instance, pin))
+        for instance, pin, _ in rewired:
+            old = placed.net(instance, pin)
+            loads[old].discard((instance, pin))
+        output_ports = {bit for bit in placed.port_bits("output")}
+        for left, right in placed.assigns:
+            if left in output_ports:
+                loads[right].add(("port", left))
+        for step in steps:
+            words = step.split()
+            if words[0] in ("connect", "reconnect") and not words[3].startswith("eco_net_"):
+                loads[words[3]].add((words[1], words[2]))
+        removed = set()
+        candidates = [placed.net(instance, pin) for instance, pin, _ in rewired]
+        while candidates:
+            net = candidates.pop()
+            if loads.get(net) or net in output_ports or net not in placed.drivers:
                 continue
-            inputs = [nets[0] for input_pin, nets in pins.items() if input_pin not in functions[master] and nets]
-            missing = [input_net for input_net in inputs if input_net not in copied]
-            if missing:
-                stack.extend(missing)
+            instance, _ = placed.drivers[net]
+            master, pins = placed.instances[instance]
+            if master.startswith(SEQUENTIAL) or instance in removed:
                 continue
-            output = new_net()
-            cell = f"eco_cell_{sum(cells.values())}"
-            cells[master] += 1
-            origins[re.sub(r"\.[^.]*$", "", instance) if "." in instance else "top"] += 1
-            steps.append(f"cell {cell} {master}")
+            outputs = [nets[0] for output_pin, nets in pins.items() if output_pin in functions.get(master, {}) and nets]
+            if any(loads.get(output) for output in outputs):
+                continue
+            removed.add(instance)
             for input_pin, nets in pins.items():
-                if not nets:
+                if input_pin in functions.get(master, {}) or not nets:
                     continue
-                if input_pin in functions[master]:
-                    if input_pin == pin:
-                        steps.append(f"connect {cell} {input_pin} {output}")
-                    continue
-                steps.append(f"connect {cell} {input_pin} {copied[nets[0]]}")
-            copied[current] = output
-            stack.pop()
-        return copied[net]
+                loads[nets[0]].discard((instance, input_pin))
+                candidates.append(nets[0])
+        for instance in sorted(removed):
+            steps.append(f"remove {instance}")
+        return {"steps": steps, "cells": cells, "origins": origins, "new_nets": new_nets, "removed": removed,
+                "taken": taken}
 
-    # New registers: data cone, then the clock, which the database script joins to the tree.
-    for name in added:
-        master, pins = new.instances[name]
-        data = copy(pins["D"][0])
-        _, gates, root = new_sim.clock_enables(name)
-        stable = [gate for gate in gates if STABLE_GATE.search(gate)]
-        if len(stable) != len(gates):
-            raise ValueError(f"{name} sits behind an inferred clock gate")
-        clock = stable[0] if stable else f"port:{root}"
-        steps.append(f"flop {name} {master} {clock}")
-        steps.append(f"connect {name} D {data}")
-        steps.append(f"connect {name} QN {register_output[name]}")
-
-    rewired = []
-    for name in changed:
-        data = copy(new.net(name, "D"))
-        steps.append(f"reconnect {name} D {data}")
-        rewired.append((name, "D", data))
-    for name in gates_changed:
-        enable = copy(new.net(name, "ENA"))
-        steps.append(f"reconnect {name} ENA {enable}")
-        rewired.append((name, "ENA", enable))
-
-    # DEAD GATES
-    # After the new cones take over, a gate of the placed netlist whose every load is gone or removed
-    # is removed too, down to register outputs and ports.
-    loads = defaultdict(set)
-    for net, pin_list in placed.loads.items():
-        for instance, pin in pin_list:
-            loads[net].add((instance, pin))
-    for instance, pin, _ in rewired:
-        old = placed.net(instance, pin)
-        loads[old].discard((instance, pin))
-    output_ports = {bit for bit in placed.port_bits("output")}
-    for left, right in placed.assigns:
-        if left in output_ports:
-            loads[right].add(("port", left))
-    for step in steps:
-        words = step.split()
-        if words[0] in ("connect", "reconnect") and not words[3].startswith("eco_net_"):
-            loads[words[3]].add((words[1], words[2]))
-    removed = set()
-    candidates = [placed.net(instance, pin) for instance, pin, _ in rewired]
-    while candidates:
-        net = candidates.pop()
-        if loads.get(net) or net in output_ports or net not in placed.drivers:
-            continue
-        instance, _ = placed.drivers[net]
-        master, pins = placed.instances[instance]
-        if master.startswith(SEQUENTIAL) or instance in removed:
-            continue
-        outputs = [nets[0] for output_pin, nets in pins.items() if output_pin in functions.get(master, {}) and nets]
-        if any(loads.get(output) for output in outputs):
-            continue
-        removed.add(instance)
-        for input_pin, nets in pins.items():
-            if input_pin in functions.get(master, {}) or not nets:
-                continue
-            loads[nets[0]].discard((instance, input_pin))
-            candidates.append(nets[0])
-    for instance in sorted(removed):
-        steps.append(f"remove {instance}")
+    proof_folder = args.proof or os.path.join(os.path.dirname(os.path.abspath(args.steps)), "proof")
+    refused = defaultdict(set)
+    proved = set()
+    for attempt in range(1, MAX_PASSES + 1):
+        patch = build(refused)
+        pending = sorted(set(patch["taken"]) - proved)
+        miter = Miter([new_sim, placed_sim])
+        for new_net, placed_net, inverted in pending:
+            miter.add(new_net, placed_net, inverted)
+        answers = miter.prove(os.path.join(proof_folder, f"pass{attempt}"))
+        tally = Counter(answers)
+        for pair, answer in zip(pending, answers):
+            if answer == "proved":
+                proved.add(pair)
+            else:
+                refused[pair[0]].add(pair[1])
+        print(f"pass {attempt}: {len(patch['taken'])} placed nets taken, {len(pending)} newly proved: "
+              f"{tally['proved']} equal, {tally['differs']} differ, {tally['undecided']} undecided; "
+              f"{sum(patch['cells'].values())} cells copied")
+        if not pending or tally["proved"] == len(pending):
+            break
+    else:
+        print(f"ERROR: pairs still refused after {MAX_PASSES} passes")
+        return 1
+    steps, cells, origins = patch["steps"], patch["cells"], patch["origins"]
+    new_nets, removed = patch["new_nets"], patch["removed"]
+    refused_pairs = sorted((new_net, placed_net) for new_net, placeds in refused.items() for placed_net in placeds)
 
     with open(args.steps, "w") as output:
         output.write("\n".join(steps) + "\n")
@@ -519,6 +691,10 @@ def main():
         "cells_removed": len(removed),
         "nets_added": len(new_nets),
         "patterns": PATTERNS,
+        "placed_nets_taken": len(patch["taken"]),
+        "placed_nets_proved": len(proved),
+        "placed_nets_refused": [f"{new_net} -> {placed_net}" for new_net, placed_net in refused_pairs],
+        "proof_passes": attempt,
     }
     with open(args.report, "w") as output:
         json.dump(report, output, indent=1)
