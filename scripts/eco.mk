@@ -55,6 +55,14 @@ $(ECO_SYNTH_DIR)/frs.v: $(ECO_SRC)/patched.stamp FORCE
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)"
 endif
 
+# The resynthesized netlist against the patched RTL, in the job of make equivalence. It stands in for
+# sign-off's equivalence of that netlist with the ECO netlist where that check leaves registers
+# undecided, beside sign-off's rtl check of the ECO netlist.
+.PHONY: eco-equivalence-synth
+eco-equivalence-synth: eco-synth
+	$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)" \
+	  EQ_NETLIST=$(ECO_SYNTH_DIR)/frs.v
+
 # LAYOUT SETTINGS
 # Setup on the patch's paths is repaired up to release 1.1's recovery margin, 5 ps above the setup
 # goal at sign-off (in ps).
@@ -88,6 +96,7 @@ signoff-eco: eco-frozen-compare
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR); status=$$?; \
 	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) eco-own-checks-bad || status=1; \
+	$(MAKE) eco-equivalence-synth || status=1; \
 	exit $$status
 
 eco-own-checks:

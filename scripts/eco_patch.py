@@ -385,6 +385,7 @@ class Miter:
         """Proves every output constant 0; returns one of proved, differs or undecided for each."""
         if not self.outputs:
             return []
+        folder = os.path.abspath(folder)
         os.makedirs(folder, exist_ok=True)
         model = os.path.join(folder, "miter.blif")
         with open(model, "w") as output:
