@@ -139,5 +139,5 @@ eco-paths:
 	    sta -no_init -exit -threads 2 scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$$mode.$$corner.log 2>&1 & \
 	done; \
 	wait
-	python3 scripts/path_excerpts.py --timing $(ECO_PATHS_DIR) --run "$(ECO_PATHS_RUN)" > $(ECO_PATHS_DIR)/excerpt.txt
+	python3 scripts/path_excerpts.py --timing $(ECO_PATHS_DIR) --run "$(ECO_PATHS_RUN)" --unit ps > $(ECO_PATHS_DIR)/excerpt.txt
 	cat $(ECO_PATHS_DIR)/excerpt.txt
