@@ -63,6 +63,20 @@ eco-equivalence-synth: eco-synth
 	$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)" \
 	  EQ_NETLIST=$(ECO_SYNTH_DIR)/frs.v
 
+# The registers that sign-off's equivalence check leaves undecided, proved between the start netlist
+# (release 1.1's routed netlist, which signoff-5 proved equal to its synthesis) and the ECO netlist;
+# the bad case pairs two different registers and must fail.
+ECO_UNDECIDED     = ^u_sched\.u_inflight\.expected\[
+ECO_UNDECIDED_BAD = u_sched.u_inflight.expected[0]$$_SDFF_PP0_=u_sched.u_inflight.expected[1]$$_SDFF_PP0_
+
+.PHONY: eco-prove-undecided
+eco-prove-undecided:
+	python3 scripts/prove_registers.py --first $(ECO_DIR)/flow/start.v --second $(ECO_DIR)/flow/final.v \
+	  --liberty $(SYNTH_LIBS) --registers '$(ECO_UNDECIDED)' --work $(ECO_DIR)/prove_undecided
+	if python3 scripts/prove_registers.py --first $(ECO_DIR)/flow/start.v --second $(ECO_DIR)/flow/final.v \
+	  --liberty $(SYNTH_LIBS) --pair '$(ECO_UNDECIDED_BAD)' --work $(ECO_DIR)/prove_undecided_bad; then \
+	  echo "two different registers were proved equal"; exit 1; fi
+
 # LAYOUT SETTINGS
 # Setup on the patch's paths is repaired up to release 1.1's recovery margin, 5 ps above the setup
 # goal at sign-off (in ps).
@@ -97,6 +111,7 @@ signoff-eco: eco-frozen-compare
 	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) eco-own-checks-bad || status=1; \
 	$(MAKE) eco-equivalence-synth || status=1; \
+	$(MAKE) eco-prove-undecided || status=1; \
 	exit $$status
 
 eco-own-checks:
