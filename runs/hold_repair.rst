@@ -106,7 +106,7 @@ its margin is 6 ps, above the largest difference seen at a register-to-register 
 and ``route-9`` a second round was needed: the new wires of the first round left the worst end at
 0.4 ps, and the second added one or two cells.
 
-Two variants of ``route-9``'s stage are not in the table. Without laypnr's ``-hold_missed_only``
+Two variants of ``route-9``'s stage are not in the table. Without the repair's own ``-hold_missed_only``
 (``hold-5``, 3 ps), the repair also padded ends that met the margin and added 2,647 cells. With it
 and without the second round (``hold-6``, 3 ps), 495 cells left the worst end at 0.4 ps.
 
