@@ -323,6 +323,17 @@ left out.
      - 73.2
      - 6.7
 
+On release 1.2's ECO layout (``make eco-clock-insertion`` in the checkout
+of ``signoff-7``, on its parasitics) the core port registers lie at 408.8
+to 426.7 ps at SS (mean 417.6) and 258.7 to 272.3 ps at FF (mean 264.4),
+and all 21,737 core flops at 406.1 to 439.1 ps at SS (mean 424.4) and
+245.1 to 277.8 ps at FF (mean 256.8). The ring port registers lie at 123.2
+to 125.7 ps at SS and 66.7 to 73.6 ps at FF. The port registers move by at
+most 0.8 ps from release 1.1's figures, so budgets set for release 1.1
+hold. The latest core flop at FF is now the new event bit
+``u_regs.events[20]``, at 277.8 ps (5.9 ps after release 1.1's latest), on
+a leaf of the ungated tree; it drives no port.
+
 Of the 706 core port registers, 396 take inputs and 310 drive outputs. Of
 the 99 ring port registers, 56 are loaded from ring_in and 49 drive
 ring_out, six of them both. Four core inputs have no port register,

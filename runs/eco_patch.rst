@@ -84,28 +84,68 @@ are added and new cells legalized, the repair of start cells is threshold swaps 
 (``-sequence vt_swap``), and the hold repair keeps them dont_touch. The check then passed with no
 start cell moved and 52 start cells swapped.
 
-=====================  ======================  ======================  ======================
-                       eco-1                   eco-2                   eco-5
-=====================  ======================  ======================  ======================
-gates copied           2,310, then 697         733                     597
-worst setup, routed    not routed              -43.75 ps, then +25.2   +25.15 ps
-worst hold, routed                             +6.09 ps                +6.09 ps
-start cells moved                              28                      0
-equivalence                                    858, then 2 differ      1 differs
-=====================  ======================  ======================  ======================
+=====================  ================  ====================  ==============  =================
+                       eco-1             eco-2                 eco-5           eco-6
+=====================  ================  ====================  ==============  =================
+gates copied           2,310, then 697   733                   597             597
+placed nets proved     none              none                  none            368 of 368 taken
+worst setup, routed    not routed        -43.75, then +25.2    +25.15 ps       +24.9 ps
+worst hold, routed                       +6.09 ps              +6.09 ps        +6.08 ps
+start cells moved                        28                    0               0
+equivalence            not run           858, then 2 differ    1 differs       none differs,
+                                                                               8 undecided
+=====================  ================  ====================  ==============  =================
 
 Slack in the table is the flow's own, on sign-off's extraction, before fill. The ``eco-5`` column
 is the layout after the fixes of the first release attempt (``release_1_2.rst``): 597 gates
 copied, 407 removed, setup +25.3 ps, hold +6.2 ps.
 
-What is left
-------------
+Proof of taken nets (eco-6)
+---------------------------
 
 Sign-off's equivalence check on ``eco-5`` (``--only frozen,parasitics,electrical,equiv``, 30
-minutes) still finds ``u_sched.u_demand_enq.demand_enq_accepted`` different from the
-resynthesized netlist. The patch's own comparison of the two netlists finds no difference, with
-the rounds above and with a trial round, not kept, that held the sequencer in its apply state
-with mostly busy entries, so a taken net still differs from its new net only on values that no round draws. The
-finder takes nets by simulation and does not prove them. The cure is to prove each taken net of
-the register's cone before it is taken (one combinational check a net) or to copy the cone of the
-accepted flag down to the die queues' own accept outputs. Neither was done in this release.
+minutes) and the release run ``signoff-6`` still found ``u_sched.u_demand_enq.demand_enq_accepted``
+different from the resynthesized netlist, while the patch's own comparison of the two netlists,
+with the rounds above and a trial round (not kept) that held the sequencer in its apply state with
+mostly busy entries, found none. A net taken by simulation alone can differ from its new net on
+values that no round draws, so every pair that the signatures offer is now proved before it is
+taken: one miter of the two cones over the cut values they share (registers by name, ports and
+macro outputs, scan enable low), one output a pair, and ABC's ``iprove`` on each output alone. Only
+an output proved unsatisfiable counts; a pair that is satisfiable or undecided is refused, and the
+next pass offers the next candidate or copies the new net's driver.
+
+On the start database of ``route-10`` the first pass offered 368 pairs and the proof refused three,
+all in the cone of the accepted flag: ``u_sched.g_die[10].u_die_queue._1410_`` (offered
+``net12470``), ``u_sched.g_die[14].u_die_queue._1406_`` (``net22680``) and
+``u_sched.g_die[26].u_die_queue._1410_`` (``u_sched.g_die[26].u_die_queue._1087_``). The second
+pass took other placed nets of the same signature for them, and all three were proved. The patch
+keeps its size: 597 gates copied, 407 removed, 368 placed nets taken and proved, in 2 passes and
+about 3 minutes (``build/eco/flow/patch.log``, ``patch.json``). ``make eco-proof-cases`` runs the
+proof on a small case of equal, complementary and differing pairs in CI, and fails when every
+answer is read as proved.
+
+Sign-off's equivalence and rtl checks on the ECO layout of this patch (``eco-6``, ``--only
+equiv,rtl,frozen``, 21 minutes at ``-j 4``) found no register different. The equivalence check
+against the resynthesized netlist left eight registers undecided, ``u_sched.u_inflight.expected[0]``
+to ``[7]``, as it had in ``signoff-6`` behind the one difference: the resynthesis builds the
+in-flight table's 32-way sum of expected sectors in another adder structure than release 1.1's
+netlist, which the ECO keeps, and the check's SAT limits decide neither way. The rtl check leaves
+the same eight to random cycles, as it did in release 1.1 (``signoff-5``), so neither check proves
+them. Three stand-ins were tried:
+
+- ABC's ``iprove`` on the eight next states, resynthesized netlist against ECO netlist: not ended
+  after 30 minutes, stopped.
+- The equivalence checker on the ECO netlist against the patched RTL, with the resynthesis' hints:
+  no answer at its 30-minute budget (it found no relation between the registers).
+- ``make eco-prove-undecided``: the eight next states proved equal between the start netlist and
+  the ECO netlist in 36 s, where the two adder trees are the same; pairing ``expected[0]`` with
+  ``expected[1]`` fails, as it must. ``signoff-5`` proved the start netlist's logic equal to
+  release 1.1's synthesis, and the patches leave the in-flight table's RTL unchanged.
+
+``make eco-equivalence-synth`` proves the resynthesized netlist equal to the patched RTL (about a
+minute). These stand in for the undecided registers, and the row is a tool row of
+``signoff/pending``.
+
+A proof of the registers that the signatures find unchanged was tried and not kept: ABC did not
+finish a miter of every register's next state in 20 minutes (978,000 AND nodes), and those
+registers are the subject of sign-off's own equivalence check.

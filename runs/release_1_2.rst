@@ -1,15 +1,125 @@
 Release run of 1.2
 ==================
 
-``signoff-6`` is the release run of release 1.2, in a clean checkout with an empty build folder
-(``build`` a link to an empty folder). The first attempt ran ``make signoff-eco
-SIGNOFF_FLAGS=--record`` on commit d92a7ec. It synthesized release 1.1 and rebuilt its layout from
-the empty folder to the routed database in 15 minutes, which came out bit for bit as
-``route-10`` (``5_2_route.odb``, sha256 205ac809...476632, the sum of ``route-10``'s clean build),
-then synthesized the patched copy and ran the ECO on it.
+``signoff-7`` is the release run of release 1.2, in a clean checkout of c63e69b with an empty build
+folder (``build`` a link to an empty folder), after ``signoff-6`` (below) had found one register of
+the patch different. ``make eco-frozen-compare`` synthesized release 1.1 and rebuilt its layout from
+the empty folder to the routed database, which came out bit for bit as ``route-10``
+(``5_2_route.odb``, sha256 205ac809...476632), synthesized the patched copy, computed the patch with
+the proof of every taken net and ran the ECO steps; its exception list equalled the committed one.
+``make signoff-eco SIGNOFF_FLAGS=--record`` then ran the sign-off command alone, the own checks and
+their bad cases, and the equivalence of the resynthesized netlist with the patched RTL. The final
+DEF and netlist have the same sums as the working build's ``eco-6`` (``final.def`` 3ca44a04...,
+``final.v`` 329f0765...).
 
-First attempt
--------------
+Verdict
+-------
+
+::
+
+  PASS  frozen       7 of 7 items passed, 499 s
+  PASS  parasitics   3 of 3 items passed, 1116 s
+  PASS  slack        36 of 36 items passed, 1124 s
+  OPEN  equiv        5 of 6 items passed, 1878 s
+  PASS  rtl          7 of 7 items passed, 2351 s
+  PASS  gatesim      24 of 24 items passed, 2784 s
+  PASS  goals        11 of 11 items passed, 0 s
+  SIGNOFF OPEN frs_eco (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+  error registers: 8 of 21904 registers' next states are undecided: u_sched.u_inflight.expected[0], ... and 3 more [open: tool: ...]
+
+The whole list is in ``runs/excerpts/signoff-7.txt``. No check failed, and no register differs:
+the accepted flag of ``signoff-6`` is proved now. The goals include the ECO's own (762 cells added
+of 1,150, 2,280 nets rerouted of 2,361) and release 1.1's margins. The equivalence check leaves
+eight registers of the in-flight table undecided, ``u_sched.u_inflight.expected[0]`` to ``[7]``:
+the resynthesis builds their 32-way sum in another adder structure than release 1.1's netlist,
+which the ECO keeps. The rtl check leaves the same eight to random cycles, as in release 1.1. The
+row in ``signoff/pending`` is a tool row, and what stands in for it ran in the same checkout:
+
+- ``make eco-prove-undecided``: the eight next states proved equal between the start netlist and
+  the ECO netlist, and the bad pairing of ``expected[0]`` with ``expected[1]`` refused.
+- ``make eco-equivalence-synth``: the resynthesized netlist proved equal to the patched RTL.
+
+The row's text was made precise after the run (fb940cf: the rtl check does not prove the eight
+either); its key is the one that the run read. Release 1.2 is not signed off by a SIGNOFF PASS.
+
+Own checks
+----------
+
+13 of 13 own checks passed on the ECO layout with sign-off's SS extraction, and each bad case failed
+as it must (``runs/excerpts/own-checks-signoff-7.txt``): gated flops 98.82%, hold buffers 896, SLVT
+47 of 115,442 cells (0.04%), outline 5:2, scan shift through 8 of 8 chains, chain lengths
+5 x 2,737 and 3 x 2,736, reset X, idle 7.1% (7.8% without parasitics), partial 39.5%, leakage
+0.668 mW, no SRAM enabled in idle.
+
+Before and after
+----------------
+
+==========================================  ======================  ======================
+figure                                      ``signoff-5`` (1.1)     ``signoff-7`` (1.2)
+==========================================  ======================  ======================
+cells added / removed / resized                                     762 / 407 / 50
+cells moved (start cells)                                           0
+nets rerouted                                                       2,280 of 2,361
+placed cells                                115,087                 115,442
+SLVT cells                                  23                      47
+setup, func, SS                             +33.1 ps                +25.4 ps
+hold, func / shift, FF                      +6.0 / +6.0 ps          +6.0 / +6.0 ps
+hold buffers                                892                     896
+scan chains                                 3 x 2,733, 5 x 2,732    5 x 2,737, 3 x 2,736
+standard-cell leakage, SS, full load        0.662 mW                0.668 mW
+idle / partial ratio with parasitics        7.1% / 39.4%            7.1% / 39.5%
+full-load cell power with parasitics        25.98 mW                26.06 mW
+IR drop, worst rail                         1.70%                   1.70%
+mutants, all / control                      96.7% / 95%             96.7% / 95%
+==========================================  ======================  ======================
+
+The worst setup path of the block at SS in func (+25.4 ps) runs from
+``u_sched.u_hint_intake.h2_page[9]`` to ``u_sched.g_die[10].u_die_queue.entry_state[3][1]``, in
+die 10, whose accept logic loads the copied cone of the accepted flag. The worst hold at FF
+(+6.0 ps in both modes) is an old scan path, ``u_data.u_fill_rx.port_tid[3]`` to
+``u_sched.u_inflight.page[0][7]``'s scan input, held at the repair's 6 ps margin.
+
+Paths through the patch, views and picture
+------------------------------------------
+
+``make eco-paths`` in the same checkout times the paths through the patch with sign-off's
+extraction, one corner a timer session (``runs/excerpts/paths-eco-signoff-7.txt``). The worst at
+SS in func has +21.1 ps, from the input port ``flash_cmd_credit[4]`` to the block wake register,
+whose cone the patch replaced; its largest stages are placed gates of release 1.1 (an OR4 of
+55.4 ps, an SLVT OR2 of 44.9 ps). The timer session reads this port path at least 4.3 ps below
+sign-off, which finds no end under +25.4 ps; as in ``signoff-6`` (+24.0 against +26.1), the cause
+of the difference was not traced. The next are the
+accepted flag's cone from the hint intake (+26.0 ps) and the queue wake register (+56.2 ps); the
+new counter's increment has +96.8 ps. The worst hold through the patch at FF is +13.3 ps in func
+and +12.9 ps in shift, from the ring input ``ring_in_data[35]`` into the ring node.
+
+``make eco-handoff`` wrote the views of the ECO layout into ``build/handoff_eco`` in 74 s, and its
+check passed: 829 LEF pins against 829 netlist ports, the abstract the size of the die, and the
+fast view faster on all 1,468 clock-to-output arcs. ``make eco-clock-insertion`` reported the
+clock arrival at the port registers within 0.8 ps of release 1.1's (integration notes, Clocks), and
+``make eco-picture`` drew the layout picture of the README.
+
+Run times
+---------
+
+================================  ===========================================================
+step                              time
+================================  ===========================================================
+release 1.1, synthesis to route   about 15 minutes from the empty build folder
+ECO synthesis, patch and steps    26 minutes for all of ``make eco-frozen-compare``
+patch computation with proofs     about 3.5 minutes, two passes of proof
+sign-off run                      4,062 s (68 minutes) at 8 jobs
+own checks and bad cases          about 23 minutes
+stand-in proofs                   eco-equivalence-synth about 1 minute, eco-prove-undecided 37 s
+hand-off views, clock insertion   74 s and 5 minutes
+================================  ===========================================================
+
+Earlier run: signoff-6
+----------------------
+
+signoff-6, first attempt
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off run of the first attempt failed two checks, and it was stopped there::
 
@@ -29,8 +139,8 @@ The sign-off run of the first attempt failed two checks, and it was stopped ther
 Both fixes are commit e26f67b. In the working build the ECO was built again and sign-off's frozen,
 parasitics and electrical checks passed on it.
 
-Second attempt
---------------
+signoff-6, second attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The same checkout was brought to e26f67b. ``make eco-frozen-compare`` rebuilt the ECO on the
 release 1.1 database of the first attempt, which no input of it had changed, in 8 minutes, and its
@@ -44,8 +154,8 @@ That sign-off run was killed by the kernel's out-of-memory killer after 495 s, w
 checks, a sign-off equivalence run of the working build and two timer sessions beside it: the
 machine runs one whole sign-off at a time. It was started again alone, with ``--record``.
 
-Verdict
--------
+signoff-6, verdict
+~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -70,59 +180,8 @@ added of 1,150, 2,243 nets rerouted of 2,361) and release 1.1's margins.
 The one register that differs, ``u_sched.u_demand_enq.demand_enq_accepted``, is the accepted flag
 that the DEMANDS event reads. The functional patch takes nets of the placed netlist where the two
 netlists simulate alike, and one taken net of this register's cone differs from its new net on
-values that no round draws (``eco_patch.rst``, What is left). Gate simulation of every bench run,
+values that no round draws (``eco_patch.rst``, Proof of taken nets). Gate simulation of every bench run,
 the demands test included, passed on the final netlist, so the difference lies outside what the
-bench reaches. The register is listed in ``signoff/pending`` for both checks, and release 1.2 is
-not signed off.
-
-Before and after
-----------------
-
-==========================================  ======================  ======================
-figure                                      ``signoff-5`` (1.1)     ``signoff-6`` (1.2)
-==========================================  ======================  ======================
-cells added / removed / resized                                     758 / 407 / 40
-cells moved (start cells)                                           0
-nets rerouted                                                       2,243 of 2,361
-placed cells                                115,087                 115,438
-cells R / L / SL                            100,222 / 14,842 / 23   100,327 / 15,061 / 50
-setup, func, SS                             +33.1 ps                +26.1 ps
-hold, func / shift, FF                      +6.0 / +6.0 ps          +5.96 / +5.96 ps
-hold buffers: SRAM / scan / other           0 / 193 / 699           0 / 199 / 701
-scan chains                                 3 x 2,733, 5 x 2,732    5 x 2,737, 3 x 2,736
-clock arrival at the counters' registers,   441.6 to 452.0 ps       442.4 to 459.5 ps
-SS (spread)                                 (10.4 ps, 416 flops)    (17.2 ps, 448 flops)
-standard-cell leakage, SS, full load        0.662 mW                0.668 mW
-idle / partial ratio with parasitics        7.1% / 39.4%            7.1% / 39.5%
-full-load cell power with parasitics        25.98 mW                26.06 mW
-==========================================  ======================  ======================
-
-The worst setup path of the block at SS is an old one, counter 9's increment (+26.1 ps, ``runs/excerpts/paths-signoff-6.txt``), whose
-counter bits share the counters' gate with the new counter. The worst setup path through the patch at SS in func
-has +24.0 ps, from an input port to the block wake register, whose cone the patch replaced
-(``runs/excerpts/paths-eco-signoff-6.txt``, ``make eco-paths`` in the same checkout; that excerpt's
-times were reported in ps and divided by 1,000 for the excerpt script, which reads ns). The clock arrival at the counters' registers was read with one timer session a
-layout (``get_fanout`` of the counters' gate, sign-off's SS extraction): the three new leaf
-buffers put the counter bits of counter 13 at most 7.5 ps after the latest of release 1.1.
-
-Run times
----------
-
-================================  ===========================================================
-step                              time
-================================  ===========================================================
-release 1.1, synthesis to route   15 minutes from the empty build folder (first attempt)
-patch computation                 45 s (``scripts/eco_patch.py`` on the start netlist)
-apply, place, clock, scan         3, 4, 3 and 2 s
-setup repair at global route      30 s
-route and routed setup repair     184 s, two extractions
-hold over every end               181 s, two extractions, 4 hold buffers
-fill, final report, GDS           34 s
-sign-off run                      3,754 s (62 minutes) at 8 jobs
-own checks, bad cases             716 s and 660 s
-================================  ===========================================================
-
-Not run in this checkout: the hand-off views of the ECO layout (``make eco-handoff``) and its
-clock insertion report (``make eco-clock-insertion``), for lack of time before the release
-landed. The integration notes keep release 1.1's clock insertion figures.
+bench reaches. The register was listed in ``signoff/pending`` for both checks, and the patch was then made to
+prove each placed net that it takes.
 

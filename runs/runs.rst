@@ -43,6 +43,9 @@ signoff-5    full sign-off   +33 (d)      0 (d)        +6.0   0         0    rou
 eco-1        ECO, global rt  -581 (h)                                        patch of 2,310 gates, then 697 (h)
 eco-2        ECO, routed     -43.8 (h)    -1.14 (h)    +6.1   0 (c)     0    733 gates copied (h)
 eco-5        ECO, GDS        +25.3 (h)    0 (h)        +6.2   0 (c)     0    42,971 um2, 56% utilized (h)
+signoff-6    full sign-off   +26.1 (d)    0 (d)        +6.0   0         0    eco-5 built again, clean checkout
+eco-6        ECO, GDS        +24.9 (h)    0 (h)        +6.1   0 (c)     0    42,971 um2, 56% utilized (i)
+signoff-7    full sign-off   +25.4 (d)    0 (d)        +6.0   0         0    eco-6 built again, clean checkout
 ===========  ==============  ===========  ===========  =====  ========  ===  ==================================
 
 (a) Synthesis timing by ideal clocks and wires by fan-out, before any buffering; one unbuffered
@@ -74,6 +77,10 @@ checks only.
 sign-off's extraction from ``eco-2`` on and before fill. ``eco-1`` reads the global routes of the
 touched nets, before the repair.
 
+(i) The patch of ``eco-5`` with every taken net proved (``eco_patch.rst``): three of the 368 taken
+nets changed, so the layout differs from ``eco-5`` by a few cells and nets. ``signoff-6`` ran on
+``eco-5``'s layout built again.
+
 ``synth-4`` and ``place-4`` carry the fixes of four faults that the testbench found (admission
 count, refresh slot, pick replacement, expired picks). Their worst paths are the channel
 arbiters' credit counters (-24 ps).
@@ -83,5 +90,5 @@ Records: ``synth_entries.rst`` (synth-1, synth-2), ``place_trial.rst`` (place-1 
 ``signoff_second.rst`` (synth-6, route-4, signoff-2, synth-7, signoff-3), ``sram_clock.rst``
 (the SRAM clock feeds, route-5 to route-7), ``hold_repair.rst`` (hold-1 to hold-4, route-9) and
 ``release.rst`` (signoff-4, the release run of 1.0), ``power_recovery.rst`` (route-10,
-so-route-10) and ``release_1_1.rst`` (signoff-5, the release run of 1.1), ``eco_patch.rst`` (eco-1 to eco-5) and
-``release_1_2.rst`` (signoff-6, the release run of 1.2).
+so-route-10) and ``release_1_1.rst`` (signoff-5, the release run of 1.1), ``eco_patch.rst`` (eco-1 to eco-6) and
+``release_1_2.rst`` (signoff-7, the release run of 1.2, and signoff-6 before it).
