@@ -9,6 +9,7 @@ LAYOUT_NETLIST ?= build/synth/frs.v
 LAYOUT_SDC     ?= constraints/frs_func.sdc
 LAYOUT_WORK    ?= build/flow
 LAYOUT_THREADS ?= 8
+LAYOUT_CONFIG  ?= flow/config.mk
 
 LAYOUT_RESULTS = $(abspath $(LAYOUT_WORK))/results/asap7/frs/base
 LAYOUT_REPORTS = $(abspath $(LAYOUT_WORK))/reports/asap7/frs/base
@@ -20,11 +21,11 @@ FINAL_HOOKS    = flow/final_pre.tcl flow/final_post.tcl flow/final_picture.tcl f
                  flow/layout_report.tcl flow/sram_clock.tcl
 LAYOUT_INPUTS  = $(LAYOUT_NETLIST) $(LAYOUT_SDC) \
                  $(filter-out $(ROUTE_HOOKS) $(FINAL_HOOKS) flow/handoff_views.tcl, \
-                   $(wildcard constraints/*.sdc flow/*.tcl flow/config.mk))
+                   $(wildcard constraints/*.sdc flow/*.tcl flow/config.mk)) $(LAYOUT_EXTRA_INPUTS)
 
 # Synthesis is not redone here: the netlist and SDC are copied in and marked as made.
 ORFS_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(LAYOUT_WORK)) \
+  DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) WORK_HOME=$(abspath $(LAYOUT_WORK)) \
   OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(LAYOUT_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   CTS_ARGS='$(LAYOUT_CTS_ARGS)' \
@@ -184,3 +185,9 @@ $(LAYOUT_WORK)/final.png: $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_WORK)/picture_h
 	QT_QPA_PLATFORM=offscreen $(ORFS_LAYOUT) run OPENROAD_EXE=$(PICTURE_TOOL) OR_ARGS=-gui \
 	  RUN_SCRIPT=$(abspath flow/final_picture.tcl) RUN_LOG_NAME_STEM=6_final_picture
 	cp $(LAYOUT_REPORTS)/final.png $@
+
+# A script of one's own on a stage's database, in the flow's environment (LAYOUT_RUN_SCRIPT, with the
+# log named by LAYOUT_RUN_STEM).
+.PHONY: layout-run
+layout-run:
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(abspath $(LAYOUT_RUN_SCRIPT)) RUN_LOG_NAME_STEM=$(LAYOUT_RUN_STEM)

@@ -22,7 +22,7 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1*
 .PHONY: synth
 synth: $(SYNTH_DIR)/frs.v
 
-$(eval $(call content_sum_rule,$(SYNTH_DIR)/inputs.sum,$(SYNTH_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk))
+$(eval $(call content_sum_rule,$(SYNTH_DIR)/inputs.sum,$(SYNTH_RTL) $(sort $(wildcard constraints/*.sdc) $(SYNTH_SDC)) tools/synth.tcl tools/synth.mk))
 
 $(SYNTH_DIR)/frs.v: $(SYNTH_DIR)/inputs.sum
 	rm -rf $(SYNTH_DIR)/hints
