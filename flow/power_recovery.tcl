@@ -90,6 +90,10 @@ proc largest_of {pins property} {
 # repair's margin. When setup falls below RECOVERY_SETUP_MARGIN, the batch's cells that now lie on
 # short paths go back, and the step ends if that is not enough.
 set keep_setup $::env(RECOVERY_SETUP_MARGIN)
+
+# A design that comes to the recovery with less setup than the margin keeps its own worst slack instead,
+# so that cells off its critical paths still recover.
+set keep_setup [expr {min($keep_setup, [worst_slack -max])}]
 set keep_hold $::env(HOLD_ECO_MARGIN)
 set slew_limit $::env(RECOVERY_SLEW_PS)
 set thresholds {300 240 190 150 120 100 85 70 60 50 45 40 35 30}
