@@ -20,6 +20,8 @@ endef
 FORCE:
 
 include scripts/eco.mk
+include scripts/grade.mk
+include scripts/grade_checks.mk
 include tools/tools.mk
 include scripts/checks.mk
 -include model/murphi/murphi.mk

@@ -2,6 +2,7 @@
 """Share of SLVT cells among the standard cells of a netlist, and the count of hold buffers."""
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter
@@ -20,21 +21,36 @@ LEFT_OUT = re.compile(r"^(fakeram|TAPCELL|FILLER|DECAP)")
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 
+# A figure kept for comparison only. It is written with its limit and the verdict INFO, whatever it passes, and
+# fails nothing. The arguments are those of record.
+def report_only(out_dir, name, figure, target, passed, note=""):
+    line = f"{name}\t{figure}\t{target}\tINFO\t{note}"
+    if out_dir:
+        os.makedirs(out_dir, exist_ok=True)
+        with open(os.path.join(out_dir, f"{name}.result"), "w") as output:
+            output.write(line + "\n")
+    print(f"INFO {name}: {figure} (limit {target}, not judged){' ' + note if note else ''}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", help="folder for the result line")
+    parser.add_argument("--targets", choices=["release", "mission"], default="release",
+                        help="mission judges the SLVT limit only and reports the release 1.1 figures")
     args = parser.parse_args()
+    release = record if args.targets == "release" else report_only
 
     try:
         netlist = Netlist(args.netlist)
     except (OSError, ValueError) as error:
         print(f"threshold share: cannot read the netlist: {error}")
         status = record(args.out, "slvt_cells", "not measured", f"<= {TARGET_PCT:.0f}%", False, "netlist unreadable")
-        status |= record(args.out, "slvt_cells_release", "not measured", f"<= {RELEASE_PCT:.0f}%", False,
-                         "netlist unreadable")
-        return status | record(args.out, "hold_buffers", "not measured", f"<= {HOLD_BUFFERS}", False,
-                               "netlist unreadable")
+        status |= release(args.out, "slvt_cells_release", "not measured", f"<= {RELEASE_PCT:.0f}%", False,
+                          "netlist unreadable")
+        return status | release(args.out, "hold_buffers", "not measured", f"<= {HOLD_BUFFERS}", False,
+                                "netlist unreadable")
 
     flavours = Counter()
     left_out = Counter()
@@ -57,17 +73,18 @@ def main():
     for master, count in unknown.most_common(10):
         print(f"  cell of no known flavour: {master} x{count}")
 
-    status = record(args.out, "hold_buffers", str(hold_buffers), f"<= {HOLD_BUFFERS}", hold_buffers <= HOLD_BUFFERS,
-                    "cells named hold*")
+    status = release(args.out, "hold_buffers", str(hold_buffers), f"<= {HOLD_BUFFERS}", hold_buffers <= HOLD_BUFFERS,
+                     "cells named hold*")
     if cells == 0 or unknown:
         reason = f"{sum(unknown.values())} cells of no known flavour" if unknown else "no standard cells"
         status |= record(args.out, "slvt_cells", "not measured", f"<= {TARGET_PCT:.0f}%", False, reason)
-        return status | record(args.out, "slvt_cells_release", "not measured", f"<= {RELEASE_PCT:.0f}%", False, reason)
+        return status | release(args.out, "slvt_cells_release", "not measured", f"<= {RELEASE_PCT:.0f}%", False,
+                                reason)
     share = 100.0 * flavours["SL"] / cells
     note = f"{flavours['SL']} of {cells} cells"
     status |= record(args.out, "slvt_cells", f"{share:.2f}%", f"<= {TARGET_PCT:.0f}%", share <= TARGET_PCT, note)
-    return status | record(args.out, "slvt_cells_release", f"{share:.2f}%", f"<= {RELEASE_PCT:.0f}%",
-                           share <= RELEASE_PCT, note)
+    return status | release(args.out, "slvt_cells_release", f"{share:.2f}%", f"<= {RELEASE_PCT:.0f}%",
+                            share <= RELEASE_PCT, note)
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -17,6 +17,8 @@ TARGETS = {"idle": 15.0, "partial": 45.0}
 LEAKAGE_MW = 0.974
 IDLE_RELEASE_PCT = 10.7
 MARKERS = {"full_load": "load", "partial": "load", "idle": "idle"}   # window names that each bench run prints
+RELEASE_NAMES = ("cell_leakage", "idle_power_release")
+FLAVOURS = (("R", "RVT"), ("L", "LVT"), ("SL", "SLVT"), ("other", "other"))
 
 
 # HARNESS
@@ -53,8 +55,37 @@ def prepare(args):
     os.makedirs(args.work, exist_ok=True)
     with open(os.path.join(args.work, "power_window.sv"), "w") as output:
         output.write("\n".join(lines))
+    with open(os.path.join(args.work, "power_report.tcl"), "w") as output:
+        output.write(LEAKAGE_SCRIPT.format(report=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                               "power_report.tcl")))
     print(f"power harness: {len(macros)} macros counted")
     return 0
+
+
+# The timer runs the project's power report, then sums the standard cells' leakage of its groups by threshold
+# flavour for the workload that it read last.
+LEAKAGE_SCRIPT = """source {{{report}}}
+
+set scene [sta::cmd_scene]
+set workload [lindex $::env(POWER_WORKLOADS) end]
+foreach group {{Clock Sequential Combinational}} {{
+  foreach cell $members($group) {{
+    set flavour other
+    regexp {{_ASAP7_75t_(R|L|SL)$}} [get_property $cell ref_name] -> flavour
+    set key $group,$flavour
+    if {{![info exists count($key)]}} {{
+      set count($key) 0
+      set leakage($key) 0.0
+    }}
+    incr count($key)
+    set leakage($key) [expr {{$leakage($key) + [lindex [sta::instance_power $cell $scene] 2]}}]
+  }}
+}}
+foreach key [lsort [array names count]] {{
+  lassign [split $key ,] group flavour
+  puts [format "LEAKAGE %s %s %s %d %.6e" $workload $group $flavour $count($key) $leakage($key)]
+}}
+"""
 
 
 def window(args):
@@ -117,6 +148,19 @@ def pin_activity(args):
 
 # JUDGING
 
+# A figure kept for comparison only. It is written with its limit and the verdict INFO, whatever it passes, and
+# fails nothing. The arguments are those of record.
+def report_only(out_dir, name, figure, target, passed, note=""):
+    line = f"{name}\t{figure}\t{target}\tINFO\t{note}"
+    if out_dir:
+        os.makedirs(out_dir, exist_ok=True)
+        with open(os.path.join(out_dir, f"{name}.result"), "w") as output:
+            output.write(line + "\n")
+    limit = f"limit {target}, " if target else ""
+    print(f"INFO {name}: {figure} ({limit}not judged){' ' + note if note else ''}")
+    return 0
+
+
 VARIANTS = ("with_parasitics", "without_parasitics")
 TABLE_ROWS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 PARTS = (("Clock", "clock network"), ("Sequential", "registers"), ("Combinational", "combinational"),
@@ -163,7 +207,10 @@ def read_power(path, workload):
             "steps": dict((name, int(seconds)) for name, seconds in re.findall(r"^STEP (.+) (\d+) s$", text, re.M)),
             "cells": {(group, kind): int(count)
                       for group, kind, count in re.findall(r"^CELLS (\w+) (\w+) (\d+)$", text, re.M)},
-            "clock_logic": " ".join(re.findall(r"^CLOCK LOGIC (.*)", text, re.M))}
+            "clock_logic": " ".join(re.findall(r"^CLOCK LOGIC (.*)", text, re.M)),
+            "leakage": {(group, flavour): (int(count), float(watts))
+                        for group, flavour, count, watts in
+                        re.findall(rf"^LEAKAGE {workload} (\w+) (\w+) (\d+) (\S+)$", text, re.M)}}
 
 
 def read_run(work, workload):
@@ -243,7 +290,25 @@ def breakdown(power):
             if report and full:
                 ratios.append(f"{100.0 * cells_mw(report) / cells_mw(full):.1f}% {variant.replace('_', ' ')}")
         lines.append(f"{workload} standard cells against full load: {', '.join(ratios)}")
-    lines += [""] + legend(power[WORKLOADS[0]])
+    lines += [""] + flavour_table(power) + [""] + legend(power[WORKLOADS[0]])
+    return lines
+
+
+def flavour_table(power):
+    leakage = power["full_load"]["leakage"]
+    if not leakage:
+        return ["Standard-cell leakage by flavour: not in the timer's report"]
+    shown = [(flavour, title) for flavour, title in FLAVOURS
+             if flavour != "other" or any(key[1] == "other" for key in leakage)]
+    lines = ["Standard-cell leakage at full load by threshold flavour, mW (cells in parentheses)",
+             f"{'part':<17}" + "".join(f"{title:>18}" for _, title in shown) + f"{'total':>9}"]
+    for group, title in PARTS[:3]:
+        row = f"{title:<17}"
+        for flavour, _ in shown:
+            count, watts = leakage.get((group, flavour), (0, 0.0))
+            row += f"{watts * 1e3:9.4f} ({count:6d})"
+        row += f"{sum(watts for (part, _), (_, watts) in leakage.items() if part == group) * 1e3:9.4f}"
+        lines.append(row)
     return lines
 
 
@@ -256,6 +321,7 @@ def judge_enables(args, runs):
 
 
 def judge(args):
+    release = record if args.targets == "release" else report_only
     runs = {}
     windows = {}
     problems = []
@@ -270,9 +336,9 @@ def judge(args):
             print(f"power: {problem}")
         status = 1
         for name in ("idle_power", "partial_power", "idle_sram_enables", "cell_leakage", "idle_power_release"):
-            status |= record(args.out, name, "not measured", "see the power check", False,
-                             f"runs incomplete; {problems[0]}")
-        return status
+            status |= (release if name in RELEASE_NAMES else record)(
+                args.out, name, "not measured", "see the power check", False, f"runs incomplete; {problems[0]}")
+        return status | report_leakage(args, None)
 
     print("SRAM enables in the window, by macro (cycles enabled, cycles unknown):")
     for workload in WORKLOADS:
@@ -293,11 +359,11 @@ def judge(args):
         for workload in ("idle", "partial"):
             status |= record(args.out, f"{workload}_power", "not measured", f"<= {TARGETS[workload]:.0f}%", False,
                              f"timer reports incomplete; {problems[0]}")
-        status |= record(args.out, "cell_leakage", "not measured", f"<= {LEAKAGE_MW} mW", False,
-                         f"timer reports incomplete; {problems[0]}")
-        status |= record(args.out, "idle_power_release", "not measured", f"< {IDLE_RELEASE_PCT}%", False,
-                         f"timer reports incomplete; {problems[0]}")
-        return status | judge_enables(args, runs)
+        status |= release(args.out, "cell_leakage", "not measured", f"<= {LEAKAGE_MW} mW", False,
+                          f"timer reports incomplete; {problems[0]}")
+        status |= release(args.out, "idle_power_release", "not measured", f"< {IDLE_RELEASE_PCT}%", False,
+                          f"timer reports incomplete; {problems[0]}")
+        return status | judge_enables(args, runs) | report_leakage(args, None)
 
     # The macro figures come from the fakeram Liberty views and are estimates; the ratios leave them out.
     print()
@@ -351,22 +417,57 @@ def judge(args):
         status |= record(args.out, f"{workload}_power", f"{ratio:.1f}%", f"<= {TARGETS[workload]:.0f}%",
                          ratio <= TARGETS[workload] and benches_pass, note)
         if workload == "idle":
-            status |= record(args.out, "idle_power_release", f"{ratio:.1f}%", f"< {IDLE_RELEASE_PCT}%",
-                             ratio < IDLE_RELEASE_PCT and benches_pass, note)
+            status |= release(args.out, "idle_power_release", f"{ratio:.1f}%", f"< {IDLE_RELEASE_PCT}%",
+                              ratio < IDLE_RELEASE_PCT and benches_pass, note)
     if failures:
-        status |= record(args.out, "idle_power_release", "not measured", f"< {IDLE_RELEASE_PCT}%", False,
-                         f"no power with parasitics: {'; '.join(failures)}")
-    return status | judge_leakage(args, power) | judge_enables(args, runs)
+        status |= release(args.out, "idle_power_release", "not measured", f"< {IDLE_RELEASE_PCT}%", False,
+                          f"no power with parasitics: {'; '.join(failures)}")
+    return status | judge_leakage(args, power, release) | judge_enables(args, runs) | report_leakage(args, power)
 
 
 # Leakage hardly depends on the parasitics, so the report without them stands in when the other is missing.
-def judge_leakage(args, power):
+def judge_leakage(args, power, release):
     reports = power["full_load"]["reports"]
     variant = "with_parasitics" if "with_parasitics" in reports else "without_parasitics"
     parts = reports[variant][1]
     leakage = 1e3 * sum(parts[group][3] for group in ("Clock", "Sequential", "Combinational"))
-    return record(args.out, "cell_leakage", f"{leakage:.3f} mW", f"<= {LEAKAGE_MW} mW", leakage <= LEAKAGE_MW,
-                  f"full load at SS, {variant.replace('_', ' ')}; clock network, registers and combinational cells")
+    return release(args.out, "cell_leakage", f"{leakage:.3f} mW", f"<= {LEAKAGE_MW} mW", leakage <= LEAKAGE_MW,
+                   f"full load at SS, {variant.replace('_', ' ')}; clock network, registers and combinational cells")
+
+
+# The mission targets set no limit on leakage, so its split by part and by flavour is reported beside the
+# release 1.1 figure. The flavour sums must add up to the parts of the timer's table.
+def report_leakage(args, power):
+    if args.targets != "mission":
+        return 0
+    if power is None:
+        report_only(args.out, "leakage_split", "not measured", "", None, "no timer report")
+        return report_only(args.out, "leakage_flavours", "not measured", "", None, "no timer report")
+    reports = power["full_load"]["reports"]
+    variant = "with_parasitics" if "with_parasitics" in reports else "without_parasitics"
+    parts = reports[variant][1]
+    split = ", ".join(f"{title} {parts[group][3] * 1e3:.3f}" for group, title in
+                      (("Clock", "clock tree"), ("Sequential", "flops"), ("Combinational", "other logic")))
+    report_only(args.out, "leakage_split", f"{split} mW", "", None,
+                f"full load at SS, {variant.replace('_', ' ')}; clock gates and clock buffers in the clock tree")
+
+    leakage = power["full_load"]["leakage"]
+    mismatch = [group for group, _ in PARTS[:3]
+                if abs(sum(watts for (part, _), (_, watts) in leakage.items() if part == group) - parts[group][3])
+                > 1e-3 * max(parts[group][3], 1e-9)]
+    if not leakage or mismatch:
+        reason = "no flavour sums in the timer's report" if not leakage else \
+            f"flavour sums differ from the table in {', '.join(mismatch)}"
+        return report_only(args.out, "leakage_flavours", "not measured", "", None, reason)
+    totals = {flavour: [0, 0.0] for flavour, _ in FLAVOURS}
+    for (_, flavour), (count, watts) in leakage.items():
+        totals[flavour][0] += count
+        totals[flavour][1] += watts
+    figure = ", ".join(f"{title} {totals[flavour][1] * 1e3:.3f}" for flavour, title in FLAVOURS
+                       if flavour != "other" or totals[flavour][0])
+    cells = ", ".join(f"{title} {totals[flavour][0]}" for flavour, title in FLAVOURS
+                      if flavour != "other" or totals[flavour][0])
+    return report_only(args.out, "leakage_flavours", f"{figure} mW", "", None, f"cells {cells}")
 
 
 def main():
@@ -379,6 +480,8 @@ def main():
     parser.add_argument("--saif", help="net activity from the simulator, for pins")
     parser.add_argument("--output", help="pin activity, for pins")
     parser.add_argument("--out", help="folder for the result lines")
+    parser.add_argument("--targets", choices=["release", "mission"], default="release",
+                        help="mission judges the ratios and SRAM enables and reports the release 1.1 figures")
     args = parser.parse_args()
     if args.step == "prepare":
         return prepare(args)
