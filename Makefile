@@ -45,6 +45,11 @@ ci:
 	$(MAKE) equivalence-placed
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) grade-place
+	$(MAKE) grade-place-checks
+	$(MAKE) grade-equivalence-placed
+	$(MAKE) grade-early
+	$(MAKE) grade-check-floorplan
 
 # FUNCTION
 lint:
@@ -82,11 +87,13 @@ power-sources:
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 
-# make signoff signs off both levels in turn: the block as release 1.1 and the release 1.2 ECO on it.
+# make signoff signs off the three levels in turn: the block as release 1.1, the release 1.2 ECO on it, and
+# the 950 MHz grade of release 1.3.
 .PHONY: signoff-block
 signoff:
 	$(MAKE) signoff-block; status=$$?; \
 	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) grade-signoff || status=1; \
 	exit $$status
 
 signoff-block: final
@@ -101,6 +108,7 @@ signoff-block: final
 INSERTION_DIR      ?= $(BUILD)/clock_insertion
 INSERTION_NETLIST  ?= $(LAYOUT_WORK)/final.v
 INSERTION_SPEF_DIR ?= $(BUILD)/signoff/parasitics
+INSERTION_SDC      ?= constraints/frs_func.sdc
 INSERTION_LIBS_SS   = $(SYNTH_LIBS)
 INSERTION_LIBS_FF   = $(subst _SS_,_FF_,$(SYNTH_CELL_LIBS)) $(SYNTH_MACRO_LIBS)
 
@@ -111,7 +119,7 @@ $(INSERTION_DIR)/clock_insertion_%.txt: scripts/clock_insertion.tcl $(wildcard c
                                         $(INSERTION_NETLIST) $(INSERTION_SPEF_DIR)/%.spef
 	mkdir -p $(@D)
 	INSERTION_CORNER=$* INSERTION_LIBS="$(INSERTION_LIBS_$*)" INSERTION_NETLIST=$(INSERTION_NETLIST) \
-	  INSERTION_SPEF=$(INSERTION_SPEF_DIR)/$*.spef INSERTION_SDC=constraints/frs_func.sdc INSERTION_REPORT=$@ \
+	  INSERTION_SPEF=$(INSERTION_SPEF_DIR)/$*.spef INSERTION_SDC=$(INSERTION_SDC) INSERTION_REPORT=$@ \
 	  sta -no_init -exit -threads 2 scripts/clock_insertion.tcl > $(INSERTION_DIR)/clock_insertion_$*.log 2>&1
 
 # The pin table of the integration notes, from the final DEF.

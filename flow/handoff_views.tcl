@@ -151,7 +151,11 @@ set ::env(SIGNOFF_MODE) [expr {$step eq "shift" ? "shift" : "func"}]
 if {$step in {slow fast}} {
   set ::env(HANDOFF_NO_DRIVERS) 1
 }
-read_sdc $constraints/frs_$::env(SIGNOFF_MODE).sdc
+set mode_sdc $constraints/frs_$::env(SIGNOFF_MODE).sdc
+if {$::env(SIGNOFF_MODE) eq "func" && [info exists ::env(HANDOFF_FUNC_SDC)]} {
+  set mode_sdc $::env(HANDOFF_FUNC_SDC)
+}
+read_sdc $mode_sdc
 
 # VIEWS
 if {$step in {slow fast}} {

@@ -123,6 +123,50 @@ proc setup_short {pins} {
   return [expr {$slack ne "" && $slack < $::keep_setup + 10.0}]
 }
 
+# Parts of a batch that was taken back, each swapped and judged as a batch is; a part that fails is split
+# again down to RECOVERY_SPLIT cells, and then refused.
+proc retry_in_parts {batch from to counts_before hold_floor refused_name} {
+  upvar $refused_name refused
+  global keep_setup db
+  set size [llength $batch]
+  if {$size <= $::env(RECOVERY_SPLIT)} {
+    foreach entry $batch {
+      dict set refused [[lindex $entry 0] getName] 1
+    }
+    return 0
+  }
+  set kept 0
+  set step [expr {($size + 3) / 4}]
+  for {set first 0} {$first < $size} {incr first $step} {
+    set part {}
+    foreach entry [lrange $batch $first [expr {$first + $step - 1}]] {
+      lassign $entry inst master pins
+      $inst swapMaster [$db findMaster [regsub "_75t_$from\$" [$master getName] "_75t_$to"]]
+      lappend part $entry
+    }
+    set part [take_back $part slew_over refused]
+    if {[worst_slack -max] < $keep_setup} {
+      set part [take_back $part setup_short refused]
+    }
+    set grown 0
+    foreach now [limit_counts] was $counts_before {
+      if {$now > $was} {
+        set grown 1
+      }
+    }
+    if {$grown || [worst_slack -min] < $hold_floor || [worst_slack -max] < $keep_setup} {
+      foreach entry $part {
+        lassign $entry inst master pins
+        $inst swapMaster $master
+      }
+      incr kept [retry_in_parts $part $from $to $counts_before $hold_floor refused]
+    } else {
+      incr kept [llength $part]
+    }
+  }
+  return $kept
+}
+
 proc recover_flavour {from to} {
   global keep_setup keep_hold slew_limit thresholds db block
   set swapped 0
@@ -171,7 +215,16 @@ proc recover_flavour {from to} {
       }
       utl::info FLW 976 "$from to $to below $threshold ps taken back: setup [format %.2f $setup] ps,\
         hold [format %.2f $hold] ps, violations $counts"
-      break
+      if {![info exists ::env(RECOVERY_SPLIT)]} {
+        break
+      }
+
+      # A batch taken back is tried again in parts, and a part that still fails goes back for good.
+      set kept [retry_in_parts $batch $from $to $counts_before $hold_floor refused]
+      incr swapped $kept
+      utl::info FLW 978 "$from to $to above $threshold ps in parts: $kept cells, setup\
+        [format %.2f [worst_slack -max]] ps, hold [format %.2f [worst_slack -min]] ps, [dict size $refused] refused"
+      continue
     }
     incr swapped [llength $batch]
     utl::info FLW 977 "$from to $to above $threshold ps: [llength $batch] cells, setup [format %.2f $setup] ps,\

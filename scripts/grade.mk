@@ -73,3 +73,47 @@ grade-start:
 	python3 scripts/grade_start.py --setup $(GRADE_START_DIR)/func_SS_max.tsv --hold $(GRADE_START_DIR)/func_FF_min.tsv \
 	  --power $(ECO_SIGNOFF_DIR)/power/instances.tsv --libs $(SYNTH_CELL_LIBS) \
 	  --full 26.06 --idle 1.857 --partial 10.293 --leakage 0.668 | tee $(GRADE_START_DIR)/classes.txt
+
+# CI
+# The grade's placed design against sign-off's early checks and the floorplan and scan targets.
+.PHONY: grade-early grade-check-floorplan
+grade-early:
+	signoff run $(GRADE_CONFIG) --early $(GRADE_WORK)/placed.def --out $(BUILD)/signoff_early_950
+
+grade-check-floorplan:
+	python3 scripts/check_floorplan.py --def $(GRADE_WORK)/placed.def --floorplan $(GRADE_WORK)/floorplan.def \
+	  --config flow/frs_950/config.mk
+
+.PHONY: grade-place-checks grade-equivalence-placed
+grade-place-checks:
+	$(GRADE_LAYOUT) place-checks
+
+# The grade's placed netlist against the patched RTL, in the equivalence job of its synthesis folder.
+grade-equivalence-placed: grade-synth
+	$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(GRADE_SYNTH_DIR) SYNTH_RTL="$(ECO_RTL)" \
+	  EQ_NETLIST=$(GRADE_WORK)/placed.v
+
+# SIGN-OFF
+# The grade's layout is rebuilt as far as its inputs changed and signed off, then the project's own checks
+# run on it with their bad cases.
+.PHONY: grade-signoff
+grade-signoff: grade-final
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_DIR); status=$$?; \
+	$(MAKE) grade-own-checks || status=1; \
+	$(MAKE) grade-own-checks-bad || status=1; \
+	exit $$status
+
+# HAND-OFF
+# The views follow the grade's final database and sign-off folder, with the grade's func constraints.
+.PHONY: grade-handoff grade-clock-insertion grade-picture
+grade-handoff:
+	HANDOFF_FUNC_SDC=$(abspath $(GRADE_SDC)) $(GRADE_LAYOUT) handoff HANDOFF_DIR=$(BUILD)/handoff_950 \
+	  HANDOFF_SIGNOFF=$(GRADE_SIGNOFF_DIR)
+
+grade-clock-insertion:
+	$(MAKE) clock-insertion INSERTION_DIR=$(BUILD)/clock_insertion_950 INSERTION_NETLIST=$(GRADE_WORK)/final.v \
+	  INSERTION_SPEF_DIR=$(GRADE_SIGNOFF_DIR)/parasitics INSERTION_SDC=$(GRADE_SDC)
+
+grade-picture:
+	python3 scripts/layout_picture.py --def $(GRADE_WORK)/final.def --lef $(PICTURE_LEFS) \
+	  --output doc/images/frs_950_final.png --width 900

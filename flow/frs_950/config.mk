@@ -11,3 +11,7 @@ export SDC_FILE ?= $(PROJECT_ROOT)/constraints/frs_950/frs_func.sdc
 export SETUP_SLACK_MARGIN    = 15
 export SLVT_SETUP_MARGIN     = 10
 export RECOVERY_SETUP_MARGIN = 15
+
+# A batch of the recovery that fails is tried again in quarters down to this many cells, because here the
+# first L to R batch that failed ended the recovery with 48,000 cells left at LVT.
+export RECOVERY_SPLIT        = 64
