@@ -18,9 +18,11 @@ endif
 
 # LAYOUT
 # The layout rules of release 1.1 with the grade's netlist, constraints, settings and work folder.
+include flow/frs_950/tree.mk
+
 GRADE_WORK   := $(GRADE_DIR)/flow
 GRADE_LAYOUT  = $(MAKE) --no-print-directory LAYOUT_WORK=$(GRADE_WORK) LAYOUT_NETLIST=$(GRADE_SYNTH_DIR)/frs.v \
-  LAYOUT_SDC=$(GRADE_SDC) LAYOUT_CONFIG=flow/frs_950/config.mk \
+  LAYOUT_SDC=$(GRADE_SDC) LAYOUT_CONFIG=flow/frs_950/config.mk LAYOUT_CTS_SKEW=$(GRADE_CTS_SKEW) \
   LAYOUT_EXTRA_INPUTS="$(sort $(wildcard flow/frs_950/*.tcl flow/frs_950/*.mk constraints/frs_950/*.sdc))"
 
 .PHONY: grade-place grade-cts grade-global-route grade-route grade-final
