@@ -6,8 +6,8 @@ from the requirements and the plan alone. It took concrete cases through the
 plan step by step, recomputed the area, pin and timing budgets, and reported
 only faults that it could show with a failing case. The plan was changed for
 each of them. The second review covered the architecture as changed, in the
-same way, and found four more cases. The DEMANDS counter of release 1.2 had
-a review of its own.
+same way, and found four more cases. The DEMANDS counter of release 1.2 and
+the 950 MHz grade of release 1.3 each had a review of its own.
 
 Severity is high where the fault breaks a requirement, loses data or hangs,
 medium where it misses a target or would cost a redesign later, and low
@@ -303,3 +303,66 @@ was changed.
        ECO's added cells and against the 1,000 hold buffers.
      - the ECO's hold goals in both modes at FF
 
+Release 1.3 review
+------------------
+
+The 950 MHz grade of release 1.3 was reviewed on the requirements, its plan
+and release 1.2's figures, in the same way. It found that the leakage budget
+and the bench's clock of the plan did not hold at the new period, and three
+smaller cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - SLVT was priced from single gates. At the limit of 28% SLVT cells it
+       may add 1.4 to 2.8 mW, which takes idle to 15.1%, and LVT swaps were
+       not priced at all.
+     - high
+     - Swaps are priced from release 1.2's per-instance leakage, capped by
+       the idle headroom and the 28% limit. Release 1.2's layout is timed at
+       1.052 ns first. The partial ratio measured at 1.052 ns then made
+       partial the binding limit, with 0.36 mW of added leakage.
+     - the grade's own idle and partial power checks, the grade start record
+       (``runs/grade_start.rst``)
+   * - G2
+     - Sign-off's power check runs the core clock at the SDC's period,
+       within 1%, but the bench defaults to 1.176 ns. With release 1.2's
+       workload the grade's power and IR checks fail, or measure the
+       activity of 850 MHz.
+     - high
+     - ``+period_ns=1.052`` on every run of the grade's design description,
+       and the locked workload ``test=full_load,period_ns=1.052``.
+     - sign-off's bench and power checks of frs_950
+   * - G3
+     - Gating checks at placement with ideal clocks give each enable the
+       whole period. After the tree the enable flop, a leaf of the ungated
+       clock, launches later than the gate's clock pin by the tree below
+       the gate.
+     - medium
+     - The gates take the latencies of release 1.1's tree at placement
+       (``constraints/frs_950/tree_latency.sdc``), and lose them when the
+       constraints are read again after the clock tree.
+     - gating slack in the grade's sign-off run, the layout record
+       (``runs/grade_layout.rst``)
+   * - G4
+     - A minimum reset of 68 core cycles is 71.5 ns at 950 MHz, under 8
+       ring cycles.
+     - low
+     - 80 ns, 8 ring cycles or 77 core cycles, in the grade's documents.
+       The bench's resets are 80 ns at either grade.
+     - the reset runs of the bench at 1.052 ns (+test=resets, seeds 4 and
+       14)
+   * - G5
+     - The grade's chains do not have release 1.1's lengths, and a lifetime
+       unit is 10.5% shorter in ns.
+     - low
+     - The integration notes say so (section Release 1.3). The chains are
+       balanced over the grade's own flops.
+     - the own chain length check and scan shift on the grade's layout

@@ -29,6 +29,33 @@ the same files as below. The netlist gains 34 registers and three clock leaf
 buffers, the scan chains change length (Scan), and the timing views follow
 the ECO's extraction.
 
+Release 1.3
+-----------
+
+Release 1.3 is a 950 MHz grade of release 1.2, with the same function and
+registers, synthesized and laid out again. Its pins, pin shapes and pin
+order, the outline, the macros and the power grid are release 1.1's. An own
+check of the grade (``make grade-own-checks``, its pins check) compares the
+pins and the pin order with release 1.1's. For an integrator the following
+changes:
+
+* core_clk runs at 1.052 ns in mode func. ring_clk and the shift clocks stay
+  at 10 ns, and the port budgets are the same absolute delays as below.
+* ``make grade-handoff`` writes the views into ``build/handoff_950`` from the
+  grade's final database and sign-off run, with the grade's func
+  constraints.
+* The clock insertion delay at the port registers follows the grade's own
+  tree, not the figures under Clock insertion delay (figures:
+  ``make grade-clock-insertion``, see ``runs/release_1_3.rst``).
+* A lifetime unit of 64 core cycles is 67.4 ns instead of 75.3 ns, so the
+  same predictor settings expire more prefetches.
+* The minimum reset is still 80 ns, which is 8 ring cycles or 77 core cycles
+  at 950 MHz. The 68 core cycles of release 1.1 would be only 71.5 ns, under
+  8 ring cycles.
+* The 8 scan chains use the same scan ports and are balanced within one flop
+  over the grade's own flops, so their lengths differ from those of releases
+  1.1 and 1.2 (lengths: see ``runs/release_1_3.rst``).
+
 Pins
 ----
 

@@ -1166,6 +1166,196 @@ targets hold for the ECO layout, and these are its own:
 * The ECO netlist equal to the resynthesized patched RTL and to the patched
   RTL.
 
+950 MHz grade
+-------------
+
+Release 1.3 is a 950 MHz speed grade of release 1.2's function, level
+``frs_950``. Its RTL and bench are release 1.2's, the copies that make builds
+in ``build/eco/src`` with ``eco/rtl.patch`` and ``eco/tb.patch``, and the
+grade changes no RTL. It is not an ECO. The patched RTL is synthesized again
+at a core clock period of 1.052 ns and laid out from there. Releases 1.1
+(``frs``, 850 MHz) and 1.2 (``frs_eco``, the DEMANDS counter as an ECO on
+release 1.1's layout) stay as they are.
+
+The grade keeps release 1.1's outline (444.15 x 177.66 um), its pins with
+their order and sides, the places and orientations of the macros and the
+power grid. It also keeps 8 scan chains on the same scan ports, balanced
+within one flop over the grade's own flops, so the chain lengths are its own.
+At this clock the minimum reset of 80 ns is 77 core cycles, and a lifetime
+unit of 64 core cycles is 67.4 ns.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+Only core_clk in mode func changes.
+
+========  ==================  =====
+Clock     Functional          Shift
+========  ==================  =====
+core_clk  1.052 ns (950 MHz)  10 ns
+ring_clk  10 ns (100 MHz)     10 ns
+========  ==================  =====
+
+The uncertainty stays at 35 ps for setup and 8 ps for hold, with 5% on-chip
+variation. The port budgets are the same absolute delays as at 850 MHz,
+because the wires and neighbours outside the block do not change with its
+grade. The period is 124 ps shorter, and all of it comes out of the time
+left inside the block, which is the period less the budget less 35 ps.
+
+==================================  ======  ==========  ==========
+Interface                           Budget  At 850 MHz  At 950 MHz
+==================================  ======  ==========  ==========
+host requests and responses, hints  470 ps  671 ps      547 ps
+decoder fill                        530 ps  611 ps      487 ps
+flash commands and completions      640 ps  501 ps      377 ps
+register to register                        1,141 ps    1,017 ps
+==================================  ======  ==========  ==========
+
+The crossings keep their bound of 1,176 ps. Each handshake leaves two
+destination cycles between a toggle and the first use of the data that it
+qualifies, and these are 2,104 ps on the core side at this grade. The scan
+hop from each lockup latch into the first core flop of its chain keeps the
+same bound.
+
+Flavours and leakage
+~~~~~~~~~~~~~~~~~~~~
+
+The leakage that faster flavours may add was priced from release 1.2's
+per-instance leakage at SS under full load, each swap scaled by the ratio of
+the twin's Liberty leakage to the cell's. An LVT swap of a cell on the worst
+path of an end under 10 ps at 1.052 ns costs 14.1 nW on average, and an SLVT
+swap 94.4 nW. Every cell of the block at LVT would add 1.24 mW.
+
+Release 1.2's power scaled by 950/850 leaves room for 2.78 mW of added
+leakage under the idle limit and 2.99 mW under the partial limit. That budget
+does not hold. At 1.052 ns the bench moves less data per cycle, and on
+release 1.2's own layout it gives these figures (SS, standard cells with
+parasitics):
+
+=========  ========  ============
+Workload   Power     Of full load
+=========  ========  ============
+full load  27.23 mW
+partial    12.06 mW  44.3%
+idle       1.98 mW   7.3%
+=========  ========  ============
+
+Partial is then the binding limit, and about 0.36 mW of added leakage fits
+under 45% of full load. That is about 25,000 LVT or 3,800 SLVT swaps of such
+cells, well inside the limit of 28% SLVT cells. The stages take the flavours
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Stage
+     - Flavours
+     - Rule
+   * - synthesis
+     - RVT, LVT, SLVT
+     - mapped as for release 1.1, with LVT and SLVT priced
+   * - floorplan and placement repairs
+     - RVT, LVT
+     - as for release 1.1
+   * - clock tree
+     - as for release 1.1
+     - BUFx12f tree buffers at LVT, ICGx4 hierarchy gates, skew bound 60 ps
+   * - setup repair after the tree and after global routing
+     - RVT, LVT, then SLVT
+     - SLVT only while an end misses the 10 ps goal
+   * - hold repair on the routed design
+     - RVT, LVT
+     - never SLVT
+   * - power recovery
+     - to LVT and RVT only
+     - gives setup slack above 15 ps back
+
+The power recovery runs on the routed design as in release 1.1, from SLVT to
+LVT and then from LVT to RVT. Its return of spare slack is part of the 0.36
+mW budget, not a saving on top of it. A batch that fails is tried again in
+quarters down to 64 cells (``RECOVERY_SPLIT``), because on the grade the
+first LVT to RVT batch that failed ended the recovery with 48,000 cells still
+at LVT.
+
+Synthesis
+~~~~~~~~~
+
+At 1.052 ns synthesis estimates that the clock is missed, and it leaves the
+enables that it judges late as multiplexers. In the top module 940 register
+bits get no clock gate (the clock gating summary of the synthesis log). Most
+of them are the data registers of the fill receiver and the host response,
+whose enables come from fill_tvalid and host_rsp_ready. 95.9% of the flops
+are behind clock gates, against 98.8% in release 1.2 and the limit of 92%.
+The ungated flops raise idle and partial power.
+
+Floorplan and placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan is release 1.1's, made by the same scripts. The grade's layout
+settings (``flow/frs_950/config.mk``) and func constraints differ from
+release 1.1's in four ways.
+
+* Before the tree, the clock pins of the gates take the latencies of release
+  1.1's tree less its mean register latency (424.3 ps over 21,747
+  registers). The registers are held at the clock's own latency, because a
+  latency on a gate's pin also reaches the registers behind it. The
+  latencies are taken off again once the tree is built. Timing-driven
+  placement then sees a gate high in the tree clocked early, as it will be
+  after the tree, instead of giving its enable the whole period (design
+  review, finding G3). ``make grade-tree-latency`` writes them into
+  ``constraints/frs_950/tree_latency.sdc`` from release 1.2's routed netlist,
+  which keeps release 1.1's tree, and sign-off's SS extraction.
+* In the flow, the setup of scan enable to core_clk is left to mode shift,
+  and its hold stays. At this period its tree to 21,900 scan flops and the
+  test enables of the gates took SLVT buffers, for a path that only the 100
+  MHz shift uses. Sign-off holds scan enable at 0 in func and is not
+  affected.
+* The setup repair after the tree and after global routing aims at 15 ps
+  (``SETUP_SLACK_MARGIN``), 5 ps above sign-off's goal of 10 ps at SS. SLVT
+  is let in while an end misses 10 ps (``SLVT_SETUP_MARGIN``), and the
+  recovery keeps 15 ps (``RECOVERY_SETUP_MARGIN``).
+* The clock tree may spread 60 ps instead of 40 (``flow/frs_950/tree.mk``).
+  With 40, the tree builder balanced the shallow ungated leaves against the
+  deep gated branches with chains of single-load buffers, which toggle in
+  every workload, and the partial load came out at 45.3% of full load. With
+  60 the tree has 232 fewer cells and its power in partial falls by 0.7 mW.
+  The port registers stay within sign-off's 5% of the period.
+
+The gates take these latencies at placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Gates
+     - Count
+     - Latency at placement (ps)
+   * - block
+     - 1
+     - -349.3
+   * - unit
+     - 4
+     - -221.5 (tracking) to -299.8 (queue)
+   * - die queue
+     - 32
+     - -126.1 to -146.8
+   * - bank
+     - 8
+     - -124.2 to -166.3
+   * - counters
+     - 1
+     - -152.7
+   * - register level
+     - 3,486
+     - -51.6 on each (their mean)
+
+No placement region was added for the credit and wake logic. The flash port
+paths have the least time inside the block, 377 ps, but the paths from
+flash_cmd_credit to the block wake register met the goal with release 1.1's
+placement settings. The worst paths of each class are in the release record
+of release 1.3 (``runs/release_1_3.rst``).
+
 Verification
 ------------
 

@@ -46,6 +46,12 @@ eco-5        ECO, GDS        +25.3 (h)    0 (h)        +6.2   0 (c)     0    42,
 signoff-6    full sign-off   +26.1 (d)    0 (d)        +6.0   0         0    eco-5 built again, clean checkout
 eco-6        ECO, GDS        +24.9 (h)    0 (h)        +6.1   0 (c)     0    42,971 um2, 56% utilized (i)
 signoff-7    full sign-off   +25.4 (d)    0 (d)        +6.0   0         0    eco-6 built again, clean checkout
+so-equiv-1   equivalence                                                     signoff-7's build, tool row again
+grade-start  timing checks   -98.6 (j)    -299.9 (j)   +6.0                  release 1.2 at 1.052 ns
+grade-1      global route    -18.3 (k)    -0.02 (k)           70             96,830 cells synthesized
+grade-2      global route    -316 (k)     -322 (k)                           latencies reached the registers
+grade-3      GDS             +8.7 (k)     0            +6.2   0 (k)     0    42,622 um2, 56% utilized
+grade-4      routed          +15.9 (k)    0            +6.1   0 (k)     0    15 ps repair, split recovery
 ===========  ==============  ===========  ===========  =====  ========  ===  ==================================
 
 (a) Synthesis timing by ideal clocks and wires by fan-out, before any buffering; one unbuffered
@@ -81,6 +87,13 @@ touched nets, before the repair.
 nets changed, so the layout differs from ``eco-5`` by a few cells and nets. ``signoff-6`` ran on
 ``eco-5``'s layout built again.
 
+(j) Release 1.2's routed layout timed at the 950 MHz grade's period on sign-off's extraction
+(``grade_start.rst``).
+
+(k) The 950 MHz grade (``grade_layout.rst``), 1.052 ns, scan enable's paths left out before the
+route. The global routes of grade-3 and grade-4 ended 92 and 47 tracks over capacity on M2 and M6,
+none short of tracks, and the detailed router left no violation.
+
 ``synth-4`` and ``place-4`` carry the fixes of four faults that the testbench found (admission
 count, refresh slot, pick replacement, expired picks). Their worst paths are the channel
 arbiters' credit counters (-24 ps).
@@ -91,4 +104,6 @@ Records: ``synth_entries.rst`` (synth-1, synth-2), ``place_trial.rst`` (place-1 
 (the SRAM clock feeds, route-5 to route-7), ``hold_repair.rst`` (hold-1 to hold-4, route-9) and
 ``release.rst`` (signoff-4, the release run of 1.0), ``power_recovery.rst`` (route-10,
 so-route-10) and ``release_1_1.rst`` (signoff-5, the release run of 1.1), ``eco_patch.rst`` (eco-1 to eco-6) and
-``release_1_2.rst`` (signoff-7, the release run of 1.2, and signoff-6 before it).
+``release_1_2.rst`` (signoff-7, the release run of 1.2, and signoff-6 before it), ``grade_start.rst``
+(grade-start), ``grade_layout.rst`` (grade-1 to grade-4) and ``release_1_3.rst`` (so-equiv-1,
+signoff-8, the release run of 1.3).
