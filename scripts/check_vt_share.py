@@ -2,12 +2,11 @@
 """Share of SLVT cells among the standard cells of a netlist, and the count of hold buffers."""
 
 import argparse
-import os
 import re
 import sys
 from collections import Counter
 
-from check_result import record
+from check_result import record, report_only
 from netlist import Netlist
 
 TARGET_PCT = 28.0
@@ -23,16 +22,6 @@ FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 # A figure kept for comparison only. It is written with its limit and the verdict INFO, whatever it passes, and
 # fails nothing. The arguments are those of record.
-def report_only(out_dir, name, figure, target, passed, note=""):
-    line = f"{name}\t{figure}\t{target}\tINFO\t{note}"
-    if out_dir:
-        os.makedirs(out_dir, exist_ok=True)
-        with open(os.path.join(out_dir, f"{name}.result"), "w") as output:
-            output.write(line + "\n")
-    print(f"INFO {name}: {figure} (limit {target}, not judged){' ' + note if note else ''}")
-    return 0
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)

@@ -21,48 +21,11 @@ foreach library [setting GRADE_LIBS] {
 read_verilog [setting GRADE_NETLIST]
 link_design frs
 
-# MACROS IN THE MEAN CLOCK ARRIVAL
-# As in scripts/eco_paths.tcl: /opt/signoff/sdc.tcl leaves the macros' clock pins out of the mean clock arrival
-# by asking the layout database for its block masters; this session has none, so it names the Liberty memory
-# cells as the block masters, and picks the reference register that sign-off picks.
-if {[info commands ::ord::get_db] eq ""} {
-  namespace eval ::paths_db {
-    proc database {method} {
-      switch -- $method {
-        getLibs { return [list ::paths_db::database] }
-        getMasters {
-          return [lmap cell [get_lib_cells -quiet */*] {
-            if {![get_property $cell is_memory]} continue
-            set name [get_name $cell]
-            interp alias {} ::paths_db::master:$name {} ::paths_db::master $name
-            set _ ::paths_db::master:$name
-          }]
-        }
-        default { error "paths_db: no method $method" }
-      }
-    }
-    proc master {name method} {
-      switch -- $method { isBlock { return 1 } getName { return $name } default { error "paths_db: no method $method" } }
-    }
-  }
-  namespace eval ::ord { proc get_db {} { return ::paths_db::database } }
-}
-
-# CONSTRAINTS AND PARASITICS, IN SIGN-OFF'S ORDER
-# Parasitics before the SDC, so that the port budgets' reference register is chosen on the tree with its wires;
-# the SDC; propagated clocks, on-chip variation, recovery, removal and gating checks; the parasitics again, so
-# that the loads the SDC set are timed on the nets' new reduced models.
-set ::clock_tree_built 1
-set spef [setting GRADE_SPEF]
-read_spef $spef
-read_sdc [setting GRADE_SDC]
-foreach clock [all_clocks] {
-  if {![$clock is_virtual]} { set_propagated_clock $clock }
-}
-sta::set_analysis_type_cmd on_chip_variation
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
-read_spef $spef
+# SIGN-OFF'S ORDER
+# Liberty memory cells as the macros of the mean clock arrival, and parasitics, SDC and checks in the order
+# that sign-off reads them, so that the port budgets count from sign-off's reference registers.
+source [file join [file dirname [info script]] signoff_order.tcl]
+read_as_signoff [setting GRADE_SPEF] [setting GRADE_SDC]
 
 # ENDS UNDER THE LIMIT
 # One row an end, with its worst path: slack, check, end and start, clocks, and the instances of the data path

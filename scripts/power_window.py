@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-from check_result import record
+from check_result import record, report_only
 from netlist import Netlist
 
 WORKLOADS = ("full_load", "partial", "idle")
@@ -150,17 +150,6 @@ def pin_activity(args):
 
 # A figure kept for comparison only. It is written with its limit and the verdict INFO, whatever it passes, and
 # fails nothing. The arguments are those of record.
-def report_only(out_dir, name, figure, target, passed, note=""):
-    line = f"{name}\t{figure}\t{target}\tINFO\t{note}"
-    if out_dir:
-        os.makedirs(out_dir, exist_ok=True)
-        with open(os.path.join(out_dir, f"{name}.result"), "w") as output:
-            output.write(line + "\n")
-    limit = f"limit {target}, " if target else ""
-    print(f"INFO {name}: {figure} ({limit}not judged){' ' + note if note else ''}")
-    return 0
-
-
 VARIANTS = ("with_parasitics", "without_parasitics")
 TABLE_ROWS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 PARTS = (("Clock", "clock network"), ("Sequential", "registers"), ("Combinational", "combinational"),
