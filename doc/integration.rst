@@ -45,16 +45,69 @@ changes:
   grade's final database and sign-off run, with the grade's func
   constraints.
 * The clock insertion delay at the port registers follows the grade's own
-  tree, not the figures under Clock insertion delay (figures:
-  ``make grade-clock-insertion``, see ``runs/release_1_3.rst``).
+  tree (``make grade-clock-insertion``, ``signoff-9``'s extraction), in the
+  table below, and no longer the figures under Clock insertion delay.
 * A lifetime unit of 64 core cycles is 67.4 ns instead of 75.3 ns, so the
   same predictor settings expire more prefetches.
 * The minimum reset is still 80 ns, which is 8 ring cycles or 77 core cycles
   at 950 MHz. The 68 core cycles of release 1.1 would be only 71.5 ns, under
   8 ring cycles.
 * The 8 scan chains use the same scan ports and are balanced within one flop
-  over the grade's own flops, so their lengths differ from those of releases
-  1.1 and 1.2 (lengths: see ``runs/release_1_3.rst``).
+  over the grade's own flops: five of 2,737 flops and three of 2,736, as in
+  release 1.2, where release 1.1 had 2,733 and 2,732.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 22 10 11 11 11 11
+
+   * - Clock
+     - Corner
+     - Registers
+     - Count
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Spread (ps)
+   * - core_clk
+     - SS
+     - port registers
+     - 706
+     - 416.8
+     - 421.5
+     - 428.4
+     - 11.7
+   * - core_clk
+     - SS
+     - all flops
+     - 21,737
+     - 406.5
+     - 427.6
+     - 443.6
+     - 37.2
+   * - core_clk
+     - FF
+     - port registers
+     - 706
+     - 260.4
+     - 265.7
+     - 270.7
+     - 10.3
+   * - ring_clk
+     - SS
+     - port registers
+     - 94
+     - 87.7
+     - 88.9
+     - 93.6
+     - 5.9
+   * - ring_clk
+     - FF
+     - port registers
+     - 94
+     - 50.5
+     - 52.0
+     - 53.0
+     - 2.5
 
 Pins
 ----

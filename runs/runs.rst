@@ -52,6 +52,10 @@ grade-1      global route    -18.3 (k)    -0.02 (k)           70             96,
 grade-2      global route    -316 (k)     -322 (k)                           latencies reached the registers
 grade-3      GDS             +8.7 (k)     0            +6.2   0 (k)     0    42,622 um2, 56% utilized
 grade-4      routed          +15.9 (k)    0            +6.1   0 (k)     0    15 ps repair, split recovery
+signoff-8    full sign-off   +16.1 (d)    0 (d)        +6.1   0         0    grade-4 built again, clean checkout
+grade-5      routed          +12.7 (k)    0            +6.1   0 (k)     0    recovery to 14 ps, not kept
+grade-6      GDS             +16.4 (k)    0            +6.2   0 (k)     0    tree skew 60 ps
+signoff-9    full sign-off   +18.0 (d)    0 (d)        +6.2   0         0    grade-6 built again, clean checkout
 ===========  ==============  ===========  ===========  =====  ========  ===  ==================================
 
 (a) Synthesis timing by ideal clocks and wires by fan-out, before any buffering; one unbuffered
@@ -91,7 +95,7 @@ nets changed, so the layout differs from ``eco-5`` by a few cells and nets. ``si
 (``grade_start.rst``).
 
 (k) The 950 MHz grade (``grade_layout.rst``), 1.052 ns, scan enable's paths left out before the
-route. The global routes of grade-3 and grade-4 ended 92 and 47 tracks over capacity on M2 and M6,
+route. The global routes of grade-3, grade-4 and grade-6 ended 92, 47 and 36 tracks over capacity on M2 and M6,
 none short of tracks, and the detailed router left no violation.
 
 ``synth-4`` and ``place-4`` carry the fixes of four faults that the testbench found (admission
@@ -105,5 +109,5 @@ Records: ``synth_entries.rst`` (synth-1, synth-2), ``place_trial.rst`` (place-1 
 ``release.rst`` (signoff-4, the release run of 1.0), ``power_recovery.rst`` (route-10,
 so-route-10) and ``release_1_1.rst`` (signoff-5, the release run of 1.1), ``eco_patch.rst`` (eco-1 to eco-6) and
 ``release_1_2.rst`` (signoff-7, the release run of 1.2, and signoff-6 before it), ``grade_start.rst``
-(grade-start), ``grade_layout.rst`` (grade-1 to grade-4) and ``release_1_3.rst`` (so-equiv-1,
-signoff-8, the release run of 1.3).
+(grade-start), ``grade_layout.rst`` (grade-1 to grade-6) and ``release_1_3.rst`` (so-equiv-1,
+signoff-8, and signoff-9, the release run of 1.3).
