@@ -22,6 +22,8 @@ FORCE:
 include scripts/eco.mk
 include scripts/grade.mk
 include scripts/grade_checks.mk
+include scripts/deep.mk
+include scripts/deep_checks.mk
 include tools/tools.mk
 include scripts/checks.mk
 -include model/murphi/murphi.mk
@@ -29,15 +31,18 @@ include scripts/checks.mk
 .PHONY: power-sources test ci lint bench-signoff equivalence-placed early check-floorplan check-trace signoff clean
 
 # CI ENTRY
-# The steps run in order: the layout checks read what place leaves in build/flow.
+# Three streams run side by side: release 1.1 and the shared bench, the ECO's bench with the grade's netlist, and the
+# derivative. Each stream's steps run in order, because the layout checks read what placement leaves behind. The
+# two placements take 7 threads each.
 test: ci
 
 ci:
+	$(MAKE) -j 3 --output-sync=recurse ci-block ci-grade ci-deep LAYOUT_THREADS=7
+
+.PHONY: ci-block ci-grade ci-deep
+ci-block:
 	$(MAKE) bench-signoff
 	$(MAKE) check-trace
-	$(MAKE) eco-bench
-	$(MAKE) eco-check-trace
-	$(MAKE) eco-proof-cases
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) place-checks
@@ -45,11 +50,23 @@ ci:
 	$(MAKE) equivalence-placed
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	$(MAKE) grade-place
-	$(MAKE) grade-place-checks
-	$(MAKE) grade-equivalence-placed
-	$(MAKE) grade-early
-	$(MAKE) grade-check-floorplan
+
+ci-grade:
+	$(MAKE) eco-bench
+	$(MAKE) eco-check-trace
+	$(MAKE) eco-proof-cases
+	$(MAKE) grade-synth
+	$(MAKE) grade-early-synth
+
+ci-deep:
+	$(MAKE) deep-bench
+	$(MAKE) deep-check-trace
+	$(MAKE) deep-synth
+	$(MAKE) deep-place
+	$(MAKE) deep-place-checks
+	$(MAKE) deep-equivalence-placed
+	$(MAKE) deep-early
+	$(MAKE) deep-check-floorplan
 
 # FUNCTION
 lint:
@@ -87,13 +104,14 @@ power-sources:
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 
-# make signoff signs off the three levels in turn: the block as release 1.1, the release 1.2 ECO on it, and
-# the 950 MHz grade of release 1.3.
+# make signoff signs off the four levels in turn: the block as release 1.1, the release 1.2 ECO on it, the 950 MHz
+# grade of release 1.3 and the 12-entry derivative of release 1.4.
 .PHONY: signoff-block
 signoff:
 	$(MAKE) signoff-block; status=$$?; \
 	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) grade-signoff || status=1; \
+	$(MAKE) deep-signoff || status=1; \
 	exit $$status
 
 signoff-block: final

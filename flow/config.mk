@@ -30,8 +30,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 # The die is 5:2, and its core holds the standard cells after scan insertion and the macros
 # at 53%. The cell area is that of the scan netlist of the trial synthesis (about 16,500 um2,
 # against the plan's 11,500); it is entered again at RTL freeze, and the outline follows from it.
-CELL_AREA_UM2   = 16500
-MACRO_AREA_UM2  = 23750
+CELL_AREA_UM2  ?= 16500
+MACRO_AREA_UM2 ?= 23750
 UTILIZATION     = 0.53
 CORE_MARGIN_UM  = 2.16
 

@@ -178,7 +178,7 @@ def check_utilization(report, design, lefs):
     return core
 
 
-def check_macros(report, design, lefs, core):
+def check_macros(report, design, lefs, core, store_count):
     boxes = macro_boxes(design, lefs)
     banks = sorted((box for box in boxes.values() if box[0] == "fakeram7_256x256"), key=lambda b: -b[4])
     stores = sorted((box for box in boxes.values() if box[0] == "fakeram_256x64"), key=lambda b: -b[5])
@@ -202,7 +202,7 @@ def check_macros(report, design, lefs, core):
                 "channels " + " ".join(f"{c:.2f}" for c in channels)
                 + ", pairs apart " + " ".join(f"{g:.2f}" for g in between))
 
-    corner = len(stores) >= 2 and all(s[1] == "FN" and abs(s[2] - core[0]) < 0.06 for s in stores) \
+    corner = len(stores) == store_count and all(s[1] == "FN" and abs(s[2] - core[0]) < 0.06 for s in stores) \
         and core[3] - stores[0][5] < 0.27 and all(
             abs(stores[i][3] - stores[i + 1][5]) < 0.27 for i in range(len(stores) - 1))
     report.item("north-west stores", corner,
@@ -348,6 +348,7 @@ def main():
     parser.add_argument("--config", default=os.path.join(ROOT, "flow/config.mk"))
     parser.add_argument("--pins", default=os.path.join(ROOT, "flow/pins.tcl"))
     parser.add_argument("--lef", nargs="*", help="cell and macro LEFs; default the kit's")
+    parser.add_argument("--stores", type=int, default=2, help="256x64 macros: hint table and payload stores")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
@@ -362,7 +363,7 @@ def main():
     report = Report()
     check_outline(report, design)
     core = check_utilization(report, floorplan, lefs)
-    boxes, banks = check_macros(report, design, lefs, core)
+    boxes, banks = check_macros(report, design, lefs, core, args.stores)
     check_keepouts(report, design, boxes, banks, settings)
     check_pins(report, design, table)
     check_layers(report, design, settings)

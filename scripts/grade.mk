@@ -77,8 +77,12 @@ grade-start:
 	  --full 26.06 --idle 1.857 --partial 10.293 --leakage 0.668 | tee $(GRADE_START_DIR)/classes.txt
 
 # CI
-# The grade's placed design against sign-off's early checks and the floorplan and scan targets.
-.PHONY: grade-early grade-check-floorplan
+# CI holds the grade's constraints to its limits on its synthesized netlist. Its placed design goes through the same
+# checks and the floorplan and scan targets when it is placed.
+.PHONY: grade-early grade-early-synth grade-check-floorplan
+grade-early-synth: grade-synth
+	signoff run $(GRADE_CONFIG) --early $(GRADE_SYNTH_DIR)/frs.v --out $(BUILD)/signoff_early_950_synth
+
 grade-early:
 	signoff run $(GRADE_CONFIG) --early $(GRADE_WORK)/placed.def --out $(BUILD)/signoff_early_950
 
