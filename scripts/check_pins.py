@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Pins of a layout against a reference DEF: names, direction, layer, shape, placement and the order along
-each edge. The step move writes a copy of a DEF with one pin moved along its edge, for the bad case."""
+each edge. With --order-only a layout on another outline is held to the reference's sides and order alone, and its
+supply straps, which span the die, are not compared.
+The step move writes a copy of a DEF with one pin moved along its edge, for the bad case."""
 
 import argparse
 import re
@@ -156,7 +158,7 @@ def placement(port):
     return f"{port['status']} ( {port['location'][0]} {port['location'][1]} ) {port['orientation']}"
 
 
-def differences(name, pin, reference):
+def differences(name, pin, reference, order_only):
     found = []
     for key in ("net", "special", "direction", "use"):
         if pin[key] != reference[key]:
@@ -164,10 +166,11 @@ def differences(name, pin, reference):
     if len(pin["ports"]) != len(reference["ports"]):
         found.append(f"{len(pin['ports'])} ports against {len(reference['ports'])}")
     for index, (port, other) in enumerate(zip(pin["ports"], reference["ports"])):
-        if (port["status"], port["location"], port["orientation"]) != \
+        if not order_only and (port["status"], port["location"], port["orientation"]) != \
                 (other["status"], other["location"], other["orientation"]):
             found.append(f"port {index} placed {placement(port)} against {placement(other)}")
-        if port["shapes"] != other["shapes"]:
+        supply = reference["use"] in ("POWER", "GROUND")
+        if port["shapes"] != other["shapes"] and not (order_only and supply):
             found.append(f"port {index} shapes {'; '.join(port['shapes'][:3])} against "
                          f"{'; '.join(other['shapes'][:3])}")
     return [f"differs: {name} {text}" for text in found]
@@ -184,7 +187,7 @@ def compare(args):
     problems = []
     if layout["units"] != reference["units"]:
         problems.append(f"units {layout['units']} against {reference['units']}")
-    if layout["die"] != reference["die"]:
+    if layout["die"] != reference["die"] and not args.order_only:
         problems.append(f"die {layout['die']} against {reference['die']}")
     missing = [name for name in reference["order"] if name not in layout["pins"]]
     extra = [name for name in layout["order"] if name not in reference["pins"]]
@@ -196,7 +199,7 @@ def compare(args):
     changed = []
     for name in reference["order"]:
         if name in layout["pins"]:
-            lines = differences(name, layout["pins"][name], reference["pins"][name])
+            lines = differences(name, layout["pins"][name], reference["pins"][name], args.order_only)
             if lines:
                 changed.append(name)
                 problems += lines
@@ -227,9 +230,10 @@ def compare(args):
     compared = len(reference["pins"]) - len(missing)
     equal = compared - len(changed)
     note = ", ".join(counts)
+    kept = "pins and order of the reference" if not args.order_only else "pins, sides and order of the reference"
     return record(args.out, "pins", f"{equal} of {len(reference['pins'])} pins equal, order "
                   f"{'equal' if not any(line.startswith('order:') for line in problems) else 'differs'}",
-                  "pins and order of the reference", not problems, note)
+                  kept, not problems, note)
 
 
 # BAD CASE
@@ -271,6 +275,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--reference", help="DEF whose pins the layout must keep, for compare")
     parser.add_argument("--out", help="folder for the result line")
+    parser.add_argument("--order-only", action="store_true",
+                        help="for compare: hold sides and order, not positions or the die")
     parser.add_argument("--pin", help="pin to move, for move")
     parser.add_argument("--along", type=int, default=0, help="distance along the pin's edge in DEF units")
     parser.add_argument("--output", help="moved copy of the DEF, for move")

@@ -6,6 +6,7 @@ CHECK_SPEF          ?= build/signoff/parasitics/SS.spef
 CHECK_DIR           ?= build/checks
 CHECK_BAD_DIR       ?= build/checks_bad
 CHECK_PIN_REFERENCE ?= build/flow/final.def
+CHECK_PIN_FLAGS     ?=
 
 # The targets that are judged. Release 1.1 and its ECO keep the release targets. The mission targets judge only
 # the limits of the mission and report the release 1.1 figures (SLVT release share, hold buffers, leakage)
@@ -105,15 +106,18 @@ check-outline-bad:
 	@$(call expect_failure,check-outline CHECK_DEF=tests/cases/floorplan_bad.def CHECK_FLOORPLAN_DEF=tests/cases/floorplan_bad.def CHECK_DIR=$(CHECK_BAD_DIR)/outline,$(CHECK_BAD_DIR)/outline.log,^FAIL outline,the small layout of the floorplan check)
 
 check-pins:
-	$(CHECK_PYTHON) scripts/check_pins.py compare --def $(CHECK_DEF) --reference $(CHECK_PIN_REFERENCE) --out $(CHECK_DIR)
+	$(CHECK_PYTHON) scripts/check_pins.py compare $(CHECK_PIN_FLAGS) --def $(CHECK_DEF) --reference $(CHECK_PIN_REFERENCE) \
+	  --out $(CHECK_DIR)
 
-# The bad copy moves hint_ready two pitches of the south edge (576 DEF units each) east, past its neighbour, so
-# both its place and the order of the edge change.
+# The bad copy moves hint_ready two pitches of release 1.1's south edge (576 DEF units each) east, past its
+# neighbour on any outline, so both its place and the order of the edge change. A check of sides and order alone
+# reports the order.
+CHECK_PIN_BAD_PATTERN ?= ^differs: hint_ready port 0 placed
 check-pins-bad:
 	mkdir -p $(CHECK_BAD_DIR)/pins
 	$(CHECK_PYTHON) scripts/check_pins.py move --def $(CHECK_DEF) --pin hint_ready --along 1152 \
 	  --output $(CHECK_BAD_DIR)/pins/moved.def
-	@$(call expect_failure,check-pins CHECK_DEF=$(CHECK_BAD_DIR)/pins/moved.def CHECK_DIR=$(CHECK_BAD_DIR)/pins,$(CHECK_BAD_DIR)/pins.log,^differs: hint_ready port 0 placed,a layout with hint_ready moved)
+	@$(call expect_failure,check-pins CHECK_DEF=$(CHECK_BAD_DIR)/pins/moved.def CHECK_DIR=$(CHECK_BAD_DIR)/pins,$(CHECK_BAD_DIR)/pins.log,$(CHECK_PIN_BAD_PATTERN),a layout with hint_ready moved)
 	@grep -E '^order: south edge' $(CHECK_BAD_DIR)/pins.log \
 	  || { echo "FAIL: the check did not report the changed order of the south edge"; exit 1; }
 
