@@ -366,3 +366,72 @@ smaller cases.
      - The integration notes say so (section Release 1.3). The chains are
        balanced over the grade's own flops.
      - the own chain length check and scan shift on the grade's layout
+
+Release 1.4 review
+------------------
+
+The plan of the 12-entry derivative was reviewed on the requirements, its
+plan and the earlier releases' figures. The review recomputed the outline,
+the SRAM power for IR, the bump count, the comparator count, the age
+matrix and the pin pitch on the longer edge, and found them right. It noted
+without a figure that the bench's 12 runs and 40 seconds are already taken
+at 6 entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - Copying the hint intake's H2 registers shortens only the outbound
+       leg of the hint path. The return leg, from a die's compare through
+       the OR over 32 dies into the entry index, record_valid and the
+       dropped-full event, already read -54 ps at 6 entries. Registering
+       the answers moves the allocation write into the next hint's
+       replacement read, and with one address for both stores hint A
+       allocating entry 9 while hint B reads entry 2 would write A's word
+       into store 0.
+     - high
+     - Both legs are cut in the derivative's RTL patch (plan, Release
+       1.4, Timing): a bus copy per die, and each die's answer registered
+       and taken in H3. The allocation write stays in H4, so it never
+       shares a cycle with the next hint's replacement read, and the stores
+       keep one address.
+     - trial placement by class (``runs/deep_trial.rst``); the bench's
+       back-to-back hints with allocation and replacement in the same and
+       in different stores, against the model
+   * - D2
+     - CI left the derivative, the only level with a new outline, eleven
+       macros, new pin positions and new chains, out of placement, so a
+       pin script change that broke its sides would land unseen. CI was
+       planned at about 40 minutes.
+     - medium
+     - CI places the derivative with equivalence of the placed netlist,
+       the early sign-off run and the floorplan check, whose bad case moves
+       a pin out of order on the derivative's own layout. Levels run side
+       by side.
+     - CI's measured time on landing; ``make deep-check-floorplan``
+   * - D3
+     - The counters are specified exact 100 cycles after the last event,
+       from a backlog bound of 1,344 counts. At 12 entries the bound is
+       2,688, which drains in about 180 cycles.
+     - low
+     - The derivative's figures say 200 core cycles (interface
+       specification, The 12-entry derivative).
+     - the bench case with every entry holding 7 hints and one deadline,
+       HINTS_EXPIRED read at 100 and at 200 cycles
+   * - D4
+     - Release 1.2's full load never holds more than about 8 entries in a
+       die, so store 1 would never be enabled and full-load power and IR
+       would measure the 6-entry operating point.
+     - medium
+     - The derivative's full load scales its pages with the entry count
+       and lengthens the array time until every die holds 12 entries, and
+       prints the peak occupancy per die. The own checks require 12 in every
+       die and store 1 enabled.
+     - the full-load run, the own power check, sign-off's power and IR
+       checks of frs_deep

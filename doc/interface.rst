@@ -1144,3 +1144,62 @@ Rates and latency
 Only the rates run prints these figures. Sustained hits are bounded by the
 response port at one 64 B line every two cycles. Requests are taken at one
 per cycle, and the pending table absorbs bursts.
+
+The 12-entry derivative
+-----------------------
+
+Release 1.4 builds the same function with 12 entries per die queue, for
+controllers whose array reads keep more prefetches waiting per die. Its pins,
+pin order, encodings, register map and reset rules are those of release 1.2.
+Everything above holds with the figures of this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 6 entries (releases 1.1 to 1.3)
+     - 12 entries (release 1.4)
+   * - entries per die queue, full queue in rule 6
+     - 6
+     - 12
+   * - entries in the block
+     - 192
+     - 384
+   * - expiry scan length: an expired queued prefetch is freed, and an
+       expired in-flight read is cancelled, at most this + P cycles after the
+       deadline passes
+     - 6
+     - 12
+   * - counts that one burst of expiries can hold in the backlog
+       (32 x entries x 7)
+     - 1,344
+     - 2,688
+   * - every counter is exact this many core cycles after the last event
+     - 100
+     - 200
+   * - entry index on the internal update and clear paths
+     - 3 bits used of 4
+     - 4 bits
+   * - payload stores (256x64 each)
+     - 1
+     - 2
+
+The backlog drains at 15 counts a cycle, so a full burst of 2,688 counts,
+which arrives over the 12 cycles of one scan, is counted within about 180
+cycles of the last expiry. The bound of 200 cycles leaves the register
+stages of the event path and the snapshot in hand.
+
+Entry e of die d keeps its payload word in store e / 8 at word
+d x 8 + (e mod 8). Store 0 holds entries 0 to 7 of every die and uses all
+256 words, and store 1 holds entries 8 to 11 and uses 128 of its 256 words.
+A store is enabled only in a cycle that writes or reads it, so neither is
+enabled in idle, and store 1 only while some die holds more than 8 entries.
+After a core reset both stores are cleared with the hint table, and
+hint_ready stays low until the 256-cycle clear has ended, as at 6 entries.
+
+A replacement (a live hint ID reused) reads the old entry's payload word in
+one store, while the allocation of the hint two cycles ahead writes its word
+in the same or the other store. Both outcomes are as at 6 entries: the old
+entry is freed exactly when the rules of HINTS_REPLACED say so, whichever
+stores the two words are in.

@@ -1356,6 +1356,149 @@ flash_cmd_credit to the block wake register met the goal with release 1.1's
 placement settings. The worst paths of each class are in the release record
 of release 1.3 (``runs/release_1_3.rst``).
 
+Release 1.4: the 12-entry derivative
+------------------------------------
+
+Release 1.4 is a derivative of release 1.2's function with 12 entries per
+die queue, the most that the requirements accept, for controllers whose
+array reads keep more prefetches waiting per die. It is the level
+``frs_deep``, at the mission's clocks (core_clk 1.176 ns in func, 10 ns in
+shift, ring_clk 10 ns), with every mission target, on its own outline. The
+levels ``frs``, ``frs_eco`` and ``frs_950`` stay as released.
+
+Sources
+~~~~~~~
+
+The derivative's RTL is release 1.2's patched copy with ``deep/rtl.patch``
+on top, applied by make to a copy in ``build/frs_deep/src``. The patch sets
+ENTRIES_PER_DIE to 12 in the top (the bench cannot override a parameter)
+and carries the two timing cuts and the demand decode below. The RTL was
+written for any entry count from 6 to 12: the age matrix (66 bits per die),
+the 4-bit entry index, the 12-bit counter backlog and the second payload
+store follow the parameter. ``deep/tb.patch`` and ``deep/model.patch`` make
+the bench and the reference model take the entry count, and the design
+description passes it to the bench as the define ENTRIES_PER_DIE.
+
+The differences at the ports are listed in the interface specification
+(The 12-entry derivative): a queue is full at 12 entries, expiry is found up
+to 12 unpaused cycles after the deadline, and the counters are exact 200 core
+cycles after the last event, since a burst can hold 2,688 counts.
+
+Payload stores
+~~~~~~~~~~~~~~
+
+Entry e of die d keeps its payload word in store e / 8 at word
+d x 8 + (e mod 8). Store 0 holds entries 0 to 7 of every die (256 words) and
+store 1 entries 8 to 11 (128 of its 256 words). The two stores share the
+address and the write data. Each is enabled only in a cycle that writes or
+reads it, so in a cycle with an allocation write and no replacement read
+only the store of the allocated entry is enabled, and neither is enabled in
+idle. Both are cleared after reset with the hint table.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The trial synthesis (``deep-syn-1``, ``runs/deep_trial.rst``) gave 153,705
+cells against the planned 160,000, with 117,747 in the die queues, so the
+plan's size holds. Its 23,791 um2 of standard cells were below the planned
+28,000 um2. With the patch the netlist has 161,127 cells and 37,729 flops.
+
+The outline follows release 1.1's rule from the derivative's own trial scan
+netlist, whose 27,087 um2 of cells the floorplan reads after the scan swap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - 8 x fakeram7_256x256
+     - 22,344 um2
+   * - 3 x fakeram_256x64
+     - 2,107 um2
+   * - standard cells of the trial scan netlist
+     - 27,100 um2
+   * - core at 53%
+     - 97,270 um2
+
+The die is 1.35n x 0.54n um with a 2.16 um core margin for the least whole n
+that reaches the core area, n = 371: 500.85 x 200.34 um (100,340 um2), a
+core of 97,330 um2, filled to 53.4% at the floorplan. The outline joins the
+derivative's limits at its RTL freeze. Until then the floorplan check holds
+it.
+
+Floorplan
+~~~~~~~~~
+
+The data flow is release 1.1's, and so is the order of the floorplan, from
+the same scripts with the derivative's settings in ``flow/frs_deep``.
+
+* The eight banks stand in the north row from the east end (320 um) with
+  their channels and the bus corridor, as in release 1.1.
+* The hint table and both payload stores stack against the west edge in the
+  north-west corner, pins facing east to the die queues.
+* The die queues, now three quarters of the cells, fill the west and middle
+  of the block and reach the flash pins at the west end of the south edge.
+  The buffer datapath sits east under the bank row, the lookup, pending
+  table and tracking between them, the ring node at the west edge.
+* The pins keep release 1.2's order and sides and are spread by the same
+  pin script over the longer south edge (710 pins at 0.672 um) and the west
+  edge below the store column (119 pins at 0.480 um).
+* The power grid keeps its layers, strap pitches and bump pattern. The
+  bump pattern gives 10 x 4 bumps over the larger die.
+* Eight scan chains on the same ports, balanced within one flop.
+
+Timing
+~~~~~~
+
+The port budgets, uncertainties and derates are frs's, in the same
+constraint files. Until the tree is built the flow puts release 1.1's tree
+latencies on the clock gates (``constraints/frs_deep``), so that the gates'
+enables from the pickers are timed as the tree will clock them.
+
+The hint's page runs from the hint intake into every die and back. At 12
+entries one page register fed 384 comparators over the west two thirds of
+the block, and the trial placement read the outbound leg at 556 ps and the
+return leg, from a die's compare through the OR over 32 dies into the
+intake's entry index, at 380 ps of a path that missed by 462 ps. The patch
+cuts both:
+
+* Outbound: each die loads its own copy of the update bus (page, sector,
+  priority, deadline) from the values that the intake's H2 register loads,
+  in the same cycle. No cycle changes.
+* Return: each die's answer to a hint is registered next to the die, and the
+  intake takes the ORed answer in H3. The record, the counter events and the
+  allocation write take it from there. The allocation still writes its
+  payload word in H4, two cycles before the next hint's H4, so the next
+  hint's replacement read (its H3) never meets it and the stores keep one
+  address. The veto of a replacement clear in H5 moves to the die, which
+  knows from the same register that it allocated that entry in the cycle
+  before. A hint that reads the table while the one ahead is in H3 takes the
+  record from its registers.
+* Demand: the die decode of the demand's die is registered per die, since
+  the lookup holds the die from the request's first cycle until its answer
+  and the sequencer searches one cycle later at the earliest. An assertion
+  in the scheduler checks that rule in every search and apply.
+
+After the cuts the longest class at placement is each die's picker, 37
+cells from an entry's mask through the five key bits and the age matrix
+(-180 ps at RVT and LVT). The derivative therefore lets every stage use
+SLVT. With SLVT at placement the picker met (``deep-pl-4``), with about 9%
+of the cells SLVT against the 28% limit, and the power recovery after
+routing returns what the routed design does not need.
+
+Power
+~~~~~
+
+The workloads are those of release 1.1 at 12 entries: idle, partial (8 die
+queues active, host reads at a quarter of peak) and full load. The
+derivative's full load scales its pages with the entry count and lengthens
+the array time so that every die reaches 12 entries while fill and reads
+stay at peak, and the run prints the peak occupancy per die. For IR the
+SRAMs count 4.0 mW per 256x256 and 1.5 mW per 256x64, 36.5 mW for the eleven
+macros, estimates. The clock tree's flavour is chosen by measurement at the
+derivative's first tree, RVT against LVT.
+
 Verification
 ------------
 

@@ -56,6 +56,13 @@ signoff-8    full sign-off   +16.1 (d)    0 (d)        +6.1   0         0    gra
 grade-5      routed          +12.7 (k)    0            +6.1   0 (k)     0    recovery to 14 ps, not kept
 grade-6      GDS             +16.4 (k)    0            +6.2   0 (k)     0    tree skew 60 ps
 signoff-9    full sign-off   +18.0 (d)    0 (d)        +6.2   0         0    grade-6 built again, clean checkout
+deep-syn-1   synthesis                                                       153,705 cells, 48,241 um2 (l)
+deep-pl-1    global place    -462 (l)     -629.6 (l)                         500.9 x 200.3 um die, 53% (l)
+deep-syn-2   synthesis                                                       154,865 cells, update bus copies
+deep-pl-2    global place    -300 (l)     -118.4 (l)                         same outline
+deep-syn-3   synthesis                                                       158,007 cells, hint answers cut
+deep-pl-3    global place    -180 (l)     -62.0 (l)                          same outline
+deep-pl-4    global place    -262 (l)     -9.4 (l)                           deep-syn-3, SLVT at placement
 ===========  ==============  ===========  ===========  =====  ========  ===  ==================================
 
 (a) Synthesis timing by ideal clocks and wires by fan-out, before any buffering; one unbuffered
@@ -98,6 +105,9 @@ nets changed, so the layout differs from ``eco-5`` by a few cells and nets. ``si
 route. The global routes of grade-3, grade-4 and grade-6 ended 92, 47 and 36 tracks over capacity on M2 and M6,
 none short of tracks, and the detailed router left no violation.
 
+(l) The 12-entry derivative ``frs_deep`` (``deep_trial.rst``): synthesis at 1.176 ns and placement on its
+own outline, with release 1.1's tree latencies on the clock gates.
+
 ``synth-4`` and ``place-4`` carry the fixes of four faults that the testbench found (admission
 count, refresh slot, pick replacement, expired picks). Their worst paths are the channel
 arbiters' credit counters (-24 ps).
@@ -110,4 +120,5 @@ Records: ``synth_entries.rst`` (synth-1, synth-2), ``place_trial.rst`` (place-1 
 so-route-10) and ``release_1_1.rst`` (signoff-5, the release run of 1.1), ``eco_patch.rst`` (eco-1 to eco-6) and
 ``release_1_2.rst`` (signoff-7, the release run of 1.2, and signoff-6 before it), ``grade_start.rst``
 (grade-start), ``grade_layout.rst`` (grade-1 to grade-6) and ``release_1_3.rst`` (so-equiv-1,
-signoff-8, and signoff-9, the release run of 1.3).
+signoff-8, and signoff-9, the release run of 1.3), ``deep_trial.rst`` (deep-syn-1 to deep-syn-3, deep-pl-1
+to deep-pl-4).
