@@ -11,6 +11,26 @@ outline is a 5:2 rectangle fixed at RTL freeze, 444.15 x 177.66 um.
 Every figure below names the run it comes from, as the project's run table
 names them. ``route-10`` is the layout that ``signoff-5`` signed off for release 1.1.
 
+Open items
+----------
+
+- Release 1.2 is not signed off: ``signoff-7`` ends SIGNOFF OPEN on one tool row of ``signoff/pending``,
+  eight registers of the in-flight table that the equivalence check leaves undecided. It gave the same
+  answer when tried again (``so-equiv-1``), and own proofs stand in (``runs/release_1_2.rst``).
+- Release 1.4 is not signed off yet. Its layout ``deep-rt-1`` passes sign-off's timing checks
+  (``so-deep-1``, ``runs/deep_layout.rst``). The whole sign-off run, the own checks and the release run on a
+  clean checkout are still to come.
+- At 1.052 ns synthesis leaves 940 register bits ungated (95.9% of flops gated against 98.8% at 850 MHz),
+  which holds the grade's partial load at 44.6% of full load, 0.4 points under its limit
+  (``runs/grade_layout.rst``).
+- The cell count of every level is about 1.9 (6 entries) and 3.3 (12 entries) times the mission's
+  estimate of 49,500 (``runs/synth_entries.rst``, ``runs/deep_trial.rst``).
+- Hold keeps 5.9 to 6.2 ps at FF, the repair's own margin.
+- Release 1.1's clock tree of LVT buffers holds about 40% of its standard-cell leakage. The derivative's RVT
+  tree leaks a fifth of an LVT one (``runs/deep_layout.rst``); the released levels keep theirs.
+- Mutants survive: two in release 1.2's run, which no port can show, and three in the grade's. The locked
+  bench takes no new test (``runs/release_1_2.rst``, ``runs/release_1_3.rst``).
+
 Release 1.2
 -----------
 
@@ -108,6 +128,87 @@ changes:
      - 52.0
      - 53.0
      - 2.5
+
+Release 1.4
+-----------
+
+Release 1.4 is a derivative of release 1.2 with 12 entries per die queue,
+synthesized and laid out on an outline of its own. Its function, registers,
+pin names, pin order and sides, clocks, modes, budgets and resets are release
+1.2's, and the interface specification lists what changes at the ports (The
+12-entry derivative). For an integrator the following changes:
+
+* The outline is 500.85 x 200.34 um (100,340 um2), 5:2, from the derivative's
+  own trial scan netlist at 53%.
+* The south edge carries the same 710 pins in the same order from
+  flash_cpl_valid at x = 12.204 um to fill_tready at x = 488.652 um, at a
+  pitch of 0.672 um on M5. The west edge carries the same 119 pins from
+  scan_en at y = 7.788 um to ring_out_data[47] at y = 64.428 um, at 0.480 um
+  on M4, below the column of three 256x64 macros.
+* Eleven macros: the eight banks, the hint table and two payload stores. The
+  SRAM figures of the power and drop reports are estimates (4.0 mW per
+  256x256 and 1.5 mW per 256x64 enabled every cycle, 36.5 mW in all).
+* The bumps at 50 um pitch give 10 x 4 over the die, VDD and VSS in a
+  checkerboard, fed as for release 1.1.
+* The clock tree is built of RVT buffers, so the insertion delay is longer
+  than release 1.1's (table below, from the derivative's final netlist and
+  sign-off's extraction of run ``so-deep-1``). Port registers stay within
+  29.2 ps of each other at SS.
+* The 8 scan chains use the same scan ports and hold one flop of 4,717 and
+  seven of 4,716.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 22 10 11 11 11 11
+
+   * - Clock
+     - Corner
+     - Registers
+     - Count
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Spread (ps)
+   * - core_clk
+     - SS
+     - port registers
+     - 706
+     - 643.0
+     - 652.3
+     - 672.2
+     - 29.2
+   * - core_clk
+     - SS
+     - all flops
+     - 37,573
+     - 637.3
+     - 653.2
+     - 677.2
+     - 39.9
+   * - core_clk
+     - FF
+     - port registers
+     - 706
+     - 355.8
+     - 371.0
+     - 382.4
+     - 26.5
+   * - ring_clk
+     - SS
+     - port registers
+     - 99
+     - 144.5
+     - 148.2
+     - 150.3
+     - 5.8
+   * - ring_clk
+     - FF
+     - port registers
+     - 99
+     - 73.5
+     - 77.8
+     - 80.5
+     - 7.0
 
 Pins
 ----

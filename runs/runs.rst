@@ -63,6 +63,13 @@ deep-pl-2    global place    -300 (l)     -118.4 (l)                         sam
 deep-syn-3   synthesis                                                       158,007 cells, hint answers cut
 deep-pl-3    global place    -180 (l)     -62.0 (l)                          same outline
 deep-pl-4    global place    -262 (l)     -9.4 (l)                           deep-syn-3, SLVT at placement
+deep-syn-4   synthesis                                                       161,127 cells, demand decode per die
+deep-gr-5    global route    +5.1 (l)     0                   87 (l)             SLVT in every stage, LVT tree, margin 0
+deep-tree-1  hold repair     +35.7 (l)    0            +6.2   45 (l)             LVT tree, margin 15; tree 0.549 mW
+deep-tree-2  global route    -41.2 (l)    -0.12 (l)                          RVT tree; tree 0.104 mW
+deep-tree-3  global route    +28.3 (l)    0                   29 (l)             RVT tree, scan enable left to shift
+deep-rt-1    GDS             +16.1 (m)    0            +6.0   29 (l)    0    56,195 um2, 58% utilized
+so-deep-1    timing checks   +17.9 (d)    0 (d)        +5.9   0         0    same layout as deep-rt-1
 ===========  ==============  ===========  ===========  =====  ========  ===  ==================================
 
 (a) Synthesis timing by ideal clocks and wires by fan-out, before any buffering; one unbuffered
@@ -105,8 +112,12 @@ nets changed, so the layout differs from ``eco-5`` by a few cells and nets. ``si
 route. The global routes of grade-3, grade-4 and grade-6 ended 92, 47 and 36 tracks over capacity on M2 and M6,
 none short of tracks, and the detailed router left no violation.
 
-(l) The 12-entry derivative ``frs_deep`` (``deep_trial.rst``): synthesis at 1.176 ns and placement on its
-own outline, with release 1.1's tree latencies on the clock gates.
+(l) The 12-entry derivative ``frs_deep`` (``deep_trial.rst``, ``deep_layout.rst``): synthesis at 1.176 ns and
+placement on its own outline, with release 1.1's tree latencies on the clock gates. Overflow is the tracks over
+the adjusted capacity after the repair at global routing, none short of tracks.
+
+(m) After hold repair and power recovery, on the extraction that sign-off uses. The final report's own
+extraction reads -27.2 ps on the same layout.
 
 ``synth-4`` and ``place-4`` carry the fixes of four faults that the testbench found (admission
 count, refresh slot, pick replacement, expired picks). Their worst paths are the channel
@@ -121,4 +132,4 @@ so-route-10) and ``release_1_1.rst`` (signoff-5, the release run of 1.1), ``eco_
 ``release_1_2.rst`` (signoff-7, the release run of 1.2, and signoff-6 before it), ``grade_start.rst``
 (grade-start), ``grade_layout.rst`` (grade-1 to grade-6) and ``release_1_3.rst`` (so-equiv-1,
 signoff-8, and signoff-9, the release run of 1.3), ``deep_trial.rst`` (deep-syn-1 to deep-syn-3, deep-pl-1
-to deep-pl-4).
+to deep-pl-4) and ``deep_layout.rst`` (deep-syn-4 to so-deep-1).

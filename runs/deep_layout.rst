@@ -1,0 +1,81 @@
+Layout of the 12-entry derivative
+=================================
+
+The layout runs of ``frs_deep`` start from ``deep-syn-4``: the trial RTL of ``deep_trial.rst`` with the die
+decode of the demand registered per die, 161,127 cells and 37,729 flops. Every run uses the derivative's own
+outline and settings (``flow/frs_deep/config.mk``) at 8 threads. Slack is setup at SS in mode func.
+
+Flavours and the first global route
+-----------------------------------
+
+``deep-pl-4`` had shown that the pickers meet at placement only with SLVT, so the derivative lets every stage
+use it. ``deep-gr-5`` then reached global routing in 6.5 minutes at +5.1 ps with no negative slack, and the
+router left 87 tracks over capacity on 68 gcell edges, none short of tracks. The repairs had run with no
+margin, and sign-off must see 10 ps, so the repairs after the tree and after global routing aim at 15 ps from
+here on, as in the grade.
+
+Clock tree flavour
+------------------
+
+The plan asks for the tree's flavour to be chosen by measurement. We built the tree both ways on the same
+placement and priced every buffer, inverter and clock gate that drives a clock net at SS after the tree stage
+(``scripts/tree_leakage.tcl``):
+
+=======================  ====================  ====================  ====================
+                         ``deep-tree-1`` LVT   ``deep-tree-2`` RVT   ``deep-tree-3`` RVT
+=======================  ====================  ====================  ====================
+tree cells               12,485                12,644                12,823
+leakage of those cells   0.549 mW              0.104 mW              0.103 mW
+slack after the tree     +38.8 ps              -6.8 ps               met
+slack at global route    +35.7 ps              -41.2 ps              +28.3 ps
+=======================  ====================  ====================  ====================
+
+The RVT tree leaks a fifth of the LVT one. In ``deep-tree-2`` it missed at global routing on two kinds of
+path:
+
+::
+
+  u_block_gate.u_icg/SE (ICGx4_ASAP7_75t_L)                                 -41.19 (VIOLATED)
+  u_queue_gate.u_icg/SE (ICGx4_ASAP7_75t_L)                                 -39.33 (VIOLATED)
+  u_sched.u_hint_intake.g_store[1].u_payload_store.u_macro/ce_in (fakeram_256x64) -20.63 (VIOLATED)
+
+The first two are scan enable into the gates' test enables, a path that only mode shift uses at 100 MHz and
+that sign-off holds constant in func. The flow left scan enable free, so it timed the path at the core clock
+against the longer RVT insertion. As in the grade, the derivative's flow constraints leave scan enable's setup
+to mode shift and keep its hold. With that, ``deep-tree-3`` met at global routing with +28.3 ps and the store
+enables repaired, and the RVT tree is kept. ``deep-tree-1`` went on through routing and hold repair (1,132 hold
+buffers, +6.2 ps of hold) and was stopped in the power recovery once the RVT tree met.
+
+Routed layout
+-------------
+
+``deep-rt-1`` is ``deep-tree-3`` taken to GDS in 22 minutes. Detailed routing left no violation. Hold repair
+on the extraction that sign-off uses added 1,438 buffers (scan 404, other 1,034, none at an SRAM input) for
++6.15 ps, and the power recovery moved 24,071 cells from LVT to RVT, leaving setup at +16.1 ps and hold at
++6.0 ps:
+
+::
+
+  [INFO FLW-0972] power recovery: 24071 cells from L to R
+  [INFO FLW-0975] after recovery: RVT 170357, LVT 22470, SLVT 1902; setup 16.13 ps, hold 6.04 ps; slew,
+  capacitance and fanout violations 0 0 0
+
+SLVT is 1,902 of 194,729 cells (1.0%). The final report's own extraction gives the nets more capacitance than
+sign-off's (``route-9`` measured 8.4%) and reads -27.2 ps on the update bus copies' deadline bits, so it is not
+the figure we judge by.
+
+Sign-off's timing checks on ``deep-rt-1`` (``so-deep-1``, ``signoff run --only timing`` at 4 jobs, 48 minutes
+for the slack) passed parasitics, slack, corners and electrical:
+
+=========  ==============  ==============
+mode       setup, SS       hold, FF
+=========  ==============  ==============
+func       +17.9 ps        +5.9 ps
+shift      +443 ps         +5.9 ps
+=========  ==============  ==============
+
+The worst setup path runs from die 27's copy of the update bus into its expiry count, and the worst slew is
+279.3 ps of 320 ps. Setup at TT and FF in func is +180.2 and +265.9 ps, and hold at SS and TT +10.4 and
++8.1 ps.
+
+Not run yet on ``deep-rt-1``: the whole sign-off run, and the own checks.
