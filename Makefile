@@ -9,11 +9,12 @@ RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('desi
 # CONTENT SUMS
 # A stage is redone when the content of its inputs changes, not their dates. The sum file is rewritten only
 # when the content differs, and the stage depends on the sum file.
+# Runs side by side may check one sum at once, so each writes its own temporary file.
 define content_sum_rule
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; sha256sum $(2) > $$$$new; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv $$$$new $$@; fi
 endef
 
 .PHONY: FORCE
@@ -32,11 +33,12 @@ include scripts/checks.mk
 
 # CI ENTRY
 # Three streams run side by side: release 1.1 and the shared bench, the ECO's bench with the grade's netlist, and the
-# derivative. Each stream's steps run in order, because the layout checks read what placement leaves behind. The
-# two placements take 7 threads each.
+# derivative. The patched copies are made first, since two streams read them. Each stream's steps run in order
+# where the layout checks read what placement leaves behind. The two placements take 7 threads each.
 test: ci
 
 ci:
+	$(MAKE) eco-sources deep-sources
 	$(MAKE) -j 3 --output-sync=recurse ci-block ci-grade ci-deep LAYOUT_THREADS=7
 
 .PHONY: ci-block ci-grade ci-deep
@@ -58,15 +60,19 @@ ci-grade:
 	$(MAKE) grade-synth
 	$(MAKE) grade-early-synth
 
+# The derivative's bench runs beside its synthesis and placement, and the checks of the placed design side by side.
 ci-deep:
+	$(MAKE) -j 2 --output-sync=recurse ci-deep-function ci-deep-layout
+
+.PHONY: ci-deep-function ci-deep-layout
+ci-deep-function:
 	$(MAKE) deep-bench
 	$(MAKE) deep-check-trace
+
+ci-deep-layout:
 	$(MAKE) deep-synth
 	$(MAKE) deep-place
-	$(MAKE) deep-place-checks
-	$(MAKE) deep-equivalence-placed
-	$(MAKE) deep-early
-	$(MAKE) deep-check-floorplan
+	$(MAKE) -j 4 --output-sync=recurse deep-place-checks deep-equivalence-placed deep-early deep-check-floorplan
 
 # FUNCTION
 lint:

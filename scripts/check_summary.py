@@ -27,7 +27,7 @@ MISSION = [
     ("gated_flops", "flops behind clock gates"),
     ("slvt_cells", "SLVT share of cells"),
     ("outline", "outline and utilization"),
-    ("pins", "pins and pin order of release 1.1"),
+    ("pins", "pins and pin order of the reference layout"),
     ("scan_shift", "scan shift through every chain"),
     ("scan_balance", "scan chain lengths"),
     ("reset_x", "no unknown control output after reset"),
@@ -67,11 +67,13 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--targets", choices=["release", "mission"], default="release")
+    parser.add_argument("--expect", nargs="*", default=[], help="more results that must be there: NAME=TITLE")
     args = parser.parse_args()
 
     rows = []
     failed = 0
-    for name, title in (ORDER if args.targets == "release" else MISSION):
+    extra = [tuple(item.split("=", 1)) for item in args.expect]
+    for name, title in (ORDER if args.targets == "release" else MISSION) + extra:
         figure, target, verdict, note = read_result(args.results, name)
         if verdict != "PASS":
             failed += 1

@@ -23,6 +23,8 @@ CHECK_TIMER   = sta -no_init -exit -threads 1
 POWER_LIBS   ?= $(SYNTH_LIBS)
 POWER_SDC    ?= constraints/frs_func.sdc
 POWER_PLUSARGS ?=
+POWER_JUDGE_FLAGS ?=
+CHECK_SUMMARY_FLAGS ?=
 
 # The bench run behind each workload; the power check's bad case swaps one of them.
 POWER_TEST_full_load ?= full_load
@@ -68,10 +70,10 @@ own-checks:
 	-$(CHECK_MAKE) check-reset-x
 	-$(CHECK_MAKE) check-power
 	$(CHECK_PYTHON) scripts/check_summary.py --results $(CHECK_DIR) --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
-	  --targets $(CHECK_TARGETS) --output $(CHECK_DIR)/summary.txt
+	  --targets $(CHECK_TARGETS) $(CHECK_SUMMARY_FLAGS) --output $(CHECK_DIR)/summary.txt
 
 own-checks-bad: check-gating-bad check-vt-bad check-outline-bad $(if $(CHECK_MISSION),check-pins-bad) check-scan-bad \
-  check-reset-x-bad check-power-bad
+  check-reset-x-bad check-power-bad $(if $(POWER_JUDGE_FLAGS),check-full-queues-bad)
 
 check-cells:
 	$(CHECK_PYTHON) scripts/cell_models.py --out $(CHECK_DIR)/cells
@@ -189,7 +191,8 @@ check-power: check-cells
 	done; \
 	wait; \
 	echo "timer reports in $$(( $$(date +%s) - start )) s"
-	$(CHECK_PYTHON) scripts/power_window.py judge --work $(POWER_WORK) --targets $(CHECK_TARGETS) --out $(CHECK_DIR)
+	$(CHECK_PYTHON) scripts/power_window.py judge --work $(POWER_WORK) --targets $(CHECK_TARGETS) $(POWER_JUDGE_FLAGS) \
+	  --out $(CHECK_DIR)
 
 # One bad run serves the power targets: the idle window takes the partial workload, and every cell of the
 # netlist is swapped to its SLVT twin, which leaks about six times as much as LVT.
@@ -205,3 +208,19 @@ ifeq ($(CHECK_TARGETS),release)
 else
 	@$(call reported_only,$(CHECK_BAD_DIR)/power.log,cell_leakage|idle_power_release|leakage_split|leakage_flavours,4,the SLVT netlist)
 endif
+
+# A derivative's full load must fill every die and use the second payload store. The bad case takes the good run's
+# logs and reports with the lowest peak occupancy set to 8 and the store's enables to none.
+FULL_BAD = $(CHECK_BAD_DIR)/full_queues
+
+check-full-queues-bad:
+	rm -rf $(FULL_BAD)
+	mkdir -p $(FULL_BAD)/work
+	cp $(POWER_WORK)/*.log $(POWER_WORK)/*.window $(POWER_WORK)/*.power.rpt $(FULL_BAD)/work/
+	sed -i -E 's/^FIGURE peak_occupancy_min [0-9]+/FIGURE peak_occupancy_min 8/' $(FULL_BAD)/work/full_load.log
+	sed -i -E '/^ENABLES [^ ]*g_store\[1\]/s/ [0-9]+ ([0-9]+)$$/ 0 \1/' $(FULL_BAD)/work/full_load.activity.log
+	if $(CHECK_PYTHON) scripts/power_window.py judge --work $(FULL_BAD)/work --targets $(CHECK_TARGETS) \
+	     $(POWER_JUDGE_FLAGS) --out $(FULL_BAD)/out > $(FULL_BAD)/judge.log 2>&1; then \
+	  cat $(FULL_BAD)/judge.log; echo "FAIL: the check passed a full load with a die short of entries"; exit 1; fi
+	grep -E '^FAIL full_queues:' $(FULL_BAD)/judge.log
+	@echo "the check failed on a full load with a die short of entries and store 1 unused, as it must"

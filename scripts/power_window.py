@@ -309,6 +309,25 @@ def judge_enables(args, runs):
                   ("macros " + " ".join(busy)) if busy else f"{len(runs['idle'][0])} macros counted")
 
 
+# A derivative with a second payload store must fill every die in the full load, so that the store is used
+# there. The bench prints the lowest peak occupancy over the dies; the store's enables are counted here.
+def judge_full_queues(args, runs):
+    if not args.full_entries:
+        return 0
+    bench = open(os.path.join(args.work, "full_load.log"), errors="replace").read()
+    lowest = re.search(r"^FIGURE peak_occupancy_min (\d+)", bench, re.M)
+    stores = {name: count for name, (count, _) in runs["full_load"][0].items() if args.full_macro in name}
+    if lowest is None or not stores:
+        return record(args.out, "full_queues", "not measured", f"{args.full_entries} entries in every die, "
+                      f"{args.full_macro} enabled", False, "no peak occupancy in the full load's log"
+                      if lowest is None else f"no macro named {args.full_macro}")
+    enabled = sum(stores.values())
+    ok = int(lowest.group(1)) >= args.full_entries and enabled > 0 and runs["full_load"][1]
+    return record(args.out, "full_queues", f"lowest peak {lowest.group(1)} entries, {args.full_macro} enabled "
+                  f"{enabled} cycles", f"{args.full_entries} entries in every die, {args.full_macro} enabled", ok,
+                  "full load window" + ("" if runs["full_load"][1] else "; bench failed"))
+
+
 def judge(args):
     release = record if args.targets == "release" else report_only
     runs = {}
@@ -329,6 +348,7 @@ def judge(args):
                 args.out, name, "not measured", "see the power check", False, f"runs incomplete; {problems[0]}")
         return status | report_leakage(args, None)
 
+    status = judge_full_queues(args, runs)
     print("SRAM enables in the window, by macro (cycles enabled, cycles unknown):")
     for workload in WORKLOADS:
         for name, (count, unknown) in sorted(runs[workload][0].items()):
@@ -344,7 +364,7 @@ def judge(args):
     if problems:
         for problem in problems:
             print(f"power: {problem}")
-        status = 1
+        status |= 1
         for workload in ("idle", "partial"):
             status |= record(args.out, f"{workload}_power", "not measured", f"<= {TARGETS[workload]:.0f}%", False,
                              f"timer reports incomplete; {problems[0]}")
@@ -386,7 +406,6 @@ def judge(args):
         with open(os.path.join(args.out, "power_breakdown.txt"), "w") as output:
             output.write("\n".join(table) + "\n")
 
-    status = 0
     failures = sorted({power[workload]["parasitics"] for workload in WORKLOADS} - {""})
     for workload in ("idle", "partial"):
         without = 100.0 * cells_mw(power[workload]["reports"]["without_parasitics"]) / \
@@ -469,6 +488,8 @@ def main():
     parser.add_argument("--saif", help="net activity from the simulator, for pins")
     parser.add_argument("--output", help="pin activity, for pins")
     parser.add_argument("--out", help="folder for the result lines")
+    parser.add_argument("--full-entries", type=int, help="for judge: entries that every die must reach in the full load")
+    parser.add_argument("--full-macro", default="g_store[1]", help="for judge: macro that the full load must enable")
     parser.add_argument("--targets", choices=["release", "mission"], default="release",
                         help="mission judges the ratios and SRAM enables and reports the release 1.1 figures")
     args = parser.parse_args()
