@@ -24,7 +24,7 @@ LAYOUT_INPUTS  = $(LAYOUT_NETLIST) $(LAYOUT_SDC) \
                    $(wildcard constraints/*.sdc flow/*.tcl flow/config.mk)) $(LAYOUT_EXTRA_INPUTS)
 
 # Synthesis is not redone here: the netlist and SDC are copied in and marked as made.
-ORFS_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_LAYOUT = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) WORK_HOME=$(abspath $(LAYOUT_WORK)) \
   OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(LAYOUT_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
