@@ -18,8 +18,9 @@ Open items
   eight registers of the in-flight table that the equivalence check leaves undecided. It gave the same
   answer when tried again (``so-equiv-1``), and own proofs stand in (``runs/release_1_2.rst``).
 - Release 1.4 is not signed off yet. Its layout ``deep-rt-1`` passes sign-off's timing checks
-  (``so-deep-1``, ``runs/deep_layout.rst``). The whole sign-off run, the own checks and the release run on a
-  clean checkout are still to come.
+  (``so-deep-1``) and ten of its eleven own checks (``runs/deep_layout.rst``). The own partial-load check
+  fails because the bench's partial run does not drain in the own checks' simulator (``signoff/pending``).
+  The whole sign-off run and the release run on a clean checkout are still to come.
 - At 1.052 ns synthesis leaves 940 register bits ungated (95.9% of flops gated against 98.8% at 850 MHz),
   which holds the grade's partial load at 44.6% of full load, 0.4 points under its limit
   (``runs/grade_layout.rst``).

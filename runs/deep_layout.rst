@@ -78,4 +78,50 @@ The worst setup path runs from die 27's copy of the update bus into its expiry c
 279.3 ps of 320 ps. Setup at TT and FF in func is +180.2 and +265.9 ps, and hold at SS and TT +10.4 and
 +8.1 ps.
 
-Not run yet on ``deep-rt-1``: the whole sign-off run, and the own checks.
+Whole run and own checks
+------------------------
+
+The whole sign-off run ``signoff-10`` on ``deep-rt-1`` (working build, 4 jobs) passed lock, size, structure,
+placement, design, crossings, grid, bench (16 of 16), equiv and coverage in its first 42 minutes. It was then
+stopped: at 4 jobs it held 33 GB and at times left no memory for anything beside it, and it would not have
+ended in time for the CI check before landing. Mutants, gatesim, rtl, routing, macros, power, ir, drc, lvs,
+clocks, sdc, constrained and exceptions were not reached in it (``runs/excerpts/so-deep-1.txt``).
+
+The own checks ran on ``deep-rt-1`` with ``signoff-10``'s extraction (``make deep-own-checks``, 24 minutes).
+Ten of eleven targets pass (``runs/excerpts/own-checks-deep-rt-1.txt``):
+
+::
+
+  PASS gated_flops: 99.23% (target >= 92%) 290 not gated, 0 untraced
+  PASS pins: 831 of 831 pins equal, order equal (target pins, sides and order of the reference)
+  PASS scan_balance: 1 flops between the longest and the shortest, lengths 4717/4716/4716/...
+  PASS full_queues: lowest peak 12 entries, g_store[1] enabled 987 cycles
+  PASS idle_power: 5.2% (target <= 15%) 2.206 of 42.136 mW with parasitics; 5.5% without
+  FAIL partial_power: 39.4% (target <= 45%) 16.618 of 42.136 mW with parasitics; bench failed in a run
+
+The partial ratio is within its limit, but the check counts no activity from a run whose bench failed, and the
+partial run failed in the own checks' simulator:
+
+::
+
+  ERROR 23272000 cycle 19789: not quiet 12001 cycles into the drain (partial load): 0 tags outstanding,
+  flash busy 0, 8 completion credits
+  INFO responses 852 (ok 852, data error 0, read failed 0), worst latency 19414 cycles
+
+The same failure, at the same cycle, comes from the derivative's RTL in that simulator, with or without the
+patch's cuts, so it is no fault of the netlist. In sign-off's simulator the run passes. At 6 entries the own
+checks' simulator reads a worst latency of 18,420 cycles and drains in time. Why one request waits that long
+in the partial load, and why the two simulators differ, is not found yet; the item stands in
+``signoff/pending``.
+
+Standard-cell leakage at SS in the full load is 0.840 mW: clock tree 0.104, flops 0.166, other logic 0.570 mW,
+or RVT 0.413, LVT 0.271, SLVT 0.156 mW. The full load now holds every die at 12 entries and draws 42.1 mW of
+standard-cell power with parasitics, against 26.0 mW for release 1.1.
+
+CI
+--
+
+CI with the three streams side by side, on a clean clone of this work with an empty home folder, ended with
+exit 0 in 1,139 seconds (19 minutes) while the own checks ran beside it. The first attempt stopped in the
+layout flow's floorplan stage with no message under the parallel make, so the flow now runs its own stages one
+at a time.

@@ -70,6 +70,7 @@ deep-tree-2  global route    -41.2 (l)    -0.12 (l)                          RVT
 deep-tree-3  global route    +28.3 (l)    0                   29 (l)             RVT tree, scan enable left to shift
 deep-rt-1    GDS             +16.1 (m)    0            +6.0   29 (l)    0    56,195 um2, 58% utilized
 so-deep-1    timing checks   +17.9 (d)    0 (d)        +5.9   0         0    same layout as deep-rt-1
+signoff-10   stopped         -            -            -                       deep-rt-1, first 42 minutes (n)
 ===========  ==============  ===========  ===========  =====  ========  ===  ==================================
 
 (a) Synthesis timing by ideal clocks and wires by fan-out, before any buffering; one unbuffered
@@ -118,6 +119,9 @@ the adjusted capacity after the repair at global routing, none short of tracks.
 
 (m) After hold repair and power recovery, on the extraction that sign-off uses. The final report's own
 extraction reads -27.2 ps on the same layout.
+
+(n) The whole run of ``frs_deep`` in the working build, stopped after ten checks passed
+(``deep_layout.rst``).
 
 ``synth-4`` and ``place-4`` carry the fixes of four faults that the testbench found (admission
 count, refresh slot, pick replacement, expired picks). Their worst paths are the channel
