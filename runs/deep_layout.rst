@@ -114,6 +114,10 @@ checks' simulator reads a worst latency of 18,420 cycles and drains in time. Why
 in the partial load, and why the two simulators differ, is not found yet; the item stands in
 ``signoff/pending``.
 
+Every bad case of ``make deep-own-checks-bad`` failed as it must, the new one included: with the full load's
+lowest peak set to 8 entries and store 1's enables to none, the full-load check fails
+(``FAIL full_queues: lowest peak 8 entries, g_store[1] enabled 0 cycles``).
+
 Standard-cell leakage at SS in the full load is 0.840 mW: clock tree 0.104, flops 0.166, other logic 0.570 mW,
 or RVT 0.413, LVT 0.271, SLVT 0.156 mW. The full load now holds every die at 12 entries and draws 42.1 mW of
 standard-cell power with parasitics, against 26.0 mW for release 1.1.
