@@ -87,6 +87,11 @@ stopped: at 4 jobs it held 33 GB and at times left no memory for anything beside
 ended in time for the CI check before landing. Mutants, gatesim, rtl, routing, macros, power, ir, drc, lvs,
 clocks, sdc, constrained and exceptions were not reached in it (``runs/excerpts/so-deep-1.txt``).
 
+A run of the layout and deck checks alone (``so-layout-1``, ``--only layout,decks``, 4 jobs) then passed
+grid, placement, macros, lvs, power and ir; the static drop at full-load power is 1.09% on VDD and 0.94% on
+VSS, against 2.4%, with the SRAMs at the specification's estimates. Its drc and routing checks were still
+running at landing and are not counted.
+
 The own checks ran on ``deep-rt-1`` with ``signoff-10``'s extraction (``make deep-own-checks``, 24 minutes).
 Ten of eleven targets pass (``runs/excerpts/own-checks-deep-rt-1.txt``):
 

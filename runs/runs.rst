@@ -71,6 +71,7 @@ deep-tree-3  global route    +28.3 (l)    0                   29 (l)            
 deep-rt-1    GDS             +16.1 (m)    0            +6.0   29 (l)    0    56,195 um2, 58% utilized
 so-deep-1    timing checks   +17.9 (d)    0 (d)        +5.9   0         0    same layout as deep-rt-1
 signoff-10   stopped         -            -            -                       deep-rt-1, first 42 minutes (n)
+so-layout-1  layout checks                                                    deep-rt-1, IR 1.09% (n)
 ===========  ==============  ===========  ===========  =====  ========  ===  ==================================
 
 (a) Synthesis timing by ideal clocks and wires by fan-out, before any buffering; one unbuffered
@@ -120,8 +121,8 @@ the adjusted capacity after the repair at global routing, none short of tracks.
 (m) After hold repair and power recovery, on the extraction that sign-off uses. The final report's own
 extraction reads -27.2 ps on the same layout.
 
-(n) The whole run of ``frs_deep`` in the working build, stopped after ten checks passed
-(``deep_layout.rst``).
+(n) Runs of ``frs_deep`` in the working build: the whole run, stopped after ten checks passed, and the layout
+and deck checks alone, whose drc and routing had not ended at landing (``deep_layout.rst``).
 
 ``synth-4`` and ``place-4`` carry the fixes of four faults that the testbench found (admission
 count, refresh slot, pick replacement, expired picks). Their worst paths are the channel
