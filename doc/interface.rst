@@ -627,6 +627,7 @@ response.
 Every request taken gets exactly one response of two beats with its tag: beat
 2L of the sector first, then beat 2L+1 with host_rsp_last set. The two beats
 of one response are consecutive on the port, and both carry the same status.
+The second beat is valid in the cycle after the first is taken.
 Responses to different tags may leave in any order.
 
 * OK and DATA_ERROR responses carry the data of one complete fill of the
@@ -1090,7 +1091,9 @@ the integration notes).
      - Outcome
    * - core alone
      - host_req_ready and fill_tready rise within 8 ring cycles (80 ns) of
-       core_rst_n rising, once the configuration copy has landed. hint_ready
+       core_rst_n rising, once the configuration copy has landed. If a ring
+       reset starts before the copy has landed, they rise within 8 ring
+       cycles of ring_rst_n rising. hint_ready
        rises when the hint table has also been cleared, within 260 core
        cycles (306 ns) of core_rst_n rising. An access offered in the first
        cycle after the reset waits for ready.

@@ -134,7 +134,9 @@ prescaler and the 17-bit counter ``now`` run on the ungated clock, so that
 lifetimes are kept in real time while the block is idle. A hint's deadline is
 ``now`` plus its 16-bit lifetime. Because a lifetime is below 2^16 units, a
 deadline has passed when the 17-bit difference ``now - deadline`` lies between
-1 and 2^16 - 1. A lifetime of 0 expires when ``now`` next advances. "Later" and
+1 and 2^16 - 1. A lifetime of 0 expires when ``now`` next advances. A core
+reset clears the prescaler and ``now``, so ``now`` first advances 64 core
+cycles after the core leaves reset. "Later" and
 "earliest" between deadlines use the same wrapped comparison.
 
 Hint path
@@ -261,16 +263,16 @@ demand back, including one that hit a slot. The acknowledge therefore comes at
 least 3 cycles after the request. The enqueue is applied by the first rule
 that matches:
 
-1. The die's ISSUED entry or a closed QUEUED entry has the sector. That entry
-   is marked demand and no sector is added. An ISSUED entry is matched even
+1. The die's ISSUED entry or a closed QUEUED entry has the sector. Every such
+   entry is marked demand and no sector is added. An ISSUED entry is matched even
    with a CANCEL outstanding, and its read's demand flag in the in-flight
    table is set as well.
 2. A SUSPENDED entry has the page and the sector in its mask. It is marked
    demand, so its RESUME goes out as a demand read.
 3. An open QUEUED entry with a non-empty mask has the page. The sector joins
    its mask and the entry is marked demand.
-4. A free entry exists. It is allocated with demand set and a deadline of
-   ``now`` of the cycle before the apply.
+4. A free entry exists. It is allocated with demand set, priority 0 and a
+   deadline of ``now`` of the cycle before the apply.
 5. The victim from the search is still an open QUEUED non-demand entry, and no
    retire of the die is applied in that cycle. The victim is replaced and its
    hints are counted as dropped under pressure. The search takes the open
@@ -281,6 +283,9 @@ that matches:
 7. The search found no victim (every entry is a demand, issued, suspended or
    picked). The enqueue is refused and dropped. The waiter asks again when it
    next replays, so the host port is never held for it.
+
+A demand mark stays on its entry until the read retires, also when the request
+that set it has been answered.
 
 Channel arbiter and command link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
