@@ -70,9 +70,9 @@
       "+test=rates",
       "+test=resets +seed=4",
       "+test=resets +seed=14",
-      "+test=suspend_cancel",
+      "+test=suspend_cancel +then=suspended_demands",
       "+test=pressure",
-      "+test=errors",
+      "+test=errors +then=refused_demands",
       "+test=victims +then=demands",
       "+test=random +seed=1",
       "+test=random +seed=2"

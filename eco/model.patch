@@ -6,9 +6,9 @@
  MASK32 = 0xFFFFFFFF
  
  OP_READ, OP_SUSPEND, OP_RESUME, OP_CANCEL = 0, 1, 2, 3
-@@ -16,6 +18,14 @@
- TAKE_CYCLES = 10       # arbiter take to flash_cmd, including a full round of the command link
+@@ -17,6 +19,14 @@
  JOIN_CYCLES = 5        # a hint seen this close to its READ was applied after the pick
+ DEMAND_HOLD = 2000     # a request for a sector never filled waits no longer on a die with no read in flight
  PAUSE_HISTORY = 8192
 +LOOKUP_MARGIN = 8      # core cycles between a port event and the lookup seeing it
 +REPLAY_START = 3       # a retire at the ports replays its waiters this many cycles later at the earliest
@@ -21,7 +21,7 @@
  
  # Counters whose value the bench can predict from the ports alone
  EXACT_COUNTERS = {
-@@ -72,6 +82,9 @@
+@@ -73,6 +83,9 @@
          self.started = 0
          self.suspend_out = False
          self.cancel_out = False
@@ -31,7 +31,7 @@
  
  
  class ErrorRecord:
-@@ -90,7 +103,9 @@
+@@ -91,7 +104,9 @@
          self.line = line
          self.cycle = cycle
          self.first_status = None
@@ -41,7 +41,7 @@
  
  
  class BlockModel:
-@@ -104,6 +119,7 @@
+@@ -105,6 +120,7 @@
          self.core_edges = []
          self.responses = 0
          self.commands = 0
@@ -49,7 +49,7 @@
          self.reset_core()
  
      def fail(self, message):
-@@ -131,9 +147,11 @@
+@@ -134,9 +150,11 @@
          self.fill_open = False
          self.pending_counters = []
          self.events = {name: [] for name in EXACT_COUNTERS.values()}
@@ -61,7 +61,7 @@
          if asserted:
              self.settle_counters(final=True)
              self.reset_core()
-@@ -233,9 +251,11 @@
+@@ -236,9 +254,11 @@
          self.host_busy = self.cycle
          self.events["requests"].append(self.cycle)
          self.demand_open[address] = self.cycle
@@ -73,7 +73,7 @@
  
      def _waiting(self, address):
          return any(r.address == address for r in self.requests.values())
-@@ -271,6 +291,7 @@
+@@ -274,6 +294,7 @@
              self.fail("tag %d beat %d out of order" % (tag, beat))
          if beat == 0:
              request.first_status = status
@@ -81,10 +81,10 @@
              self.open_response = tag
              flags = self.fills.get(request.address, 0)
              if status == RSP_OK and not flags & 1:
-@@ -349,6 +370,10 @@
-         read = Read(page, mask, self.cycle, False)
+@@ -378,6 +399,10 @@
          read.demand = self._has_waiter(die, read)
          self.reads[die] = read
+         self.idle_since.pop(die, None)
 +        self.read_history.setdefault(die, []).append(read)
 +        self._sure_entries_left(die, page, mask)
 +        if not resumed:
@@ -92,7 +92,7 @@
          self.last[die] = (page, mask)
          for sector in range(4):
              if (mask >> sector) & 1:
-@@ -360,10 +385,13 @@
+@@ -389,10 +414,13 @@
                      self.anchored.discard(address)
                      self.refresh.pop(address, None)
  
@@ -105,9 +105,9 @@
 +        if final:
 +            self._replay_waiters(die, read)
          self.retired_at[die] = self.cycle
+         self.idle_since[die] = self.cycle
          if self.resume_step.get(die) == 2:
-             self.resume_step[die] = 3
-@@ -432,6 +460,7 @@
+@@ -467,6 +495,7 @@
                  read.suspend_out = True
              else:
                  read.cancel_out = True
@@ -115,7 +115,7 @@
  
      def completion(self, die, status, mask):
          read = self.reads.get(die)
-@@ -445,10 +474,11 @@
+@@ -480,10 +509,11 @@
                  self.fail("SUSPENDED on die %d without a SUSPEND outstanding" % die)
              self.parked[die] = (read.page, read.mask)
              self.resume_step[die] = 1
@@ -128,7 +128,7 @@
          read.suspend_out = False
          read.cancel_out = False
          if status == CPL_ERROR and read.mask & ~mask:
-@@ -459,6 +489,7 @@
+@@ -494,6 +524,7 @@
      def fill_start(self, address):
          page, die, sector = split_address(address)
          self.fill_open = True
@@ -136,7 +136,7 @@
          read = self.reads.get(die)
          if read is not None and read.page == page:
              read.started |= 1 << sector
-@@ -469,6 +500,7 @@
+@@ -504,6 +535,7 @@
          self.events["fills"].append(self.cycle)
          self.fills[address] = self.fills.get(address, 0) | (2 if bad else 1)
          self.fills_at[address] = self.cycle
@@ -144,7 +144,7 @@
          read = self.reads.get(die)
          if read is None or read.page != page:
              self.fail("fill of %09x with no such read on die %d" % (address, die))
-@@ -477,14 +509,248 @@
+@@ -512,14 +544,248 @@
          if read.final is not None and read.filled & read.final_mask == read.final_mask:
              self._retire(die)
  
@@ -394,7 +394,7 @@
          if status != RING_OK:
              return
          times = self.events[EXACT_COUNTERS[address]]
-@@ -492,8 +758,18 @@
+@@ -527,8 +793,18 @@
          self.pending_counters.append((address, value, low, self.cycle, request_cycle))
  
      def settle_counters(self, final=False):

@@ -1,53 +1,6 @@
 --- a/tb/frs_tb.sv
 +++ b/tb/frs_tb.sv
-@@ -147,11 +147,13 @@
- 
-   // RUN CONTROL
-   string  test_name;
-+  string  next_name;                    // +then: a second test run after the first
-   int     seed = 1;
-   int     errors = 0;
-   longint cycle = 0;
-   longint ring_cycle = 0;
-   longint watchdog_cycles = 400000;
-+  longint watchdog_start = 0;           // cycle at which the current test began
-   logic [31:0] random_state = 32'h2545f491;
- 
-   function automatic int random_below(input int limit);
-@@ -1201,6 +1203,7 @@
-   endfunction
- 
-   logic presented_miss = 1'b0;
-+  int   tag_order [$];              // tags for the next queued requests, in order
- 
-   function automatic void drive_request();
-     int tag;
-@@ -1211,7 +1214,13 @@
-     end
-     presented_miss = 1'b0;
-     tag = free_tag();
-+    if (tag_order.size() != 0 && host_queue.size() != 0) begin
-+      tag = tag_busy[tag_order[0]] ? -1 : tag_order[0];
-+    end
-     if (tag >= 0 && host_queue.size() != 0) begin
-+      if (tag_order.size() != 0) begin
-+        void'(tag_order.pop_front());
-+      end
-       item = host_queue.pop_front();
-       host_req_valid <= 1'b1;
-       host_req_addr <= {item.address, item.line};
-@@ -1310,8 +1319,8 @@
-     drive_response_ready();
-     check_counter_reads(1'b0);
- 
--    if (cycle > watchdog_cycles) begin
--      fail($sformatf("watchdog after %0d cycles", cycle));
-+    if (cycle - watchdog_start > watchdog_cycles) begin
-+      fail($sformatf("watchdog after %0d cycles of test %s", cycle - watchdog_start, test_name));
-       $display("BENCH FAIL");
-       $finish;
-     end
-@@ -1371,7 +1380,7 @@
+@@ -1425,7 +1425,7 @@
      sent = ring_current.packet;
  
      // Latency: a counter read waits for the core, everything else passes in one ring cycle
@@ -56,7 +9,7 @@
        if (packet[45:44] == RING_OK && !core_edge_near(ring_sent_time - RING_EDGE_NS, $realtime) ? ring_wait != RING_COUNTER
                                                                                                : ring_wait > RING_COUNTER) begin
          fail($sformatf("counter read %h answered after %0d ring cycles", sent, ring_wait));
-@@ -1396,7 +1405,7 @@
+@@ -1450,7 +1450,7 @@
        fail($sformatf("ring error response %h carries data", packet));
      end
      $display("TRACE %0d RING %0d %h %0d %h %0d", cycle, sent[46], sent[39:32], packet[45:44], packet[31:0], ring_sent_cycle);
@@ -65,7 +18,7 @@
        counter_read_t read;
        read.address = sent[39:32];
        read.status = packet[45:44];
-@@ -1748,7 +1757,7 @@
+@@ -1802,7 +1802,7 @@
      merged_or_dropped = 0;
      ring_read(REG_HINTS_ACCEPTED, status, value);
      accepted = int'(value);
@@ -74,19 +27,7 @@
        ring_read(address[7:0], status, value);
        if (status != RING_OK) begin
          fail($sformatf("counter %h answered status %0d (%s)", address, status, context_name));
-@@ -1828,6 +1837,11 @@
-     host_queue.push_back(item);
-   endtask
- 
-+  task automatic push_request_tag(input logic [35:0] address, input int line, input int tag);
-+    tag_order.push_back(tag);
-+    push_request(address, line);
-+  endtask
-+
-   task automatic wait_filled(input logic [35:0] address, input int limit, input string context_name);
-     int waited;
-     waited = 0;
-@@ -1935,7 +1949,7 @@
+@@ -1994,7 +1994,7 @@
        fail("activity on the flash or fill ports in the idle run");
      end
      check_counters("idle");
@@ -95,7 +36,7 @@
        ring_expect(address[7:0], RING_OK, 32'h0);
      end
    endtask
-@@ -3190,6 +3204,221 @@
+@@ -3249,6 +3249,153 @@
      check_counters("victims");
    endtask
  
@@ -246,135 +187,17 @@
 +    check_counters("demands");
 +  endtask
 +
-+  // SECOND TEST OF A RUN
-+  // A test leaves traffic knobs, flash settings and stalls as it last set them, and the next test of the same run
-+  // expects the values of a fresh start. Its own start_run() resets both domains and the state that follows them.
-+  task automatic restore_bench();
-+    if (!bench_idle() || tag_order.size() != 0 || release_armed) begin
-+      fail($sformatf("test %s left traffic behind: %0d tags outstanding, %0d requests and %0d hints queued",
-+                     test_name, outstanding, host_queue.size(), hint_queue.size()));
-+    end
-+    host_queue.delete();
-+    hint_queue.delete();
-+    tag_order.delete();
-+    release_armed = 1'b0;
-+    release_cycle = -1;
-+    release_rsp_cycle = -1;
-+    release_last_cycle = -1;
-+    order_watch = 1'b0;
-+    order_die.delete();
-+
-+    hint_on = 1'b0;
-+    hint_gap_min = 0;
-+    hint_gap_max = 0;
-+    hint_dies = '1;
-+    hint_pages = 6;
-+    hint_page_base = 29'h100;
-+    life_min = 8;
-+    life_max = 40;
-+    priority_max = 15;
-+    hint_gap = 0;
-+    host_on = 1'b0;
-+    host_gap_min = 0;
-+    host_gap_max = 0;
-+    host_miss_cap = 4;
-+    host_hit_percent = 85;
-+    host_dies = '1;
-+    host_gap = 0;
-+    stall_percent = 0;
-+    stall_burst = 0;
-+    stall_hold = 1'b0;
-+    stall_left = 0;
-+    hint_measure = 1'b0;
-+    request_measure = 1'b0;
-+    fill_measure = 1'b0;
-+
-+    flash.restore_knobs();
-+    random_state = 32'h2545f491 ^ (seed * 32'h9e3779b9);
-+    flash.seed(seed);
-+    watchdog_cycles = 400000;
-+    watchdog_start = cycle;
-+  endtask
-+
-+  task automatic run_test();
-+    $display("TRACE %0d START %s %0d", cycle, test_name, seed);
-+    case (test_name)
-+      "full_load": test_full_load();
-+      "partial": test_partial();
-+      "idle": test_idle();
-+      "rates": test_rates();
-+      "resets": test_resets();
-+      "suspend_cancel": test_suspend_cancel();
-+      "pressure": test_pressure();
-+      "errors": test_errors();
-+      "random": test_random();
-+      "victims": test_victims();
+   // DEMANDS BEHIND SUSPENDED AND REFUSED READS
+   // Commands of one die seen while command_watch is set, as op and page
+   function automatic string die_sequence(input int die);
+@@ -3662,6 +3809,7 @@
+       "errors": test_errors();
+       "random": test_random();
+       "victims": test_victims();
 +      "demands": test_demands();
-+      default: fail($sformatf("unknown test %s", test_name));
-+    endcase
-+  endtask
-+
-   // MAIN
-   initial begin
-     for (int tag = 0; tag < 32; tag++) begin
-@@ -3222,20 +3451,12 @@
-     void'($value$plusargs("seed=%d", seed));
-     random_state = 32'h2545f491 ^ (seed * 32'h9e3779b9);
-     flash.seed(seed);
--    $display("TRACE 0 START %s %0d", test_name, seed);
--    case (test_name)
--      "full_load": test_full_load();
--      "partial": test_partial();
--      "idle": test_idle();
--      "rates": test_rates();
--      "resets": test_resets();
--      "suspend_cancel": test_suspend_cancel();
--      "pressure": test_pressure();
--      "errors": test_errors();
--      "random": test_random();
--      "victims": test_victims();
--      default: fail($sformatf("unknown test %s", test_name));
--    endcase
-+    run_test();
-+    if ($value$plusargs("then=%s", next_name)) begin
-+      restore_bench();
-+      test_name = next_name;
-+      run_test();
-+    end
-     finish_run();
-   end
- 
---- a/tb/frs_tb_flash.sv
-+++ b/tb/frs_tb_flash.sv
-@@ -145,6 +145,28 @@
-     end
-   endfunction
- 
-+  // Knobs back to their declared values, for a second test in the same run
-+  function automatic void restore_knobs();
-+    array_min = 20;
-+    array_max = 80;
-+    transfer_min = 4;
-+    transfer_max = 40;
-+    pop_min = 1;
-+    pop_max = 3;
-+    error_percent = 0;
-+    error_empty_percent = 0;
-+    bad_modulo = 0;
-+    early_final_percent = 30;
-+    fill_gap_percent = 0;
-+    fill_hold = 0;
-+    completion_gap_percent = 0;
-+    for (int die = 0; die < 32; die++) begin
-+      force_error_mask[die] = -1;
-+      force_array[die] = -1;
-+    end
-+    pop_hold = '0;
-+  endfunction
-+
-   function automatic void fail(input string message);
-     errors++;
-     if (errors <= 20) begin
+       "suspended_demands": test_suspended_demands();
+       "refused_demands": test_refused_demands();
+       default: fail($sformatf("unknown test %s", test_name));
 --- a/tb/frs_tb_pkg.sv
 +++ b/tb/frs_tb_pkg.sv
 @@ -43,6 +43,7 @@

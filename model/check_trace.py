@@ -27,6 +27,7 @@ def replay(lines, model):
                 model.note_refusal_risk()
             model.cycle = cycle
             model.settle_counters()
+            model.check_held_demands()
             model.note_refusal_risk()
             if kind == "START":
                 pass

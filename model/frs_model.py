@@ -15,6 +15,7 @@ EXPIRY_MARGIN = 3      # core cycles from a hint's transfer until its deadline i
 SCAN_CYCLES = 6        # the expiry scan visits every entry of a die in this many unpaused cycles
 TAKE_CYCLES = 10       # arbiter take to flash_cmd, including a full round of the command link
 JOIN_CYCLES = 5        # a hint seen this close to its READ was applied after the pick
+DEMAND_HOLD = 2000     # a request for a sector never filled waits no longer on a die with no read in flight
 PAUSE_HISTORY = 8192
 
 # Counters whose value the bench can predict from the ports alone
@@ -118,6 +119,8 @@ class BlockModel:
         self.retired_at = {}
         self.parked = {}
         self.resume_step = {}
+        self.idle_since = {}
+        self.held = set()
         self.error_records = []
         self.claim_until = {}
         self.claim_since = {}
@@ -326,6 +329,31 @@ class BlockModel:
             return True
         return False
 
+    def _parked_waiter(self, die):
+        # a request that has reached the suspended read gives it a demand mark
+        parked = self.parked.get(die)
+        if parked is None:
+            return False
+        for request in self.requests.values():
+            page, request_die, sector = split_address(request.address)
+            if (request_die == die and page == parked[0] and (parked[1] >> sector) & 1
+                    and self.cycle - request.cycle > GRACE):
+                return True
+        return False
+
+    def check_held_demands(self):
+        # A miss becomes a demand read that nothing refuses, so its die cannot stay idle while it waits.
+        # A sector that was ever filled is left out, because its request may be a hit behind a stalled port.
+        for tag, request in self.requests.items():
+            die = split_address(request.address)[1]
+            if die in self.reads or request.address in self.fills or (tag, request.cycle) in self.held:
+                continue
+            since = max(request.cycle, self.idle_since.get(die, 0))
+            if self.cycle - since > DEMAND_HOLD:
+                self.held.add((tag, request.cycle))
+                self.fail("tag %d waits for %09x while die %d has had no read in flight for %d cycles"
+                          % (tag, request.address, die, self.cycle - since))
+
     def _request_for(self, die, page, mask):
         for request in self.requests.values():
             request_page, request_die, sector = split_address(request.address)
@@ -349,6 +377,7 @@ class BlockModel:
         read = Read(page, mask, self.cycle, False)
         read.demand = self._has_waiter(die, read)
         self.reads[die] = read
+        self.idle_since.pop(die, None)
         self.last[die] = (page, mask)
         for sector in range(4):
             if (mask >> sector) & 1:
@@ -365,6 +394,7 @@ class BlockModel:
         self._pause(die, 1 + waiters)
         read = self.reads.pop(die)
         self.retired_at[die] = self.cycle
+        self.idle_since[die] = self.cycle
         if self.resume_step.get(die) == 2:
             self.resume_step[die] = 3
         for record in self.error_records:
@@ -376,7 +406,12 @@ class BlockModel:
         names = ["READ", "SUSPEND", "RESUME", "CANCEL"]
         name = names[op]
         step = self.resume_step.get(die, 0)
-        if step == 3 and op != OP_RESUME:
+        if step == 3 and op == OP_READ and self._parked_waiter(die):
+            self.fail("READ on die %d ahead of the RESUME of a suspended read that a request waits on" % die)
+        elif step == 3 and op == OP_READ and self._request_for(die, page, mask):
+            # a demand read goes ahead of the RESUME of a suspended prefetch, which stays due
+            self.resume_step[die] = 2
+        elif step == 3 and op != OP_RESUME:
             self.fail("die %d sent %s where RESUME was due" % (die, name))
         if step == 1 and op == OP_READ:
             if not self._request_for(die, page, mask):
@@ -507,6 +542,7 @@ class BlockModel:
 
     def finish(self):
         self.settle_counters(final=True)
+        self.check_held_demands()
         if self.requests:
             self.fail("%d tags never answered" % len(self.requests))
 

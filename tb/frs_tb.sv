@@ -18,6 +18,9 @@ module frs_tb;
   localparam int SCAN_CYCLES = 6;       // expiry scan visits every entry of a die in this many unpaused cycles
   localparam int TAKE_CYCLES = 10;      // arbiter take to flash_cmd, including a full round of the command link
   localparam int JOIN_CYCLES = 5;       // a hint seen this close to its READ was applied after the pick
+  localparam int HIT_AFTER_END = 40;    // last fill of a read until the first beat of a request that waited on it
+  localparam int DEMAND_LEAVE = 40;     // a miss, or the end of the die's read, until its demand READ is on flash_cmd
+  localparam int DEMAND_GIVE_UP = 2500; // a held demand READ is waited for this long, past the trace check's bound of 2000
 
   // CLOCKS AND RESETS
   real  core_period = 1.176;
@@ -147,11 +150,13 @@ module frs_tb;
 
   // RUN CONTROL
   string  test_name;
+  string  next_name;                    // +then: a second test run after the first
   int     seed = 1;
   int     errors = 0;
   longint cycle = 0;
   longint ring_cycle = 0;
   longint watchdog_cycles = 400000;
+  longint watchdog_start = 0;           // cycle at which the current test began
   logic [31:0] random_state = 32'h2545f491;
 
   function automatic int random_below(input int limit);
@@ -255,6 +260,7 @@ module frs_tb;
   logic [5:0]  tag_line [32];
   longint      tag_cycle [32];
   logic        tag_first_beat [32];
+  longint      tag_answer [32];         // cycle of the first beat of the response, -1 before it
   logic [1:0]  tag_status [32];
   logic        tag_miss [32];
   logic        tag_measure [32];
@@ -325,6 +331,17 @@ module frs_tb;
   int     cancel_races = 0;             // requests taken while their sector's read had a CANCEL outstanding
   logic   order_watch = 1'b0;
   int     order_die [$];                // commands seen while order_watch is set
+
+  typedef struct packed {
+    longint      at_cycle;
+    logic [1:0]  op;
+    logic [4:0]  die;
+    logic [28:0] page;
+    logic [3:0]  mask;
+  } watched_command_t;
+
+  logic   command_watch = 1'b0;
+  watched_command_t watched [$];        // commands seen while command_watch is set
   int     last_channel = 7;
   int     last_die_index [8] = '{default: 3};
   longint last_hint_cycle = -10;
@@ -625,6 +642,22 @@ module frs_tb;
     return 1'b0;
   endfunction
 
+  // The suspended read carries a demand mark once a request for one of its sectors has reached it
+  function automatic logic parked_has_waiter(input int die);
+    logic [35:0] address;
+    if (!parked_valid[die]) begin
+      return 1'b0;
+    end
+    for (int tag = 0; tag < 32; tag++) begin
+      address = tag_address[tag];
+      if (tag_busy[tag] && address[6:2] == die[4:0] && address[35:7] == parked_page[die] && parked_mask[die][address[1:0]]
+          && cycle - tag_cycle[tag] > GRACE) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Some request on the die waits for a sector that the die's current read does not bring
   function automatic logic demand_waiting(input int die);
     for (int tag = 0; tag < 32; tag++) begin
@@ -743,10 +776,22 @@ module frs_tb;
     if (order_watch) begin
       order_die.push_back(die);
     end
+    if (command_watch) begin
+      watched_command_t item;
+      item.at_cycle = cycle;
+      item.op = flash_cmd_op;
+      item.die = die[4:0];
+      item.page = page;
+      item.mask = mask;
+      watched.push_back(item);
+    end
     last_channel = die % 8;
     last_die_index[die % 8] = die / 8;
-    if (resume_step[die] == 3 && flash_cmd_op != OP_RESUME) begin
-      fail($sformatf("die %0d sent op %0d where RESUME of its suspended read was due", die, flash_cmd_op));
+    // A demand READ may go ahead of a due RESUME, unless a request waits on the suspended read
+    if (resume_step[die] == 3 && flash_cmd_op == OP_READ && request_for_read(die, page, mask) && !parked_has_waiter(die)) begin
+      resume_step[die] = 2;
+    end else if (resume_step[die] == 3 && flash_cmd_op != OP_RESUME) begin
+      fail($sformatf("die %0d sent op %0d page %h where RESUME of its suspended read was due", die, flash_cmd_op, page));
     end
     if (resume_step[die] == 1 && flash_cmd_op == OP_READ) begin
       if (!request_for_read(die, page, mask)) begin
@@ -1024,6 +1069,7 @@ module frs_tb;
         end
       endcase
       tag_first_beat[tag] = 1'b1;
+      tag_answer[tag] = cycle;
       response_open = 1'b1;
       response_tag = tag[4:0];
     end else begin
@@ -1074,6 +1120,7 @@ module frs_tb;
     tag_line[tag] = host_req_addr[5:0];
     tag_cycle[tag] = cycle;
     tag_first_beat[tag] = 1'b0;
+    tag_answer[tag] = -1;
     tag_abandoned[tag] = -1;
     tag_measure[tag] = request_measure;
     tag_miss[tag] = presented_miss;
@@ -1201,6 +1248,7 @@ module frs_tb;
   endfunction
 
   logic presented_miss = 1'b0;
+  int   tag_order [$];              // tags for the next queued requests, in order
 
   function automatic void drive_request();
     int tag;
@@ -1211,7 +1259,13 @@ module frs_tb;
     end
     presented_miss = 1'b0;
     tag = free_tag();
+    if (tag_order.size() != 0 && host_queue.size() != 0) begin
+      tag = tag_busy[tag_order[0]] ? -1 : tag_order[0];
+    end
     if (tag >= 0 && host_queue.size() != 0) begin
+      if (tag_order.size() != 0) begin
+        void'(tag_order.pop_front());
+      end
       item = host_queue.pop_front();
       host_req_valid <= 1'b1;
       host_req_addr <= {item.address, item.line};
@@ -1310,8 +1364,8 @@ module frs_tb;
     drive_response_ready();
     check_counter_reads(1'b0);
 
-    if (cycle > watchdog_cycles) begin
-      fail($sformatf("watchdog after %0d cycles", cycle));
+    if (cycle - watchdog_start > watchdog_cycles) begin
+      fail($sformatf("watchdog after %0d cycles of test %s", cycle - watchdog_start, test_name));
       $display("BENCH FAIL");
       $finish;
     end
@@ -1826,6 +1880,11 @@ module frs_tb;
     item.address = address;
     item.line = line[5:0];
     host_queue.push_back(item);
+  endtask
+
+  task automatic push_request_tag(input logic [35:0] address, input int line, input int tag);
+    tag_order.push_back(tag);
+    push_request(address, line);
   endtask
 
   task automatic wait_filled(input logic [35:0] address, input int limit, input string context_name);
@@ -3190,11 +3249,431 @@ module frs_tb;
     check_counters("victims");
   endtask
 
+  // DEMANDS BEHIND SUSPENDED AND REFUSED READS
+  // Commands of one die seen while command_watch is set, as op and page
+  function automatic string die_sequence(input int die);
+    string names [4] = '{"READ", "SUSPEND", "RESUME", "CANCEL"};
+    string text;
+    text = "";
+    foreach (watched[index]) begin
+      if (watched[index].die == die[4:0]) begin
+        text = {text, text == "" ? "" : " ", $sformatf("%s:%0h", names[watched[index].op], watched[index].page)};
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic longint command_at(input int die, input int op, input logic [28:0] page);
+    foreach (watched[index]) begin
+      if (watched[index].die == die[4:0] && watched[index].op == op[1:0] && watched[index].page == page) begin
+        return watched[index].at_cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void expect_sequence(input int die, input string expected, input string context_name);
+    if (die_sequence(die) != expected) begin
+      fail($sformatf("die %0d sent %s, expected %s (%s)", die, die_sequence(die), expected, context_name));
+    end
+  endfunction
+
+  // No SUSPEND or CANCEL of the page from the given cycle on
+  function automatic void expect_no_stop(input int die, input logic [28:0] page, input longint from_cycle, input string context_name);
+    foreach (watched[index]) begin
+      if (watched[index].die == die[4:0] && watched[index].page == page && watched[index].at_cycle >= from_cycle
+          && (watched[index].op == OP_SUSPEND || watched[index].op == OP_CANCEL)) begin
+        fail($sformatf("%s of die %0d page %h at cycle %0d, a read that a request waits on (%s)",
+                       watched[index].op == OP_SUSPEND ? "SUSPEND" : "CANCEL", die, page, watched[index].at_cycle, context_name));
+      end
+    end
+  endfunction
+
+  // The request's first beat at most HIT_AFTER_END cycles after the sector filled
+  function automatic void expect_hit_at_end(input int tag, input logic [35:0] address, input string context_name);
+    longint filled;
+    filled = filled_cycle.exists(sector_key(address)) ? filled_cycle[sector_key(address)] : -1;
+    if (filled < 0 || tag_answer[tag] < filled || tag_answer[tag] - filled > HIT_AFTER_END) begin
+      fail($sformatf("tag %0d answered at cycle %0d, its sector %h filled at cycle %0d, expected within %0d cycles (%s)", tag,
+                     tag_answer[tag], address, filled, HIT_AFTER_END, context_name));
+    end
+  endfunction
+
+  task automatic wait_command(input int die, input int op, input logic [28:0] page, input int limit, output longint at_cycle);
+    int waited;
+    waited = 0;
+    at_cycle = command_at(die, op, page);
+    while (at_cycle < 0 && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+      at_cycle = command_at(die, op, page);
+    end
+  endtask
+
+  task automatic wait_retired(input int die, input logic [28:0] page, input int limit, input string context_name);
+    int waited;
+    waited = 0;
+    while (read_valid[die] && read_page[die] == page) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("read of die %0d page %h not ended after %0d cycles (%s)", die, page, limit, context_name));
+        return;
+      end
+    end
+  endtask
+
+  // One-sector prefetch reads of the given dies, each held in its array time
+  task automatic hold_prefetches(input logic [31:0] dies, input logic [28:0] page);
+    for (int die = 0; die < 32; die++) begin
+      if (dies[die]) begin
+        flash.force_array[die] = 100000;
+        push_hint(die, page, 0, 12, 3000);
+      end
+    end
+    for (int die = 0; die < 32; die++) begin
+      if (dies[die]) begin
+        wait_read_sent(die, 400, "prefetch reads held in flight");
+      end
+    end
+  endtask
+
+  task automatic end_prefetches(input logic [31:0] dies);
+    for (int die = 0; die < 32; die++) begin
+      if (dies[die]) begin
+        flash.end_array(die);
+      end
+    end
+  endtask
+
+  // Die 2, channel 2. Tag 28 misses on page Q behind prefetch P, and the sequencer keeps the SUSPEND in its FIFO
+  // for 20 cycles. Tag 13 asks for P's sector offset cycles from the SUSPENDED, and tag 30 misses on Q2 just after
+  // Q's READ. P carries a demand mark from then on, so it is resumed ahead of Q2 and never stopped again.
+  // A request pushed in the step that releases the FIFO is taken in the cycle of the SUSPENDED.
+  localparam int SUSPEND_HOLD = 18;     // steps from the SUSPEND until the FIFO is released, SUSPENDED 20 cycles after it
+
+  task automatic suspended_waiter(input int offset, input logic [28:0] page_p);
+    logic [28:0] page_q;
+    logic [28:0] page_q2;
+    logic [35:0] sector_p;
+    longint suspend_cycle;
+    longint resume_cycle;
+    longint read_q;
+    string context_name;
+    page_q = page_p + 29'd1;
+    page_q2 = page_p + 29'd2;
+    sector_p = make_sector_address(page_p, 5'd2, 2'd2);
+    context_name = $sformatf("waiter of a suspended read, offset %0d", offset);
+    watched.delete();
+    command_watch = 1'b1;
+    flash.force_array[2] = 100000;
+    push_hint(2, page_p, 2, 9, 60000);
+    wait_read_sent(2, 200, context_name);
+    wait_cycles(1);
+    flash.pop_hold[2] = 1'b1;
+    push_request_tag(make_sector_address(page_q, 5'd2, 2'd0), 3, 28);
+    wait_command(2, OP_SUSPEND, page_p, 200, suspend_cycle);
+    if (suspend_cycle < 0) begin
+      fail($sformatf("no SUSPEND of die 2 for tag 28's miss (%s)", context_name));
+    end
+    for (int step = 0; step <= SUSPEND_HOLD + (offset > 0 ? offset : 0); step++) begin
+      if (step == SUSPEND_HOLD) begin
+        flash.pop_hold[2] = 1'b0;
+      end
+      if (step == SUSPEND_HOLD + offset) begin
+        push_request_tag(sector_p, 5, 13);
+      end
+      wait_cycles(1);
+    end
+    wait_command(2, OP_READ, page_q, 400, read_q);
+    wait_cycles(1);
+    push_request_tag(make_sector_address(page_q2, 5'd2, 2'd1), 9, 30);
+    wait_responses(4000, context_name);
+    drain(50, 4000, context_name);
+    command_watch = 1'b0;
+
+    $display("INFO %s: SUSPEND at cycle %0d, tag 13 taken at %0d, READ of Q at %0d", context_name, suspend_cycle,
+             tag_cycle[13], read_q);
+    expect_sequence(2, $sformatf("READ:%0h SUSPEND:%0h READ:%0h RESUME:%0h READ:%0h", page_p, page_p, page_q, page_p, page_q2),
+                    context_name);
+    resume_cycle = command_at(2, OP_RESUME, page_p);
+    expect_no_stop(2, page_p, resume_cycle, context_name);
+    expect_hit_at_end(13, sector_p, context_name);
+    if (tag_answer[13] > filled_cycle[sector_key(make_sector_address(page_q2, 5'd2, 2'd1))]) begin
+      fail($sformatf("tag 13 answered at cycle %0d, after the sector of Q2 filled (%s)", tag_answer[13], context_name));
+    end
+  endtask
+
+  // Die 8, channel 0. P0 and then P1 keep the die busy while four hints build the four-sector entry P. P's READ
+  // waits in its array time and is suspended for tag 22's miss on Q, whose READ is held in turn. PREFETCH_LIMIT
+  // then falls to 3 (variant 0), or 14 one-sector prefetch reads of other dies are held in flight at the reset
+  // values (variant 1), so P's RESUME is refused once Q ends. Tag 7's miss on Q2 must not wait behind it.
+  task automatic resume_behind_demand(input int variant, input logic [28:0] base);
+    logic [28:0] page_p;
+    logic [28:0] page_q;
+    logic [28:0] page_q2;
+    logic [31:0] others;
+    longint at_cycle;
+    longint ended;
+    string context_name;
+    page_p = base + 29'd2;
+    page_q = base + 29'd3;
+    page_q2 = base + 29'd4;
+    others = variant == 0 ? 32'h0 : 32'h007f_fe00;
+    context_name = $sformatf("demand behind a refused RESUME, variant %0d", variant);
+    watched.delete();
+    command_watch = 1'b1;
+    flash.force_array[8] = 200;
+    push_hint(8, base, 0, 5, 3000);
+    wait_read_sent(8, 200, context_name);
+    push_hint(8, base + 29'd1, 1, 5, 3000);
+    for (int sector = 0; sector < 4; sector++) begin
+      push_hint(8, page_p, sector, 5, 3000);
+    end
+    wait_command(8, OP_READ, base + 29'd1, 1000, at_cycle);
+    wait_cycles(4);
+    flash.force_array[8] = 100000;
+    wait_command(8, OP_READ, page_p, 1000, at_cycle);
+    wait_cycles(4);
+    flash.force_array[8] = 100000;
+    push_request_tag(make_sector_address(page_q, 5'd8, 2'd0), 2, 22);
+    wait_command(8, OP_READ, page_q, 300, at_cycle);
+    if (at_cycle < 0) begin
+      fail($sformatf("no READ of Q after tag 22's miss (%s)", context_name));
+    end
+    if (variant == 0) begin
+      configure(4'hf, 5'd3);
+    end else begin
+      hold_prefetches(others, base + 29'd8);
+    end
+    push_request_tag(make_sector_address(page_q2, 5'd8, 2'd1), 4, 7);
+    wait_cycles(30);
+    flash.end_array(8);
+    wait_retired(8, page_q, 1000, context_name);
+    ended = cycle;
+    wait_command(8, OP_READ, page_q2, DEMAND_GIVE_UP, at_cycle);
+    if (at_cycle < 0 || at_cycle - ended > DEMAND_LEAVE) begin
+      fail($sformatf("READ of Q2 for tag 7 at cycle %0d, Q's read ended at cycle %0d, expected within %0d cycles (%s)",
+                     at_cycle, ended, DEMAND_LEAVE, context_name));
+    end
+    if (variant == 0) begin
+      configure(4'hf, 5'd16);
+    end else begin
+      end_prefetches(others);
+    end
+    wait_responses(6000, context_name);
+    drain(50, 6000, context_name);
+    command_watch = 1'b0;
+    expect_sequence(8, $sformatf("READ:%0h READ:%0h READ:%0h SUSPEND:%0h READ:%0h READ:%0h RESUME:%0h", base, base + 29'd1,
+                                 page_p, page_p, page_q, page_q2, page_p), context_name);
+  endtask
+
+  // Die 25, channel 1, suspend_enable clear. Tags 0 to misses - 1 miss on dies 0 to 3, so tag 31's demand enqueue
+  // on page X waits behind theirs, and a short hint for X on idle die 25 is picked at once and sent. The enqueue
+  // reaches the die while X's READ passes the arbiter and the command link, so the read becomes a demand read:
+  // no CANCEL when the hint expires, and tag 31 hits when the one read of X ends.
+  task automatic demand_at_port(input int misses, input logic [28:0] page_x);
+    logic [35:0] sector_x;
+    string context_name;
+    sector_x = make_sector_address(page_x, 5'd25, 2'd1);
+    context_name = $sformatf("demand enqueue behind %0d misses", misses);
+    watched.delete();
+    command_watch = 1'b1;
+
+    // The ring master returns at a ring clock edge, so the steps below start from a core edge
+    wait_cycles(1);
+    flash.force_array[25] = 400;
+    for (int tag = 0; tag < misses; tag++) begin
+      push_request_tag(make_sector_address(page_x + 29'd1, 5'(tag), 2'd0), 1, tag);
+    end
+    push_request_tag(sector_x, 7, 31);
+    for (int step = 0; step < 1 + 3 * misses; step++) begin
+      wait_cycles(1);
+    end
+    push_hint(25, page_x, 1, 5, 1);
+    wait_responses(3000, context_name);
+    drain(50, 4000, context_name);
+    command_watch = 1'b0;
+    $display("INFO %s: tag 31 taken at cycle %0d, READ of X at cycle %0d", context_name, tag_cycle[31],
+             command_at(25, OP_READ, page_x));
+    expect_sequence(25, $sformatf("READ:%0h", page_x), context_name);
+    expect_hit_at_end(31, sector_x, context_name);
+  endtask
+
+  // Die 23, channel 7. P0 waits in its array time and P1 in the pick register while hints build the entry P, which
+  // the die then picks and admission refuses: PREFETCH_LIMIT 3 against four sectors (variant 0), 14 one-sector
+  // prefetch reads of other dies in flight at the reset values (variant 1), or two of them against a two-sector P
+  // under PREFETCH_LIMIT 3 (variant 2). Tag 0's miss on Z must take the pick register and leave at once.
+  task automatic demand_behind_refused_pick(input int variant, input logic [28:0] base);
+    logic [28:0] page_p;
+    logic [28:0] page_z;
+    logic [31:0] others;
+    int sectors;
+    longint at_cycle;
+    string context_name;
+    page_p = base + 29'd2;
+    page_z = base + 29'd3;
+    sectors = variant == 2 ? 2 : 4;
+    others = variant == 0 ? 32'h0 : (variant == 1 ? 32'h0000_3fff : 32'h0000_0003);
+    context_name = $sformatf("demand behind a refused pick, variant %0d", variant);
+    if (variant != 1) begin
+      configure(4'h7, 5'd3);
+    end
+    watched.delete();
+    command_watch = 1'b1;
+    flash.force_array[23] = 100000;
+    push_hint(23, base, 0, 5, 3000);
+    wait_read_sent(23, 200, context_name);
+    push_hint(23, base + 29'd1, 1, 5, 3000);
+    for (int sector = 0; sector < sectors; sector++) begin
+      push_hint(23, page_p, sector, 9, 3000);
+    end
+    if (others != 0) begin
+      hold_prefetches(others, base + 29'd8);
+    end
+    wait_cycles(20);
+    flash.end_array(23);
+    wait_command(23, OP_READ, base + 29'd1, 1000, at_cycle);
+    wait_cycles(4);
+    wait_retired(23, base + 29'd1, 1000, context_name);
+
+    // P is offered and refused a few times before the miss
+    wait_cycles(60);
+    if (command_at(23, OP_READ, page_p) >= 0) begin
+      fail($sformatf("READ of P was not refused, so the case does not arise (%s)", context_name));
+    end
+    push_request_tag(make_sector_address(page_z, 5'd23, 2'd2), 11, 0);
+    wait_command(23, OP_READ, page_z, DEMAND_GIVE_UP, at_cycle);
+    if (at_cycle < 0 || at_cycle - tag_cycle[0] > DEMAND_LEAVE) begin
+      fail($sformatf("READ of Z at cycle %0d for tag 0 taken at cycle %0d, expected within %0d cycles (%s)", at_cycle,
+                     tag_cycle[0], DEMAND_LEAVE, context_name));
+    end
+    if (variant != 1) begin
+      configure(4'hf, 5'd16);
+    end
+    end_prefetches(others);
+    wait_responses(6000, context_name);
+    drain(50, 6000, context_name);
+    command_watch = 1'b0;
+    expect_sequence(23, $sformatf("READ:%0h READ:%0h READ:%0h READ:%0h", base, base + 29'd1, page_z, page_p), context_name);
+  endtask
+
+  task automatic test_suspended_demands();
+    int offsets [11] = '{-8, -16, -12, -4, -2, -1, 0, 1, 2, 4, 8};
+    watchdog_cycles = 60000;
+    start_run();
+    flash.array_min = 30;
+    flash.array_max = 30;
+    flash.transfer_min = 4;
+    flash.transfer_max = 4;
+    flash.pop_min = 1;
+    flash.pop_max = 1;
+    flash.early_final_percent = 0;
+    foreach (offsets[index]) begin
+      suspended_waiter(offsets[index], 29'ha000 + 29'(4 * index));
+    end
+    resume_behind_demand(0, 29'ha100);
+    resume_behind_demand(1, 29'ha110);
+    check_counters("suspended demands");
+  endtask
+
+  task automatic test_refused_demands();
+    watchdog_cycles = 60000;
+    start_run();
+    flash.array_min = 30;
+    flash.array_max = 30;
+    flash.transfer_min = 4;
+    flash.transfer_max = 4;
+    flash.pop_min = 1;
+    flash.pop_max = 1;
+    configure(4'hd, 5'd16);
+    for (int misses = 1; misses <= 4; misses++) begin
+      demand_at_port(misses, 29'ha200 + 29'(4 * misses));
+    end
+    configure(4'hf, 5'd16);
+    for (int variant = 0; variant < 3; variant++) begin
+      demand_behind_refused_pick(variant, 29'ha300 + 29'(16 * variant));
+    end
+    check_counters("refused demands");
+  endtask
+
+  // SECOND TEST OF A RUN
+  // A test leaves traffic knobs, flash settings and stalls as it last set them, and the next test of the same run
+  // expects the values of a fresh start. Its own start_run() resets both domains and the state that follows them.
+  task automatic restore_bench();
+    if (!bench_idle() || tag_order.size() != 0 || release_armed) begin
+      fail($sformatf("test %s left traffic behind: %0d tags outstanding, %0d requests and %0d hints queued",
+                     test_name, outstanding, host_queue.size(), hint_queue.size()));
+    end
+    host_queue.delete();
+    hint_queue.delete();
+    tag_order.delete();
+    release_armed = 1'b0;
+    release_cycle = -1;
+    release_rsp_cycle = -1;
+    release_last_cycle = -1;
+    order_watch = 1'b0;
+    order_die.delete();
+    command_watch = 1'b0;
+    watched.delete();
+
+    hint_on = 1'b0;
+    hint_gap_min = 0;
+    hint_gap_max = 0;
+    hint_dies = '1;
+    hint_pages = 6;
+    hint_page_base = 29'h100;
+    life_min = 8;
+    life_max = 40;
+    priority_max = 15;
+    hint_gap = 0;
+    host_on = 1'b0;
+    host_gap_min = 0;
+    host_gap_max = 0;
+    host_miss_cap = 4;
+    host_hit_percent = 85;
+    host_dies = '1;
+    host_gap = 0;
+    stall_percent = 0;
+    stall_burst = 0;
+    stall_hold = 1'b0;
+    stall_left = 0;
+    hint_measure = 1'b0;
+    request_measure = 1'b0;
+    fill_measure = 1'b0;
+
+    flash.restore_knobs();
+    random_state = 32'h2545f491 ^ (seed * 32'h9e3779b9);
+    flash.seed(seed);
+    watchdog_cycles = 400000;
+    watchdog_start = cycle;
+  endtask
+
+  task automatic run_test();
+    $display("TRACE %0d START %s %0d", cycle, test_name, seed);
+    case (test_name)
+      "full_load": test_full_load();
+      "partial": test_partial();
+      "idle": test_idle();
+      "rates": test_rates();
+      "resets": test_resets();
+      "suspend_cancel": test_suspend_cancel();
+      "pressure": test_pressure();
+      "errors": test_errors();
+      "random": test_random();
+      "victims": test_victims();
+      "suspended_demands": test_suspended_demands();
+      "refused_demands": test_refused_demands();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
   // MAIN
   initial begin
     for (int tag = 0; tag < 32; tag++) begin
       tag_busy[tag] = 1'b0;
       tag_abandoned[tag] = -1;
+      tag_answer[tag] = -1;
       tag_miss[tag] = 1'b0;
       tag_measure[tag] = 1'b0;
       tag_status[tag] = '0;
@@ -3222,20 +3701,12 @@ module frs_tb;
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h2545f491 ^ (seed * 32'h9e3779b9);
     flash.seed(seed);
-    $display("TRACE 0 START %s %0d", test_name, seed);
-    case (test_name)
-      "full_load": test_full_load();
-      "partial": test_partial();
-      "idle": test_idle();
-      "rates": test_rates();
-      "resets": test_resets();
-      "suspend_cancel": test_suspend_cancel();
-      "pressure": test_pressure();
-      "errors": test_errors();
-      "random": test_random();
-      "victims": test_victims();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test();
+    if ($value$plusargs("then=%s", next_name)) begin
+      restore_bench();
+      test_name = next_name;
+      run_test();
+    end
     finish_run();
   end
 

@@ -145,6 +145,35 @@ module frs_tb_flash
     end
   endfunction
 
+  // A read held by force_array leaves its array time at the next step
+  function automatic void end_array(input int die);
+    if (die_phase[die] == PHASE_ARRAY) begin
+      die_timer[die] = 0;
+    end
+  endfunction
+
+  // Knobs back to their declared values, for a second test in the same run
+  function automatic void restore_knobs();
+    array_min = 20;
+    array_max = 80;
+    transfer_min = 4;
+    transfer_max = 40;
+    pop_min = 1;
+    pop_max = 3;
+    error_percent = 0;
+    error_empty_percent = 0;
+    bad_modulo = 0;
+    early_final_percent = 30;
+    fill_gap_percent = 0;
+    fill_hold = 0;
+    completion_gap_percent = 0;
+    for (int die = 0; die < 32; die++) begin
+      force_error_mask[die] = -1;
+      force_array[die] = -1;
+    end
+    pop_hold = '0;
+  endfunction
+
   function automatic void fail(input string message);
     errors++;
     if (errors <= 20) begin
