@@ -539,9 +539,14 @@ a testbench can check:
   and only when a demand read of the die is waiting. A demand read is never
   suspended, and a die has at most one suspended read.
 * CANCEL is sent only for a prefetch read on which no host request waits.
-* After SUSPENDED, the die's next READ is a demand read, and the die's next
-  command after that read ends is RESUME of the suspended read. A suspended
-  read is always resumed before it can be cancelled.
+  A read is a demand read once a demand enqueue has marked it, also when the
+  mark reaches it while its READ is on the way to the port.
+* After SUSPENDED, the die's next READ is a demand read. When that read ends,
+  the die's next command is RESUME of the suspended read if a host request
+  waits on that read, also one that attached while the SUSPEND was
+  outstanding. Otherwise every queued demand read of the die goes first, and
+  the RESUME follows once none is queued. A suspended read is always resumed
+  before it can be cancelled.
 
 Flash completions
 -----------------
@@ -931,7 +936,9 @@ Configuration effects
 * A prefetch READ or RESUME is sent only while the slots locked, the slot
   filling, the sectors expected from reads in flight and the new read's
   sectors together stay within PREFETCH_LIMIT. Lowering the limit cancels
-  nothing by itself.
+  nothing by itself. A prefetch held back by the limit never holds a demand
+  read of its die, which takes the refused READ's place in the pick register
+  and goes ahead of a refused RESUME.
 
 Requests on one address or resource
 -----------------------------------
@@ -980,7 +987,9 @@ Requests on one address or resource
        read of it.
    * - Host request for a sector of a suspended read
      - Waits. The suspended read becomes a demand read, so its RESUME is never
-       refused. Hit after the resumed read ends.
+       refused and it is not suspended again. Hit after the resumed read
+       ends. The same holds for a request that attaches to the read while its
+       SUSPEND is outstanding.
    * - Host request that misses while the die queue is full
      - Replaces the lowest-priority (then oldest) queued, unpicked prefetch
        entry. If every entry is a demand, issued, suspended or picked, the

@@ -237,7 +237,10 @@ queued. The die registers no pick while the arbiter holds its command, nor in
 a cycle with a hint apply, a demand apply, a victim search, an expiry free or
 a replacement clear for that die, so a pick can slip a cycle. The pick
 register is offered to the channel arbiter only while the die has no ISSUED
-entry and no RESUME is due.
+entry and no RESUME is to go first. A prefetch pick is not offered while a
+demand entry of the die is QUEUED. Its READ may be refused by admission in
+every cycle that the arbiter offers it, so only then does the arbiter let go
+and the demand is registered in its place.
 
 An expiry scan visits one entry per die per cycle. It pauses in every cycle
 with a hint apply, a demand apply, a retire or a SUSPENDED for that die. A
@@ -293,7 +296,10 @@ Channel arbiter and command link
 Each die has one command source, with CANCEL ahead of SUSPEND ahead of RESUME
 ahead of READ from its pick register. When a CANCEL and a SUSPEND are both
 wanted, the CANCEL is offered. After a SUSPENDED the die sends only a demand
-READ until its next read retires, and then the RESUME. The channel arbiter
+READ until its next read retires, and then the RESUME. A RESUME of a
+suspended read without a demand mark waits while a demand entry of the die is
+QUEUED, and a prefetch pick is not offered while one is, so the picker
+replaces it with the demand (see Read life cycle). The channel arbiter
 chooses round robin among its four dies' sources, when its channel register is
 empty and the channel has a credit, and registers the command, which takes
 the credit. The command link chooses round robin among the eight channel
@@ -316,7 +322,7 @@ P3     The command is on flash_cmd for one cycle. The die queue and the
 
 A refused or dropped command is cleared from its channel register and its
 credit goes back to the channel counter. A refused READ stays in its die's
-pick register for a later try.
+pick register for a later try, unless a demand of the die takes its place.
 
 Prefetch admission keeps the buffer from being promised more sectors than it
 holds. A prefetch READ or RESUME is sent only if
@@ -359,7 +365,12 @@ priority         4     priority of the read when it was sent
 The read's deadline is that of its ISSUED queue entry, and the die queue
 keeps the RESUME that it owes. A read can be cancelled (or suspended) while it
 is valid, is not a demand read, has no waiter, has no SUSPEND or CANCEL
-outstanding and has no final completion.
+outstanding and has no final completion. The demand flag is set from the sent
+command and from a demand enqueue on the ISSUED entry. A demand can also
+mark the die's picked entry after the channel arbiter took its READ as a
+prefetch. The die therefore checks its ISSUED entry's own mark before every
+CANCEL and SUSPEND, and the table takes each die's mark through a register on
+the ungated clock, a cycle late.
 
 Completions are registered at the port and written into an 8-entry completion
 FIFO, which is popped one completion per cycle. Each pop returns one credit
@@ -557,10 +568,15 @@ read's die, page and mask, and every command takes one credit of its channel.
 * The sequencer honours SUSPEND only before the read's data transfer starts
   and then answers SUSPENDED. The read goes back to its queue entry as
   SUSPENDED, the in-flight entry is freed and the demand read goes out. The
-  die's resume is armed.
+  die's resume is armed. If the read was a demand read or had a waiter, the
+  SUSPENDED entry is marked demand. A waiter that reaches the in-flight table
+  after the SUSPENDED, while no read of the die has been sent since, marks it
+  too.
 * After the next read of the die retires, the die's next command is RESUME of
-  the suspended read, which takes the in-flight entry again. A demand may
-  merge into a SUSPENDED entry. A prefetch RESUME is subject to admission.
+  the suspended read, which takes the in-flight entry again, if that entry is
+  marked demand or no demand entry of the die is QUEUED. Otherwise the queued
+  demand reads go first. A demand may merge into a SUSPENDED entry. A prefetch
+  RESUME is subject to admission, and a demand-marked RESUME is not.
 * CANCEL is sent for an in-flight read that can be cancelled, when its
   deadline has passed (cancel_enable) or it is chosen by a pressure cancel. A
   read that a host request waits on is never cancelled.
@@ -1578,7 +1594,9 @@ The models found the following, and the specification above follows them:
 - SUSPENDED can arrive for a read that became a demand after its SUSPEND left
   (a miss enqueued, or a waiter attached, behind the SUSPEND). Ignoring it hangs
   the die, so SUSPENDED is accepted whenever a SUSPEND is outstanding and the
-  parked read keeps its demand mark and is resumed next.
+  parked read keeps its demand mark and is resumed next. The mark comes from
+  the in-flight entry's demand and waiter flags, and from a waiter that
+  reaches the table after the SUSPENDED.
 - A lookup hit and a fill's victim choice on one slot in one cycle must not
   both stand. The lookup hides the slot taken as a victim in that cycle.
 - A waiter that enters WAIT in its die's retire cycle must replay with that

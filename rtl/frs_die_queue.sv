@@ -54,7 +54,10 @@ module frs_die_queue
   input  logic                 inflight_cancel,
   input  logic                 retire_event,
   input  logic                 suspended_event,
+  input  logic                 suspended_demand, // a host request waits on the suspended read
+  input  logic                 park_mark,        // a request attached to it after the SUSPENDED
   input  logic                 pressure_cancel,
+  output logic                 read_demand,      // the ISSUED entry is a demand read
   output logic [TIME_BITS-1:0] issued_deadline,
 
   // HINT COUNTS
@@ -239,6 +242,17 @@ module frs_die_queue
   assign priority_higher = bus_priority > selected_priority;
   assign count_next = (selected_count == 3'd7) ? 3'd7 : selected_count + 3'd1;
 
+  // DEMAND MARKS OF THE READ
+  // A demand can reach the picked entry after the arbiter took its READ as a
+  // prefetch, so the in-flight table learns of it a few cycles late. The die
+  // checks the ISSUED entry's own mark before every CANCEL and SUSPEND.
+  logic issued_demand;
+  logic suspended_demand_entry;
+
+  assign issued_demand = (is_issued & entry_demand) != '0;
+  assign suspended_demand_entry = (is_suspended & entry_demand) != '0;
+  assign read_demand = issued_demand;
+
   // EXPIRY SCAN
   logic scan_enable;
   logic scan_queued;
@@ -262,7 +276,7 @@ module frs_die_queue
   assign scan_free_expired = scan_enable && scan_queued && scan_mask_nonzero && !scan_demand && scan_expired && !(scan_picked && (cmd_taken || cmd_grant));
   assign scan_free = scan_free_empty || scan_free_expired;
   assign scan_hold_expired = scan_enable && scan_queued && scan_mask_nonzero && !scan_demand && scan_expired && scan_picked && (cmd_taken || cmd_grant);
-  assign scan_cancel = scan_enable && scan_issued && scan_expired && cfg_cancel_enable && inflight_cancellable && !cancel_request;
+  assign scan_cancel = scan_enable && scan_issued && scan_expired && cfg_cancel_enable && inflight_cancellable && !issued_demand && !cancel_request;
 
   // PICKER
   // In a victim search the same filter looks for the lowest-priority open
@@ -329,6 +343,7 @@ module frs_die_queue
   logic               offer_suspend;
   logic               offer_resume;
   logic               offer_read;
+  logic               resume_first;
   logic [ENTRIES-1:0] cmd_select;
   logic               selected_demand;
 
@@ -336,10 +351,15 @@ module frs_die_queue
   assign has_suspended = is_suspended != '0;
   assign queued_demand = (is_queued & entry_demand & mask_nonzero) != '0;
 
-  assign offer_cancel = has_issued && inflight_cancellable && cancel_request;
-  assign offer_suspend = has_issued && inflight_cancellable && cfg_suspend_enable && queued_demand && !has_suspended && !cancel_request;
-  assign offer_resume = !has_issued && resume_due;
-  assign offer_read = !has_issued && !resume_due && pick_valid && (!resume_wait || pick_demand) && (!pick_stale || pick_demand);
+  // A queued demand READ goes ahead of the RESUME of a suspended prefetch,
+  // and a prefetch pick is not offered while a demand is queued, so that a
+  // RESUME or READ refused at admission never holds a demand of its die.
+  assign resume_first = resume_due && (suspended_demand_entry || !queued_demand);
+
+  assign offer_cancel = has_issued && inflight_cancellable && !issued_demand && cancel_request;
+  assign offer_suspend = has_issued && inflight_cancellable && !issued_demand && cfg_suspend_enable && queued_demand && !has_suspended && !cancel_request;
+  assign offer_resume = !has_issued && resume_first;
+  assign offer_read = !has_issued && !resume_first && pick_valid && (!resume_wait || pick_demand) && (!pick_stale || pick_demand) && (pick_demand || !queued_demand);
 
   assign cmd_valid = !cmd_taken && (offer_cancel || offer_suspend || offer_resume || offer_read);
 
@@ -455,6 +475,10 @@ module frs_die_queue
           entry_demand[i] <= demand_apply;
         end else if (demand_mark_onehot[i] || demand_merge_onehot[i]) begin
           entry_demand[i] <= 1'b1;
+        end else if (suspended_event && suspended_demand && is_issued[i]) begin
+          entry_demand[i] <= 1'b1;
+        end else if (park_mark && is_suspended[i]) begin
+          entry_demand[i] <= 1'b1;
         end
       end
     end
@@ -559,7 +583,7 @@ module frs_die_queue
       end else if (scan_cancel) begin
         cancel_request <= 1'b1;
         cancel_for_pressure <= 1'b0;
-      end else if (pressure_cancel && has_issued && !cancel_request) begin
+      end else if (pressure_cancel && has_issued && !issued_demand && !cancel_request) begin
         cancel_request <= 1'b1;
         cancel_for_pressure <= 1'b1;
       end

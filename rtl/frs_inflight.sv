@@ -37,6 +37,7 @@ module frs_inflight
   output logic [4:0]                waiter_event_die,
   input  logic                      demand_mark_valid,
   input  logic [4:0]                demand_mark_die,
+  input  logic [DIES-1:0]           read_demand,      // each die's ISSUED entry is a demand read
 
   // TABLE
   output logic [DIES-1:0]           inflight_valid,
@@ -59,6 +60,9 @@ module frs_inflight
   output logic [1:0]                retire_status,
   output logic                      suspended_valid,
   output logic [4:0]                suspended_die,
+  output logic                      suspended_demand,
+  output logic                      park_valid,       // a request attached to a read after its SUSPENDED
+  output logic [4:0]                park_die,
 
   output logic                      busy
 );
@@ -76,6 +80,7 @@ module frs_inflight
   logic [DIES-1:0]      waiter;
   logic [DIES-1:0]      suspend_outstanding;
   logic [DIES-1:0]      cancel_outstanding;
+  logic [DIES-1:0]      parked;             // freed by SUSPENDED, no read sent since
   logic [3:0]           read_priority [DIES];
 
   // EVENT REGISTERS
@@ -88,16 +93,22 @@ module frs_inflight
   logic [4:0]           done_event_die;
   logic [1:0]           done_event_sector;
   logic [PAGE_BITS-1:0] waiter_event_page;
+  logic [DIES-1:0]      die_demand;
 
+  // The dies' marks come from across the block, so they are registered first.
+  // A die's clock may stop once its read has retired, so the register runs on
+  // the ungated clock.
   always_ff @(posedge port_clk) begin
     if (reset) begin
       alloc_event_valid <= 1'b0;
       done_event_valid <= 1'b0;
       waiter_event_valid <= 1'b0;
+      die_demand <= '0;
     end else begin
       alloc_event_valid <= fill_alloc_valid;
       done_event_valid <= fill_done_valid;
       waiter_event_valid <= waiter_attach_valid;
+      die_demand <= read_demand;
     end
   end
 
@@ -118,15 +129,25 @@ module frs_inflight
 
   // EVENT DECODE
   logic       read_like;
+  logic       page_match;
   logic       waiter_match;
+  logic       park_match;
   logic       suspend_accepted;
+  logic       suspend_demand;
   logic [3:0] alloc_bit;
   logic [3:0] done_bit;
 
   assign cpl_pop = cpl_head_valid && cfg_valid;
   assign read_like = (send_op == OP_READ) || (send_op == OP_RESUME);
-  assign waiter_match = waiter_event_valid && valid[waiter_event_die] && (page[waiter_event_die] == waiter_event_page);
+  assign page_match = waiter_event_valid && (page[waiter_event_die] == waiter_event_page);
+  assign waiter_match = page_match && valid[waiter_event_die];
   assign suspend_accepted = cpl_pop && (cpl_head_status == CPL_SUSPENDED) && valid[cpl_head_die] && suspend_outstanding[cpl_head_die] && !final_seen[cpl_head_die];
+
+  // A request that waits on a read keeps it a demand read through its suspension.
+  // The suspended read's die marks the parked entry, also for a request that
+  // attaches in the cycles after the SUSPENDED has freed this table's entry.
+  assign suspend_demand = demand[cpl_head_die] || waiter[cpl_head_die] || die_demand[cpl_head_die] || (waiter_match && (waiter_event_die == cpl_head_die));
+  assign park_match = page_match && !valid[waiter_event_die] && parked[waiter_event_die];
   assign alloc_bit = 4'b0001 << alloc_event_sector;
   assign done_bit = 4'b0001 << done_event_sector;
 
@@ -159,6 +180,7 @@ module frs_inflight
       waiter <= '0;
       suspend_outstanding <= '0;
       cancel_outstanding <= '0;
+      parked <= '0;
       for (int d = 0; d < DIES; d++) begin
         requested[d] <= '0;
         allocated[d] <= '0;
@@ -171,6 +193,7 @@ module frs_inflight
           valid[d] <= 1'b0;
         end else if (send_valid && read_like && (send_die == 5'(d))) begin
           valid[d] <= 1'b1;
+          parked[d] <= 1'b0;
           requested[d] <= send_mask;
           allocated[d] <= '0;
           filled[d] <= '0;
@@ -183,6 +206,7 @@ module frs_inflight
         end else if (valid[d]) begin
           if (suspend_accepted && (cpl_head_die == 5'(d))) begin
             valid[d] <= 1'b0;
+            parked[d] <= 1'b1;
           end else if (cpl_pop && (cpl_head_die == 5'(d)) && (cpl_head_status != CPL_SUSPENDED) && !final_seen[d]) begin
             final_seen[d] <= 1'b1;
             final_mask[d] <= cpl_head_mask;
@@ -231,9 +255,11 @@ module frs_inflight
     if (reset) begin
       retire_valid <= 1'b0;
       suspended_valid <= 1'b0;
+      park_valid <= 1'b0;
     end else begin
       retire_valid <= ready != '0;
       suspended_valid <= suspend_accepted;
+      park_valid <= park_match;
     end
   end
 
@@ -256,6 +282,10 @@ module frs_inflight
     end
     if (suspend_accepted) begin
       suspended_die <= cpl_head_die;
+      suspended_demand <= suspend_demand;
+    end
+    if (park_match) begin
+      park_die <= waiter_event_die;
     end
   end
 
@@ -312,10 +342,10 @@ module frs_inflight
 
   assign inflight_valid = valid;
   assign inflight_cancel = cancel_outstanding & valid;
-  assign inflight_demand = (demand | waiter) & valid;
+  assign inflight_demand = (demand | waiter | die_demand) & valid;
   assign inflight_final = final_seen & valid;
-  assign inflight_cancellable = valid & ~demand & ~waiter & ~suspend_outstanding & ~cancel_outstanding & ~final_seen;
+  assign inflight_cancellable = valid & ~demand & ~waiter & ~die_demand & ~suspend_outstanding & ~cancel_outstanding & ~final_seen;
 
-  assign busy = send_valid || cpl_head_valid || alloc_event_valid || done_event_valid || waiter_event_valid || fill_alloc_valid || fill_done_valid || waiter_attach_valid || demand_mark_valid || (ready != '0) || retire_valid || suspended_valid;
+  assign busy = send_valid || cpl_head_valid || alloc_event_valid || done_event_valid || waiter_event_valid || fill_alloc_valid || fill_done_valid || waiter_attach_valid || demand_mark_valid || (ready != '0) || retire_valid || suspended_valid || park_valid;
 
 endmodule

@@ -195,6 +195,9 @@ module frs_sched
   logic [4:0]           pressure_die;
   logic                 suspended_valid;
   logic [4:0]           suspended_die;
+  logic                 suspended_demand;
+  logic                 park_valid;
+  logic [4:0]           park_die;
   logic [DIES-1:0]      inflight_cancellable;
   logic [DIES-1:0]      inflight_final;
   logic [DIES*4-1:0]    inflight_priority;
@@ -221,6 +224,7 @@ module frs_sched
   logic [DIES-1:0]           die_cmd_prefetch;
   logic [DIES*4-1:0]         die_cmd_priority;
   logic [DIES-1:0]           die_cmd_grant;
+  logic [DIES-1:0]           die_read_demand;
   logic [DIES-1:0][2:0]      die_expired_count;
   logic [DIES-1:0][2:0]      die_cancel_expired_count;
   logic [DIES-1:0][2:0]      die_cancel_pressure_count;
@@ -292,7 +296,10 @@ module frs_sched
       .inflight_cancel(inflight_cancel[d]),
       .retire_event(retire_valid && (retire_die == 5'(d))),
       .suspended_event(suspended_valid && (suspended_die == 5'(d))),
+      .suspended_demand(suspended_demand),
+      .park_mark(park_valid && (park_die == 5'(d))),
       .pressure_cancel(pressure_valid && (pressure_die == 5'(d))),
+      .read_demand(die_read_demand[d]),
       .issued_deadline(inflight_deadline[d*TIME_BITS +: TIME_BITS]),
       .expired_count(die_expired_count[d]),
       .cancel_expired_count(die_cancel_expired_count[d]),
@@ -484,6 +491,7 @@ module frs_sched
     .waiter_event_die(waiter_event_die),
     .demand_mark_valid(mark_valid),
     .demand_mark_die(mark_die),
+    .read_demand(die_read_demand),
     .inflight_valid(inflight_valid),
     .inflight_page(inflight_page),
     .inflight_req_mask(inflight_req_mask),
@@ -502,6 +510,9 @@ module frs_sched
     .retire_status(retire_status),
     .suspended_valid(suspended_valid),
     .suspended_die(suspended_die),
+    .suspended_demand(suspended_demand),
+    .park_valid(park_valid),
+    .park_die(park_die),
     .busy(inflight_busy)
   );
 
