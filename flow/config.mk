@@ -92,6 +92,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE          = $(SDC_FILE)
 
 # TIMING REPAIR
+# Setup is repaired after the tree and after global routing up to 25 ps, 5 ps above sign-off's goal
+# of 20 ps at SS, because detailed routing took up to 15 ps from the slack of global routing.
+export SETUP_SLACK_MARGIN     = 25
 # Hold is repaired once, after detailed routing, on the extracted design (flow/hold_eco.tcl). The
 # estimates of the tree and global routing stages read hold worse than the extraction on thousands
 # of paths, and repairs there added buffers that the routed design did not need. The tree stage

@@ -3,7 +3,7 @@ load_design $::env(HOLD_ECO_INPUT) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set margin $::env(HOLD_ECO_MARGIN)
-set spef $::env(RESULTS_DIR)/[file rootname $::env(HOLD_ECO_OUTPUT)].spef
+set ::spef $::env(RESULTS_DIR)/[file rootname $::env(HOLD_ECO_OUTPUT)].spef
 
 # PARASITICS
 # The router's own extraction read 8% more capacitance than sign-off's on the same routed design
@@ -23,35 +23,28 @@ proc extract_routed {spef} {
   read_sdc $::env(TREE_SDC_FILE)
 }
 
-extract_routed $spef
+extract_routed $::spef
 puts "HOLD BEFORE REPAIR"
 report_worst_slack -min
 report_tns -min
+report_worst_slack -max
 report_check_types -min_delay -violators
 
-# The HB delay cells fall under the small-cell pattern of DONT_USE_CELLS. Hold repair may use them,
-# because they give more delay for their area than buffers. It never needs SLVT.
-unset_dont_use [get_lib_cells */HB*]
 set_dont_use $::env(SLVT_CELLS)
 
-# REPAIR ROUNDS
-# Only the ends that miss the margin on the extracted design are repaired (HOLD_ECO_MARGIN in
-# flow/config.mk). HOLD_ECO_ARGS holds the router's own options for that, if it has any. The new
-# wires move some ends again, so the design is extracted after each round, and another round
-# follows while an end misses the margin.
-set rounds 3
-for {set round 1} {$round <= $rounds} {incr round} {
-  if {[worst_slack -min] >= $margin} {
-    break
-  }
+# ECO ROUND
+# One round of repair on the routed design. Cells that were there before stay where they stand and
+# new or resized cells are legalized around them. Every net on a new, resized or moved cell loses
+# its wires and is routed again, and the design is extracted again.
+proc eco_round {label repair} {
+  set block [ord::get_db_block]
   set cells_before [dict create]
   foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  repair_timing -hold -hold_margin $margin {*}$::env(HOLD_ECO_ARGS)
+  uplevel #0 $repair
 
-  # Cells that were there before stay where they stand. New cells are legalized around them.
   foreach inst [$block getInsts] {
     if {[dict exists $cells_before [$inst getName]] && ![[$inst getMaster] isBlock]
         && [$inst getPlacementStatus] eq "PLACED"} {
@@ -65,7 +58,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
 
-  # Every net on a new, resized or moved cell loses its wires and is routed again.
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -87,12 +79,52 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
   set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
-  utl::info FLW 970 "hold repair round $round: $added cells added, [dict size $touched] nets routed again"
+  utl::info FLW 970 "$label: $added cells added, [dict size $touched] nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_hold_drc.rpt -verbose 1
   global_connect
-  extract_routed $spef
+  extract_routed $::spef
+}
+
+# HOLD ROUNDS
+# Only the ends that miss the margin on the extracted design are repaired (HOLD_ECO_MARGIN in
+# flow/config.mk). HOLD_ECO_ARGS holds the router's own options for that, if it has any. The new
+# wires move some ends again, so another round follows while an end misses the margin. The HB
+# delay cells fall under the small-cell pattern of DONT_USE_CELLS. Hold repair may use them,
+# because they give more delay for their area than buffers. It never needs SLVT. A delay cell at a
+# register's output also delays that register's long paths, so the repair keeps the setup margin.
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set hold_repair [list repair_timing -hold -hold_margin $margin -setup_margin $setup_margin {*}$::env(HOLD_ECO_ARGS)]
+unset_dont_use [get_lib_cells */HB*]
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {[worst_slack -min] >= $margin} {
+    break
+  }
+  eco_round "hold repair round $round" $hold_repair
   utl::info FLW 971 "hold repair round $round: worst hold slack [format %.2f [worst_slack -min]] ps"
+}
+set_dont_use [get_lib_cells */HB*]
+
+# SETUP ROUNDS
+# Ends that the hold repair or detailed routing left under the setup repair margin
+# (SETUP_SLACK_MARGIN in flow/config.mk) are mended on the extracted design, first with RVT and
+# LVT, then with SLVT for what is left. A last hold round follows if hold has dropped again.
+foreach flavours {"RVT and LVT" "SLVT too"} {
+  if {[worst_slack -max] >= $setup_margin} {
+    break
+  }
+  if {$flavours eq "SLVT too"} {
+    unset_dont_use $::env(SLVT_CELLS)
+  }
+  eco_round "setup repair with $flavours" [list repair_timing -setup -setup_margin $setup_margin]
+  set_dont_use $::env(SLVT_CELLS)
+  utl::info FLW 979 "setup repair with $flavours: worst setup slack [format %.2f [worst_slack -max]] ps"
+}
+if {[worst_slack -min] < $margin} {
+  unset_dont_use [get_lib_cells */HB*]
+  eco_round "hold repair after setup" $hold_repair
+  utl::info FLW 971 "hold repair after setup: worst hold slack [format %.2f [worst_slack -min]] ps"
 }
 
 # CHECK
