@@ -142,7 +142,7 @@ $(LAYOUT_RESULTS)/5_2_route_hold.odb: $(LAYOUT_RESULTS)/5_2_route_base.odb $(LAY
 	  HOLD_ECO_INPUT=5_2_route_base.odb HOLD_ECO_OUTPUT=5_2_route_hold.odb HOLD_ECO_ARGS='$(HOLD_ECO_ARGS)' \
 	  EXTRACT_COMMAND='$(EXTRACT_COMMAND)'
 	test -f $@
-	grep -A4 -E "HOLD (BEFORE|AFTER) REPAIR|FLW-097[01]" $(LAYOUT_LOGS)/5_2_route_hold.log > $(LAYOUT_WORK)/hold_repair_report.log
+	grep -A4 -E "HOLD (BEFORE|AFTER) REPAIR|FLW-097[019]" $(LAYOUT_LOGS)/5_2_route_hold.log > $(LAYOUT_WORK)/hold_repair_report.log
 
 $(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_2_route_hold.odb $(LAYOUT_WORK)/recovery_hooks.sum
 	rm -f $@
