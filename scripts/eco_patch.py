@@ -66,6 +66,8 @@ MAX_PASSES = 12
 STABLE_GATE = re.compile(r"\.u_icg$")
 
 INVERTER = "INVx1_ASAP7_75t_R"
+AND_CELL = "AND2x2_ASAP7_75t_R"
+HOLD_MUX_CELL = "AO22x1_ASAP7_75t_R"
 
 # The new event bit reaches the block gate's enable register only in states where the demand
 # sequencer is busy anyway, so no cut value shows the change there. That register takes the new cone
@@ -585,14 +587,35 @@ def main():
                 stack.pop()
             return copied[net]
 
-        # New registers: data cone, then the clock, which the database script joins to the tree.
+        def add_cell(master, inputs, origin):
+            output = new_net()
+            cell = f"eco_cell_{sum(cells.values())}"
+            cells[master] += 1
+            origins[origin] += 1
+            steps.append(f"cell {cell} {master}")
+            for input_pin, input_net in inputs.items():
+                steps.append(f"connect {cell} {input_pin} {input_net}")
+            steps.append(f"connect {cell} Y {output}")
+            return output
+
+        # New registers: data cone, then the clock, which the database script joins to the tree. A
+        # register that synthesis put behind a clock gate of its own is clocked by the nearest
+        # instantiated gate instead and holds its value through a multiplexer on D, because the tree
+        # is not rebuilt for a new gate. The QN output holds the inverted state.
         for name in added:
             master, pins = new.instances[name]
             data = copy(pins["D"][0])
             _, gates, root = new_sim.clock_enables(name)
             stable = [gate for gate in gates if STABLE_GATE.search(gate)]
-            if len(stable) != len(gates):
-                raise ValueError(f"{name} sits behind an inferred clock gate")
+            inferred = [gate for gate in gates if not STABLE_GATE.search(gate)]
+            origin = re.sub(r"\.[^.]*$", "", name) if "." in name else "top"
+            if inferred:
+                enable = copy(new.net(inferred[0], "ENA"))
+                for gate in inferred[1:]:
+                    enable = add_cell(AND_CELL, {"A": enable, "B": copy(new.net(gate, "ENA"))}, origin)
+                held = add_cell(INVERTER, {"A": register_output[name]}, origin)
+                disabled = add_cell(INVERTER, {"A": enable}, origin)
+                data = add_cell(HOLD_MUX_CELL, {"A1": enable, "A2": data, "B1": disabled, "B2": held}, origin)
             clock = stable[0] if stable else f"port:{root}"
             steps.append(f"flop {name} {master} {clock}")
             steps.append(f"connect {name} D {data}")
