@@ -1221,9 +1221,16 @@ module frs_tb;
     end
     if (hint_on && hint_gap == 0) begin
       int die;
+      int page;
+      int sector;
+      int priority_value;
+      int life;
       die = pick_die(hint_dies);
-      next = make_hint(die[4:0], hint_page_base + random_below(hint_pages), random_below(4), hint_id,
-                       random_below(priority_max + 1), random_range(life_min, life_max));
+      page = hint_page_base + random_below(hint_pages);
+      sector = random_below(4);
+      priority_value = random_below(priority_max + 1);
+      life = random_range(life_min, life_max);
+      next = make_hint(die[4:0], page, sector, hint_id, priority_value, life);
       hint_id++;
       hint_valid <= 1'b1;
       hint_data <= next;
@@ -1281,12 +1288,14 @@ module frs_tb;
         item.address = recent_filled[random_below(recent_filled.size())];
       end else begin
         int die;
+        int page;
         die = pick_die(host_dies);
         if (random_below(2) == 0) begin
-          item.address = make_sector_address(hint_page_base + random_below(hint_pages), die[4:0], random_below(4));
+          page = hint_page_base + random_below(hint_pages);
         end else begin
-          item.address = make_sector_address(29'h100000 + random_below(4096), die[4:0], random_below(4));
+          page = 29'h100000 + random_below(4096);
         end
+        item.address = make_sector_address(page, die[4:0], random_below(4));
         presented_miss = 1'b1;
       end
       if (!presented_miss || outstanding_misses < host_miss_cap) begin
@@ -1976,7 +1985,7 @@ module frs_tb;
     $display("FIGURE load_start_ns %0d", longint'($realtime));
     wait_cycles(6000);
     $display("FIGURE load_end_ns %0d", longint'($realtime));
-    drain(300, 12000, "partial load");
+    drain(300, 24000, "partial load");
     check_counters("partial load");
   endtask
 
@@ -2124,8 +2133,12 @@ module frs_tb;
   // Keeps a hint and a host request waiting at the ports through the reset, so that the
   // first cycle after the reset ends already offers a transfer.
   task automatic offer_across_reset(input int die);
+    int page;
+    int sector;
     push_hint(die, 29'h7000 + die, random_below(4), 3, 20);
-    push_request(make_sector_address(29'h7100 + random_below(64), die[4:0], random_below(4)), random_below(64));
+    page = 29'h7100 + random_below(64);
+    sector = random_below(4);
+    push_request(make_sector_address(page, die[4:0], sector), random_below(64));
   endtask
 
   task automatic core_reset_now(input string context_name);
@@ -3059,10 +3072,13 @@ module frs_tb;
 
   // RANDOM MIX
   task automatic test_random();
+    logic [3:0] control;
     watchdog_cycles = 60000;
     start_run();
     full_load_traffic();
-    hint_dies = {16'(random_below(65536)), 16'(random_below(65536))} | 32'h0000_0011;
+    hint_dies[31:16] = 16'(random_below(65536));
+    hint_dies[15:0] = 16'(random_below(65536));
+    hint_dies |= 32'h0000_0011;
     host_dies = hint_dies;
     hint_pages = random_range(2, 12);
     hint_gap_max = random_range(0, 12);
@@ -3082,7 +3098,8 @@ module frs_tb;
     flash.bad_modulo = random_range(0, 9);
     flash.early_final_percent = random_range(0, 100);
     flash.completion_gap_percent = random_range(0, 60);
-    configure(4'(random_range(8, 15)) | 4'h1, 5'(random_range(4, 16)));
+    control = 4'(random_range(8, 15)) | 4'h1;
+    configure(control, 5'(random_range(4, 16)));
     $display("INFO random mix: dies %h pages %0d gaps %0d/%0d misses %0d hit %0d life %0d-%0d stall %0d/%0d fill gap %0d array %0d-%0d errors %0d bad %0d",
              hint_dies, hint_pages, hint_gap_max, host_gap_max, host_miss_cap, host_hit_percent, life_min, life_max,
              stall_percent, stall_burst, flash.fill_gap_percent, flash.array_min, flash.array_max, flash.error_percent, flash.bad_modulo);

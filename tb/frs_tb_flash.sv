@@ -82,7 +82,7 @@ module frs_tb_flash
   int          errors;
   int          ignored [4];         // SUSPEND, RESUME and CANCEL with no matching read
   logic        in_reset;
-  logic [31:0] random_state;
+  logic [31:0] random_state = 32'h1234567;
   logic        streaming;
   int          beat;
   sector_t     current_sector;
@@ -104,7 +104,6 @@ module frs_tb_flash
       force_error_mask[die] = -1;
       force_array[die] = -1;
     end
-    random_state = 32'h1234567;
     errors = 0;
     epoch = 0;
     for (int op = 0; op < 4; op++) begin
