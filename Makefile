@@ -146,6 +146,28 @@ $(INSERTION_DIR)/clock_insertion_%.txt: scripts/clock_insertion.tcl $(wildcard c
 	  INSERTION_SPEF=$(INSERTION_SPEF_DIR)/$*.spef INSERTION_SDC=$(INSERTION_SDC) INSERTION_REPORT=$@ \
 	  sta -no_init -exit -threads 2 scripts/clock_insertion.tcl > $(INSERTION_DIR)/clock_insertion_$*.log 2>&1
 
+# SCAN ENABLE PATHS
+# The worst setup path from scan_en at SS and the worst hold path at FF, in mode shift, where scan_en is free, on
+# the final netlist with sign-off's extraction. Shift takes sign-off's copies of the SEQ libraries
+# (scripts/eco_paths.tcl says why). One corner a session.
+SCAN_PATHS_DIR     ?= $(BUILD)/scan_enable_paths
+SCAN_PATHS_NETLIST ?= $(LAYOUT_WORK)/final.v
+SCAN_PATHS_SIGNOFF ?= $(BUILD)/signoff
+scan_paths_libs = $(foreach lib,$(subst _SS_,_$(1)_,$(SYNTH_CELL_LIBS)),$(if $(findstring _SEQ_,$(lib)),$(SCAN_PATHS_SIGNOFF)/liberty$(lib),$(lib))) $(SYNTH_MACRO_LIBS)
+
+.PHONY: scan-enable-paths
+scan-enable-paths:
+	mkdir -p $(SCAN_PATHS_DIR)
+	set -e; for case in SS:max FF:min; do corner=$${case%:*}; delay=$${case#*:}; \
+	  if [ $$corner = SS ]; then libs="$(call scan_paths_libs,SS)"; else libs="$(call scan_paths_libs,FF)"; fi; \
+	  PATHS_LIBS="$$libs" PATHS_NETLIST=$(SCAN_PATHS_NETLIST) PATHS_MODE=shift PATHS_SDC=constraints/frs_shift.sdc \
+	    PATHS_SPEF=$(SCAN_PATHS_SIGNOFF)/parasitics/$$corner.spef PATHS_DELAY=$$delay PATHS_FROM=scan_en \
+	    PATHS_REPORT=$(SCAN_PATHS_DIR)/shift_$$corner.rpt \
+	    sta -no_init -exit -threads 2 scripts/eco_paths.tcl > $(SCAN_PATHS_DIR)/shift_$$corner.log 2>&1; \
+	  grep "^WORST" $(SCAN_PATHS_DIR)/shift_$$corner.log | sed "s/^WORST/$$corner/"; \
+	done | tee $(SCAN_PATHS_DIR)/worst.txt
+	test $$(wc -l < $(SCAN_PATHS_DIR)/worst.txt) -eq 2
+
 # The pin table of the integration notes, from the final DEF.
 pin-table:
 	python3 scripts/pin_table.py $(LAYOUT_WORK)/final.def

@@ -2,13 +2,13 @@
 create_clock -name core_clk -period 1176 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
-# Sign-off holds scan enable low in functional operation. Synthesis and layout leave it free, so that hold on the
-# shift paths is repaired together with the functional paths.
+# Sign-off holds scan enable low in functional operation and times it in mode shift. Synthesis and layout leave it
+# free, so that hold on the shift paths is repaired together with the functional paths.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
   # With scan enable free, the flow would time two shift paths as functional crossings: scan enable into the
-  # ring flops, and each lockup latch into the first core flop of its chain. The shift constraints time both
+  # ring flops, and each lockup latch into the first core flop of its chain. Sign-off's mode shift times both
   # with the clocks in phase, so the flow leaves their setup to that mode. The latches exist only once the
   # chains are stitched, and later reads of this file find them.
   set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]

@@ -3,9 +3,8 @@
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
-# Scan enable is high while the chains shift, which holds the SRAM enables low.
-set_case_analysis 1 [get_ports scan_en]
-
+# Scan enable is left free here, so that its paths to every scan flop, clock gate and SRAM enable are timed for
+# setup and hold against its 4 ns budget. The functional paths are then timed at 100 MHz as well.
 source [file join [file dirname [info script]] frs_common.sdc]
 
 # PORTS

@@ -781,7 +781,9 @@ In shift, scan_en is high and both clock pins are driven in phase from one
 100 MHz source. scan_en also opens every clock gate (all 3,540 take their
 test enable from it, ``route-10``) and holds every SRAM enable low. Chain 0
 starts with the ring-domain flops, so scan_in[0] is timed on ring_clk and
-the other scan ports on core_clk, each with a 4 ns budget. Shift setup has
+the other scan ports on core_clk, each with a 4 ns budget. scan_en has the
+same budget, and its paths to the scan flops, clock gates and SRAM enables
+are timed for setup and hold in shift. Shift setup has
 +430 ps of slack at SS (``signoff-5``).
 
 Where chain 0 passes from the ring domain to the core domain, a lockup

@@ -62,6 +62,9 @@ modes. In functional mode (scan_en = 0) the two clocks are asynchronous. Every
 crossing between them is a qualified crossing, bounded by a maximum delay with
 clock latency ignored and excluded from hold. In shift mode (scan_en = 1) both
 clock pins are driven in phase from one 100 MHz source and are timed together.
+The shift constraints leave scan_en free, so its paths to every scan flop,
+clock gate and SRAM enable are timed for setup and hold against its 4 ns
+budget, and the functional paths are timed at 100 MHz with them.
 Capture uses the functional clocks and is timed in functional mode. There are
 no clock muxes.
 
@@ -1327,11 +1330,11 @@ release 1.1's in four ways.
   review, finding G3). ``make grade-tree-latency`` writes them into
   ``constraints/frs_950/tree_latency.sdc`` from release 1.2's routed netlist,
   which keeps release 1.1's tree, and sign-off's SS extraction.
-* In the flow, the setup of scan enable to core_clk is left to mode shift,
-  and its hold stays. At this period its tree to 21,900 scan flops and the
-  test enables of the gates took SLVT buffers, for a path that only the 100
-  MHz shift uses. Sign-off holds scan enable at 0 in func and is not
-  affected.
+* In the flow, the setup of scan enable to core_clk is dropped and its hold
+  stays. At this period its tree to 21,900 scan flops and the test enables of
+  the gates took SLVT buffers, for a path that only the 100 MHz shift uses.
+  Sign-off holds scan enable at 0 in func and times its setup and hold in
+  shift against the 4 ns budget.
 * The setup repair after the tree and after global routing aims at 15 ps
   (``SETUP_SLACK_MARGIN``), 5 ps above sign-off's goal of 10 ps at SS. SLVT
   is let in while an end misses 10 ps (``SLVT_SETUP_MARGIN``), and the

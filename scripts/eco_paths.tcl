@@ -27,6 +27,25 @@ foreach name [lsort [array names ::clock_arrival::chosen]] {
   puts "port budgets of [lindex [split $name ,] 0] count from [join [lrange [split $name ,] 1 end] ,]"
 }
 
+set delay [setting PATHS_DELAY]
+set report [setting PATHS_REPORT]
+
+# PATHS FROM A PORT
+# With PATHS_FROM set, the worst path from that input port and its slack, in the units of the libraries.
+if {[info exists ::env(PATHS_FROM)] && $::env(PATHS_FROM) ne ""} {
+  set port [get_ports $::env(PATHS_FROM)]
+  set worst [find_timing_paths -from $port -path_delay $delay -group_path_count 1]
+  if {[llength $worst] == 0} {
+    puts stderr "ERROR: no timed path from $::env(PATHS_FROM)"
+    exit 1
+  }
+  set worst [lindex $worst 0]
+  puts "WORST $::env(PATHS_MODE) $delay [get_property $worst slack] [get_full_name [get_property $worst endpoint]]"
+  report_checks -path_delay $delay -from $port -group_path_count 5 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {fanout cap slew} -digits 2 > $report
+  exit 0
+}
+
 # PATHS THROUGH THE PATCH
 # Every path of the patch passes a copied gate or starts at a new register.
 set patch [get_cells -quiet {eco_cell_* u_regs.counter[13]* u_regs.events[20]* u_sched.u_demand_enq.demand_enq_accepted*}]
@@ -35,7 +54,5 @@ if {[llength $patch] == 0} {
   exit 1
 }
 set through [get_pins -of_objects $patch -filter "direction == output"]
-set delay [setting PATHS_DELAY]
-set report [setting PATHS_REPORT]
 report_checks -path_delay $delay -through $through -group_path_count 5 -endpoint_path_count 1 \
   -format full_clock_expanded -fields {fanout cap slew} -digits 2 > $report

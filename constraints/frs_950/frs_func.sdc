@@ -16,7 +16,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   }
 
   # Scan enable switches only in shift, at 100 MHz, but at this period its tree to 21,900 scan flops and the
-  # gates' test enables took SLVT buffers in the flow. Its setup is left to mode shift, and its hold stays.
+  # gates' test enables took SLVT buffers in the flow. Sign-off times its setup and hold in mode shift against
+  # its 4 ns budget, so the flow drops only its setup at the core clock and keeps its hold.
   set_false_path -setup -from [get_ports scan_en] -to [get_clocks core_clk]
 }
 

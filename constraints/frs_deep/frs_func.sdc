@@ -22,8 +22,9 @@ if {[info exists ::env(SCRIPTS_DIR)] && ![info exists ::env(SIGNOFF_MODE)]} {
 
 # SCAN ENABLE IN THE FLOW
 # Scan enable switches only in shift, at 100 MHz. With a tree of RVT buffers its paths to the gates' test enables
-# missed the core clock in the flow by 41 ps, and the repair would spend SLVT buffers on a shift-only path. Its
-# setup is left to mode shift, as in the grade, and its hold stays. Sign-off holds it low in func.
+# missed the core clock in the flow by 41 ps, and the repair would spend SLVT buffers on a shift-only path.
+# Sign-off holds it low in func and times its setup and hold in mode shift against its 4 ns budget, so the flow
+# drops only its setup at the core clock, as in the grade, and keeps its hold.
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set_false_path -setup -from [get_ports scan_en] -to [get_clocks core_clk]
 }
