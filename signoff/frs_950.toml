@@ -43,14 +43,14 @@ reason = "lockup latches on ring_clk after the ring-domain flops at the head of 
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_ring_sync.stage_first", "u_core_reset_sync.stage_first"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous reset pin, synchronized by two flops into each clock domain and used as a synchronous reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset_core_sync.stage_first", "u_ring_reset_sync.stage_first"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous reset pin, synchronized by two flops into each clock domain and used as a synchronous reset"
 
 [[crossing]]
