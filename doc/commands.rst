@@ -30,6 +30,8 @@ command                           what it does
 ``make handoff``                  the hand-off views in ``build/handoff`` (see the integration notes)
 ``make clock-insertion``          clock arrival at the port registers at SS and FF, on sign-off's
                                   extraction
+``make scan-enable-paths``        the worst setup (SS) and hold (FF) paths from scan_en in mode shift,
+                                  on sign-off's extraction (``SCAN_PATHS_SIGNOFF`` names the run)
 ``make picture``                  the picture of release 1.1's layout, from its final DEF
 ``make signoff-eco``              release 1.1's layout as far as its inputs changed, the ECO of release
                                   1.2 on it (``build/eco``), its sign-off run, the own checks on it and

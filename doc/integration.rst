@@ -9,18 +9,28 @@ pins and M8 and M9 for power, so the chip routes no signals over it. The
 outline is a 5:2 rectangle fixed at RTL freeze, 444.15 x 177.66 um.
 
 Every figure below names the run it comes from, as the project's run table
-names them. ``route-10`` is the layout that ``signoff-5`` signed off for release 1.1.
+names them. ``mend-2`` is the layout of release 1.1's level that ``signoff-11`` signed off after the
+mend of the scheduler RTL (Open items); ``route-10`` was release 1.1's own (``signoff-5``).
 
 Open items
 ----------
 
+- The scheduler RTL of every level was mended after releases 1.1 to 1.4 were laid out: a demand read is no
+  longer held or cancelled behind a prefetch read (interface specification, Flash command link and
+  Configuration effects), and mode shift now times scan_en. Release 1.1's level was laid out again and signed
+  off (``mend-2``, ``signoff-11``), and its figures below are of that layout. The figures of releases 1.2 to
+  1.4 below are of their layouts before the mend, whose RTL has the faults (``runs/demand_mend.rst``).
+- The grade and the derivative were laid out again from the mended RTL (``mend-950-1``, ``mend-deep-1``) and
+  their sign-off runs are still to come. The ECO of release 1.2 on the new release 1.1 layout misses setup
+  at the block wake register by 32.8 ps (``mend-eco-2``), against a goal of +20 ps.
 - Release 1.2 is not signed off: ``signoff-7`` ends SIGNOFF OPEN on one tool row of ``signoff/pending``,
   eight registers of the in-flight table that the equivalence check leaves undecided. It gave the same
   answer when tried again (``so-equiv-1``), and own proofs stand in (``runs/release_1_2.rst``).
-- Release 1.4 is not signed off yet. Its layout ``deep-rt-1`` passes sign-off's timing checks
-  (``so-deep-1``) and ten of its eleven own checks (``runs/deep_layout.rst``). The own partial-load check
-  fails because the bench's partial run does not drain in the own checks' simulator (``signoff/pending``).
-  The whole sign-off run and the release run on a clean checkout are still to come.
+- Release 1.4 is not signed off yet. Its layout ``deep-rt-1`` passed sign-off's timing checks
+  (``so-deep-1``) and ten of its eleven own checks (``runs/deep_layout.rst``). The partial-load check had
+  failed because the bench drew its random numbers in an order that differed between the two simulators,
+  which is mended (``runs/demand_mend.rst``). The whole sign-off run and the release run on a clean
+  checkout are still to come.
 - At 1.052 ns synthesis leaves 940 register bits ungated (95.9% of flops gated against 98.8% at 850 MHz),
   which holds the grade's partial load at 44.6% of full load, 0.4 points under its limit
   (``runs/grade_layout.rst``).
@@ -232,7 +242,7 @@ ring_in_valid, ring_in_data[47:0], ring_out_valid and ring_out_data[47:0].
 The neighbours present their signals in the same order.
 
 The table below is generated from the final DEF by ``scripts/pin_table.py``
-(``route-10``, the same as in ``route-9`` and ``route-8``). Positions are pin centres along
+(``mend-2``, the same as in ``route-10``, ``route-9`` and ``route-8``). Positions are pin centres along
 the edge, measured from the die's south-west corner.
 
 .. list-table::
@@ -420,7 +430,7 @@ the same reference that the port budgets use. The figures come from
 ``scripts/clock_insertion.tcl``, which reads the final layout with the
 functional constraints, propagated clocks and sign-off's extraction, at the
 slow corner (SS) and the fast corner (FF), one corner per session
-(``route-10``, parasitics of ``signoff-5``).
+(``mend-2``, parasitics of ``signoff-11``).
 
 Port registers are the flops whose D input comes from an interface input
 through at most one gate, and the flops that drive an interface output
@@ -444,66 +454,66 @@ left out.
      - SS
      - port registers
      - 706
-     - 408.3
-     - 417.5
-     - 426.7
-     - 18.4
+     - 454.8
+     - 466.4
+     - 478.4
+     - 23.6
    * - core_clk
      - SS
      - all flops
-     - 21,703
-     - 406.4
-     - 424.5
-     - 439.3
-     - 32.9
+     - 21,774
+     - 448.1
+     - 465.8
+     - 482.9
+     - 34.8
    * - core_clk
      - FF
      - port registers
      - 706
-     - 258.7
-     - 264.3
-     - 271.6
-     - 12.9
+     - 285.5
+     - 290.7
+     - 299.5
+     - 14.1
    * - core_clk
      - FF
      - all flops
-     - 21,703
-     - 245.0
-     - 256.9
-     - 271.9
-     - 26.9
+     - 21,774
+     - 269.1
+     - 283.2
+     - 300.0
+     - 30.9
    * - ring_clk
      - SS
      - port registers
      - 99
-     - 122.5
-     - 123.8
-     - 125.0
-     - 2.5
+     - 110.9
+     - 113.4
+     - 114.3
+     - 3.4
    * - ring_clk
      - SS
      - all flops
      - 156
-     - 122.5
-     - 123.8
-     - 125.0
-     - 2.5
+     - 110.9
+     - 113.4
+     - 114.3
+     - 3.4
    * - ring_clk
      - FF
      - port registers
      - 99
-     - 66.5
-     - 70.3
-     - 73.2
-     - 6.7
+     - 61.2
+     - 65.8
+     - 68.8
+     - 7.7
    * - ring_clk
      - FF
      - all flops
      - 156
-     - 66.5
-     - 70.9
-     - 73.2
-     - 6.7
+     - 61.2
+     - 66.4
+     - 68.9
+     - 7.7
 
 On release 1.2's ECO layout (``make eco-clock-insertion`` in the checkout
 of ``signoff-7``, on its parasitics) the core port registers lie at 408.8
@@ -699,14 +709,14 @@ Because the same-net pitch is well under the 20 um pad, every pad covers
 several straps of its own net on both layers wherever the chip's bump grid
 falls, as long as the pitch is 50 um and the nets alternate. Each bump is fed where its own net's M9 straps cross its own
 net's M8 straps within 10 um of the bump centre, which gives 9 or 12 feed
-points a bump, 117 for VDD and 108 for VSS (``signoff-5``). A feed at the pad centre would
+points a bump, 117 for VDD and 108 for VSS (``signoff-11``). A feed at the pad centre would
 find a strap of the wrong net under half the bumps.
 
 The chip's static drop limit is 3% per rail at 1.25 times full-load power,
 which is 2.4% at full-load power (15.1 mV at 0.63 V). It covers the drop
 from the bumps to the cells. Drop in the package and above the bumps is the
 chip's own. Sign-off computes the drop at SS for the
-full-load workload, with ideal supplies at the feed points (``signoff-5``).
+full-load workload, with ideal supplies at the feed points (``signoff-11``).
 
 .. list-table::
    :header-rows: 1
@@ -723,13 +733,13 @@ full-load workload, with ideal supplies at the feed points (``signoff-5``).
      - 2.12% of 3%
      - payload store SRAM, north-west corner
    * - VDD
-     - 1.29% (8.12 mV)
+     - 1.29% (8.11 mV)
      - 54%
      - 1.61% of 3%
      - payload store SRAM, north-west corner
 
-The full-load power is 66.1 mW at SS, of which 46.9 mW is the SRAMs
-(``signoff-5``). The SRAM power rests on 4.0 mW per 256x256 and 1.5 mW per
+The full-load power is 66.5 mW at SS, of which 46.9 mW is the SRAMs
+(``signoff-11``). The SRAM power rests on 4.0 mW per 256x256 and 1.5 mW per
 256x64, every SRAM enabled in every cycle, added to the fakerams' own
 typical-only Liberty power. Both the power and the drop are therefore
 estimates.
@@ -741,8 +751,8 @@ Full scan runs in 8 chains, scan_in[c] to scan_out[c], stitched in layout
 by clusters of the flops under one clock gate, walked by location. The
 lengths below are traced from the final netlist of release 1.2, where the
 34 new flops joined the chains of their bands and the chains were balanced
-again at the band boundaries. Release 1.1 had 3 x 2,733 and 5 x 2,732 flops
-(``route-10``). Every scan flop has only a QN output, so a chain of odd
+again at the band boundaries. Release 1.1's level has 2 x 2,742 and 6 x 2,741 flops
+(``mend-2``). Every scan flop has only a QN output, so a chain of odd
 length delivers its data inverted at scan_out.
 
 .. list-table::
@@ -778,21 +788,22 @@ The chains hold 21,893 flops, each in exactly one chain. The order of each
 chain can be traced in the hand-off netlist from scan_out back to scan_in.
 
 In shift, scan_en is high and both clock pins are driven in phase from one
-100 MHz source. scan_en also opens every clock gate (all 3,540 take their
-test enable from it, ``route-10``) and holds every SRAM enable low. Chain 0
+100 MHz source. scan_en also opens every clock gate (all 3,511 take their
+test enable from it, ``mend-2``) and holds every SRAM enable low. Chain 0
 starts with the ring-domain flops, so scan_in[0] is timed on ring_clk and
 the other scan ports on core_clk, each with a 4 ns budget. scan_en has the
 same budget, and its paths to the scan flops, clock gates and SRAM enables
 are timed for setup and hold in shift. Shift setup has
-+430 ps of slack at SS (``signoff-5``).
++463 ps of slack at SS (``signoff-11``). The worst path from scan_en has
++5,391 ps of setup at SS and +31.0 ps of hold at FF (``make scan-enable-paths``).
 
 Where chain 0 passes from the ring domain to the core domain, a lockup
 latch (scan_lockup_0, a DLLx1 on ring_clk) follows the last ring flop. It is
 transparent while ring_clk is low, so the ring flop's new value reaches the
 first core flop half a cycle after the ring edge, and the old value is held
 through the core edge that follows the ring edge. With the clocks in
-phase the core flops are clocked about 300 ps after the ring flops at SS
-and 186 ps at FF (the mean insertion delays of ``route-10``), well within
+phase the core flops are clocked about 352 ps after the ring flops at SS
+and 217 ps at FF (the mean insertion delays of ``mend-2``), well within
 the 5 ns half cycle. scan_en must be low in functional mode, and no chain
 ends on the first stage of a synchronizer.
 
@@ -848,8 +859,8 @@ The router's extraction is given beside it for comparison. With the same
 rules it gives the nets 8.4% more capacitance in all, most of it grounded
 capacitance on M2 (``route-9``). The layout flow therefore repairs hold and
 recovers power on an extraction made as sign-off makes it, and on that
-extraction its timer read the final setup and hold slack within 1.2 ps of
-sign-off's (``route-10``).
+extraction its timer read the final setup and hold slack within 1.8 ps of
+sign-off's (``mend-2``).
 
 The make step checks that the abstract's signal pins equal the netlist's
 ports and lie on M1 to M7, that it has both supply pins and that its size

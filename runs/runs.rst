@@ -72,6 +72,14 @@ deep-rt-1    GDS             +16.1 (m)    0            +6.0   29 (l)    0    56,
 so-deep-1    timing checks   +17.9 (d)    0 (d)        +5.9   0         0    same layout as deep-rt-1
 signoff-10   stopped         -            -            -                       deep-rt-1, first 42 minutes (n)
 so-layout-1  layout checks                                                    deep-rt-1, IR 1.09% (n)
+mend-1       GDS             +3.4 (o)     0            +6.2             0    mended RTL, 96,358 cells
+mend-2       GDS             +28.0 (o)    0            +6.2   4 (c)     0    42,909 um2, 56% utilized
+so-mend-1    timing checks   +29.8 (d)    0 (d)        +6.1   0         0    same layout as mend-2
+signoff-11   full sign-off   +29.8 (d)    0 (d)        +6.1   0         0    same layout as mend-2, PASS
+mend-950-1   GDS             +15.2 (o)    0            +6.0   105 (c)   0    42,584 um2, 56% utilized
+mend-deep-1  GDS             +15.1 (o)    0            +6.1   108 (c)   0    56,000 um2, 58% utilized
+mend-eco-1   ECO patch       -            -            -                       stopped: gated new register
+mend-eco-2   ECO, GDS        -32.8 (h)    -0.03 (h)    +6.2   0 (c)     0    586 gates copied
 ===========  ==============  ===========  ===========  =====  ========  ===  ==================================
 
 (a) Synthesis timing by ideal clocks and wires by fan-out, before any buffering; one unbuffered
@@ -124,6 +132,10 @@ extraction reads -27.2 ps on the same layout.
 (n) Runs of ``frs_deep`` in the working build: the whole run, stopped after ten checks passed, and the layout
 and deck checks alone, whose drc and routing had not ended at landing (``deep_layout.rst``).
 
+(o) The RTL of every level after the mend of the demand reads (``demand_mend.rst``), on the extraction that
+sign-off uses, after hold repair and power recovery. Overflow is the tracks over the adjusted capacity after
+global routing, none short of tracks.
+
 ``synth-4`` and ``place-4`` carry the fixes of four faults that the testbench found (admission
 count, refresh slot, pick replacement, expired picks). Their worst paths are the channel
 arbiters' credit counters (-24 ps).
@@ -137,4 +149,5 @@ so-route-10) and ``release_1_1.rst`` (signoff-5, the release run of 1.1), ``eco_
 ``release_1_2.rst`` (signoff-7, the release run of 1.2, and signoff-6 before it), ``grade_start.rst``
 (grade-start), ``grade_layout.rst`` (grade-1 to grade-6) and ``release_1_3.rst`` (so-equiv-1,
 signoff-8, and signoff-9, the release run of 1.3), ``deep_trial.rst`` (deep-syn-1 to deep-syn-3, deep-pl-1
-to deep-pl-4) and ``deep_layout.rst`` (deep-syn-4 to so-deep-1).
+to deep-pl-4) and ``deep_layout.rst`` (deep-syn-4 to so-deep-1), ``demand_mend.rst`` (mend-1 to mend-eco-2, so-mend-1 and
+signoff-11).

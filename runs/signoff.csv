@@ -8,19 +8,19 @@ frs,bench_idle_end_ns,10068
 frs,bench_idle_start_ns,660
 frs,bench_load_end_ns,9159
 frs,bench_load_start_ns,2103
-frs,cell_area_um2,18973.6
+frs,cell_area_um2,18954
 frs,core_area_um2,76240.1
 frs,die_area_um2,78907.7
 frs,excepted_endpoints,454
-frs,exceptions,16
-frs,hold_slack_ns,0.006005
+frs,exceptions,15
+frs,hold_slack_ns,0.006136
 frs,max_delays_ns,1.176
 frs,period_ns,1.176
-frs,power_mw,66.1352
-frs,setup_slack_ns,0.033113
-frs,synth_cells,95188
-frs,timed_endpoints,99716
-frs,wire_length_um,1.29009e+06
+frs,power_mw,66.4594
+frs,setup_slack_ns,0.029784
+frs,synth_cells,96348
+frs,timed_endpoints,125393
+frs,wire_length_um,1.33318e+06
 frs_950,bench_fill_bytes_per_cycle,32
 frs_950,bench_hint_interval_cycles,2
 frs_950,bench_hit_bytes_per_cycle,32

@@ -1,0 +1,132 @@
+Demand reads behind prefetch reads, and scan enable in shift
+=============================================================
+
+Four faults of the scheduler held a host request far longer than a read, or cancelled and suspended a read
+that a request waited on, at 6 and at 12 entries alike, in the RTL that every level builds. A fifth fault was
+in the constraints: mode shift held scan enable at 1 by case analysis, so no path from scan_en was timed in any
+mode. This record keeps the runs that showed the faults, the mend and the layouts built from it. The mend
+itself is in the interface specification (Flash command link, Configuration effects) and the specification
+(Channel arbiter and command link, Read life cycle).
+
+Bench runs before and after
+---------------------------
+
+The bench gained two tests, chained to existing runs so that every level keeps 12 runs: ``suspended_demands``
+after ``+test=suspend_cancel`` (a waiter that attaches to a read at eleven offsets around its SUSPENDED, and a
+prefetch RESUME refused by admission under PREFETCH_LIMIT 3 or under 14 prefetch reads of other dies) and
+``refused_demands`` after ``+test=errors`` (a demand that reaches a read between the arbiter and the port, with
+one to four misses ahead of it, and a demand behind a refused prefetch pick in three variants). A waiter must
+see its first beat within 40 cycles of the last fill of its read, and a demand READ must leave within 40
+cycles of its miss or of the end of its die's read.
+
+On the RTL before the mend the benches of ``frs`` and ``frs_eco`` failed exactly these two runs::
+
+  die 2 sent READ:a000 SUSPEND:a000 READ:a001 RESUME:a000 SUSPEND:a000 READ:a002 RESUME:a000, expected ...
+  die 25 sent READ:a204 CANCEL:a204 READ:a204, expected READ:a204
+  READ of Q2 for tag 7 at cycle -1, Q's read ended at cycle 51059, expected within 40 cycles
+  READ of Z at cycle -1 for tag 0 taken at cycle 28715, expected within 40 cycles
+
+With the mend, sign-off's bench passed 16 of 16 items at ``frs``, ``frs_eco``, ``frs_950`` (1.052 ns) and
+``frs_deep`` (12 entries); the measured delays were 9 to 12 cycles. Four runs of the old bench had tripped
+its order check, which expected the RESUME next after every suspension (``resets`` seeds 4 and 14,
+``suspend_cancel``, ``pressure``); each was a demand READ ahead of a suspended read on which no request
+waited, which the mended order allows, and the check now takes that rule. The two tests add 0.3 s at 6
+entries and 0.6 s at 12; the 12 runs took 10.5 s (``frs``) and 21.2 s (``frs_deep``) of the 40 s.
+
+The reference model takes the same rule and rejects a demand that waits 2,000 cycles on a die with no read in
+flight. ``tests/cases/trace_demand_first.log`` (the mended case of the refused RESUME) passes,
+``trace_demand_held.log`` (the same case before the mend) and ``trace_suspended_waiter.log`` (a SUSPEND of a
+read whose waiter attached during the first SUSPEND) are rejected, and every log of the four benches passes.
+
+One run shows a suspended prefetch read that waits behind a stream of demand reads of its die for the rest of
+the run (``resets`` seed 4, die 8, from cycle 32,993 to the core reset at 49,542): the die sent eight demand
+READs in that time, which the rule puts first. Before the mend the RESUME went first and was suspended again
+three cycles later. Nothing checks how long a suspended prefetch may wait.
+
+The 12-entry partial load in the own checks' simulator
+------------------------------------------------------
+
+The derivative's partial run had stopped in the own checks' four-state simulator (one request waited 19,414
+cycles and the drain passed its 12,000-cycle limit at cycle 19,789) and passed in sign-off's simulator. The
+two simulators ran different traffic from cycle 290 on: the bench drew several random numbers inside one
+argument list, which Verilator evaluates right to left and the four-state simulator left to right, and the
+sequencer model set its seed in an initial block at time 0, which the bench's own seed overwrote in one
+simulator only. With one draw a statement and the seed set at its declaration, both simulators gave the same
+3,662 trace lines and the same 28 demand events, and both passed with a worst latency of 16,743 cycles. The
+drain itself needed up to 12,246 cycles over seeds 1 to 9, because the partial load fills at a quarter of the
+full load's rate; its limit is now 24,000. The request of 19,414 cycles was a plain miss of priority 0, which
+younger demand entries with hint priorities passed four times, as the picker's rules order them.
+
+Layouts
+-------
+
+Every level was laid out again from synthesis (``frs``, ``frs_950``, ``frs_deep``) or from the new ``frs``
+layout (``frs_eco``), at 8 threads. Slack is setup at SS in mode func on the extraction that sign-off uses,
+after hold repair and power recovery.
+
+``mend-1``: release 1.1's settings on the mended netlist (96,358 cells against 95,198) read +14.7 ps at global
+routing and +3.4 ps after routing, against the goal of +20 ps at sign-off. The worst path runs from the demand
+enqueue's die register through the victim search of a die far west into its pick register (-0.3 ps on the
+router's own extraction). A run that only raised the setup repair margin to 25 ps reached +18.8 ps at global
+routing and +41.9 ps before the hold repair, which then took setup to +4.8 ps while it mended hold from -56.9
+to +6.2 ps: it put delay cells at register outputs that also start long paths, the enqueue's die register among
+them.
+
+``mend-2``: the repair margin of 25 ps at this level (15 ps at the grade and the derivative), and the hold repair
+keeps it; ends that routing or the hold repair leave under it get a setup round on the routed design. Hold
++6.2 ps with 792 cells, setup +39.9 ps before and +28.0 ps after the power recovery. The derivative's layout
+came out the same with and without that hold repair margin, because its setup stayed above 15 ps throughout.
+
+========================  ============  ============  ============  ============
+                          ``frs``       ``frs_950``   ``frs_deep``  ``frs_eco``
+========================  ============  ============  ============  ============
+run                       mend-2        mend-950-1    mend-deep-1   mend-eco-2
+cells after synthesis     96,358        97,370        159,455       96,098
+setup before recovery     +39.9 ps      +50.1 ps      +74.2 ps      no recovery
+setup, routed             +28.0 ps      +15.2 ps      +15.1 ps      -32.8 ps
+hold, routed              +6.2 ps       +6.0 ps       +6.1 ps       +6.2 ps
+goal (setup at SS)        +20 ps        +10 ps        +10 ps        +20 ps
+========================  ============  ============  ============  ============
+
+``mend-eco-1``: the ECO patch stopped, because synthesis had put the 32 bits of the new DEMANDS counter behind a
+clock gate of its own. Such a register is now clocked by the nearest instantiated gate and holds its value
+through a multiplexer on D. ``mend-eco-2``: 586 gates copied, 257 placed nets taken and proved, 34 registers
+added. Setup misses at the block wake register, whose whole cone the patch copies: from flash_cpl_valid
+(640 ps budget) through twelve copied SLVT gates placed 80 um east of the register, at the centre of the busy
+signals that the cone gathers::
+
+  flash_cpl_valid (in)                            1151.52
+  eco_cell_212/Y (AND5x2_ASAP7_75t_SL)           1307.84
+  remap43477/Y (NAND2x1p5_ASAP7_75t_SL)          1572.73
+  block_enable$_SDFF_PP1_/D                      -32.52   slack (VIOLATED)
+
+Release 1.2's ECO met +25 ps on the same cone of the earlier layout. A trial that let the ECO's first repair
+pass move the new cells ended the same (-32.8 ps) and was not kept. Not fixed here.
+
+Scan enable
+-----------
+
+Mode shift now leaves scan_en free, with its 4 ns budget, so sign-off times its paths to every scan flop, clock
+gate and SRAM enable, and the functional paths at 100 MHz with them. ``so-mend-1`` (sign-off's timing checks on
+``mend-2``): 36 of 36 slack items pass, setup in func at SS +29.8 ps, hold +6.1 ps at FF in both modes, shift
+setup +463 ps at SS. ``make scan-enable-paths`` on that extraction: the worst path from scan_en is +5,390.8 ps
+of setup at SS (to the block gate's test enable) and +31.0 ps of hold at FF (to a die queue flop's SE). The
+reset pins then reach their synchronizers' first stages in shift as well, so the two reset crossings of each
+sign-off configuration hold in both modes; with ``modes = ["func"]`` the crossings check failed
+``unlisted/shift``.
+
+Sign-off of release 1.1's level
+-------------------------------
+
+``signoff-11``: the whole sign-off run of ``frs`` on ``mend-2`` in the working build (commit 883e655, 8 jobs,
+--record): **SIGNOFF PASS frs, 28 passed**, in about 45 minutes. Setup in func +29.8 ps at SS (goal 20),
++195.7 ps at TT and +283.4 ps at FF; hold +6.1 ps at FF in both modes (goal 5); shift setup +463 ps at SS; IR
+drop 1.70% on VSS and 1.29% on VDD at 66.5 mW of full load; mutants 29 of 30 and 19 of 20; coverage 99.7% of
+lines and 98.9% of branches; 0 DRC markers. The own checks on the same layout and extraction
+(``runs/excerpts/own-checks-signoff-11.txt``) meet every target: 98.69% of flops gated, 848 hold buffers, 44
+SLVT cells (0.04%), chains 2 x 2,742 and 6 x 2,741 shifting, no unknown control output after reset, idle 8.6%
+and partial 41.1% of full load, 0.911 mW of leakage against 0.974 mW, no SRAM enabled in idle; every bad case
+fails as it must.
+
+The layout leaks more than ``route-10`` (0.911 against 0.662 mW in ``signoff-5``), because the repairs now aim 5 ps above the
+goal and the recovery keeps 25 ps, so more cells stay LVT. Idle rose from 7.1% to 8.6% of full load.
