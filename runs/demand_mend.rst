@@ -115,6 +115,14 @@ reset pins then reach their synchronizers' first stages in shift as well, so the
 sign-off configuration hold in both modes; with ``modes = ["func"]`` the crossings check failed
 ``unlisted/shift``.
 
+``so-mend-950`` (sign-off's timing checks on ``mend-950-1``, 4 jobs): all eight pass. Setup in func +17.0 ps at
+SS (goal 10), +138.4 ps at TT, +202.8 ps at FF; hold +6.0 ps at FF in both modes (goal 5); shift setup +584 ps
+at SS. From scan_en, +3,649.3 ps of setup at SS and +26.4 ps of hold at FF. The grade's flow drops the setup of
+scan_en at its 1.052 ns core clock, so its tree is slower than release 1.1's, and shift still leaves 3.6 ns.
+
+A timing run of ``frs_deep`` beside these lost its shift timer to the out-of-memory killer (7.6 GB, with a CI
+run and the grade's timing run beside it) and ended in ERROR; it was run again alone.
+
 Sign-off of release 1.1's level
 -------------------------------
 

@@ -77,6 +77,7 @@ mend-2       GDS             +28.0 (o)    0            +6.2   4 (c)     0    42,
 so-mend-1    timing checks   +29.8 (d)    0 (d)        +6.1   0         0    same layout as mend-2
 signoff-11   full sign-off   +29.8 (d)    0 (d)        +6.1   0         0    same layout as mend-2, PASS
 mend-950-1   GDS             +15.2 (o)    0            +6.0   105 (c)   0    42,584 um2, 56% utilized
+so-mend-950  timing checks   +17.0 (d)    0 (d)        +6.0   0         0    same layout as mend-950-1
 mend-deep-1  GDS             +15.1 (o)    0            +6.1   108 (c)   0    56,000 um2, 58% utilized
 mend-eco-1   ECO patch       -            -            -                       stopped: gated new register
 mend-eco-2   ECO, GDS        -32.8 (h)    -0.03 (h)    +6.2   0 (c)     0    586 gates copied
@@ -149,5 +150,5 @@ so-route-10) and ``release_1_1.rst`` (signoff-5, the release run of 1.1), ``eco_
 ``release_1_2.rst`` (signoff-7, the release run of 1.2, and signoff-6 before it), ``grade_start.rst``
 (grade-start), ``grade_layout.rst`` (grade-1 to grade-6) and ``release_1_3.rst`` (so-equiv-1,
 signoff-8, and signoff-9, the release run of 1.3), ``deep_trial.rst`` (deep-syn-1 to deep-syn-3, deep-pl-1
-to deep-pl-4) and ``deep_layout.rst`` (deep-syn-4 to so-deep-1), ``demand_mend.rst`` (mend-1 to mend-eco-2, so-mend-1 and
-signoff-11).
+to deep-pl-4) and ``deep_layout.rst`` (deep-syn-4 to so-deep-1), ``demand_mend.rst`` (mend-1 to mend-eco-2, so-mend-1,
+so-mend-950 and signoff-11).
