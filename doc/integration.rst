@@ -20,8 +20,9 @@ Open items
   Configuration effects), and mode shift now times scan_en. Release 1.1's level was laid out again and signed
   off (``mend-2``, ``signoff-11``), and its figures below are of that layout. The figures of releases 1.2 to
   1.4 below are of their layouts before the mend, whose RTL has the faults (``runs/demand_mend.rst``).
-- The grade and the derivative were laid out again from the mended RTL (``mend-950-1``, ``mend-deep-1``) and
-  their sign-off runs are still to come. The ECO of release 1.2 on the new release 1.1 layout misses setup
+- The grade and the derivative were laid out again from the mended RTL (``mend-950-1``, ``mend-deep-1``).
+  The grade's timing checks pass (``so-mend-950``), the derivative's slack checks and own checks pass
+  (``so-deep-2``), and their whole sign-off runs are still to come. The ECO of release 1.2 on the new release 1.1 layout misses setup
   at the block wake register by 32.8 ps (``mend-eco-2``), against a goal of +20 ps.
 - Release 1.2 is not signed off: ``signoff-7`` ends SIGNOFF OPEN on one tool row of ``signoff/pending``,
   eight registers of the in-flight table that the equivalence check leaves undecided. It gave the same

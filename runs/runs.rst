@@ -79,6 +79,7 @@ signoff-11   full sign-off   +29.8 (d)    0 (d)        +6.1   0         0    sam
 mend-950-1   GDS             +15.2 (o)    0            +6.0   105 (c)   0    42,584 um2, 56% utilized
 so-mend-950  timing checks   +17.0 (d)    0 (d)        +6.0   0         0    same layout as mend-950-1
 mend-deep-1  GDS             +15.1 (o)    0            +6.1   108 (c)   0    56,000 um2, 58% utilized
+so-deep-2    timing checks   +16.0 (d)    0 (d)        +6.1   0         0    same layout, four checks (p)
 mend-eco-1   ECO patch       -            -            -                       stopped: gated new register
 mend-eco-2   ECO, GDS        -32.8 (h)    -0.03 (h)    +6.2   0 (c)     0    586 gates copied
 ===========  ==============  ===========  ===========  =====  ========  ===  ==================================
@@ -133,6 +134,9 @@ extraction reads -27.2 ps on the same layout.
 (n) Runs of ``frs_deep`` in the working build: the whole run, stopped after ten checks passed, and the layout
 and deck checks alone, whose drc and routing had not ended at landing (``deep_layout.rst``).
 
+(p) Of the eight timing checks, slack, electrical, parasitics and corners had passed at landing; the others
+were still running and are not counted.
+
 (o) The RTL of every level after the mend of the demand reads (``demand_mend.rst``), on the extraction that
 sign-off uses, after hold repair and power recovery. Overflow is the tracks over the adjusted capacity after
 global routing, none short of tracks.
@@ -151,4 +155,4 @@ so-route-10) and ``release_1_1.rst`` (signoff-5, the release run of 1.1), ``eco_
 (grade-start), ``grade_layout.rst`` (grade-1 to grade-6) and ``release_1_3.rst`` (so-equiv-1,
 signoff-8, and signoff-9, the release run of 1.3), ``deep_trial.rst`` (deep-syn-1 to deep-syn-3, deep-pl-1
 to deep-pl-4) and ``deep_layout.rst`` (deep-syn-4 to so-deep-1), ``demand_mend.rst`` (mend-1 to mend-eco-2, so-mend-1,
-so-mend-950 and signoff-11).
+so-mend-950, so-deep-2 and signoff-11).
