@@ -1129,9 +1129,16 @@ with registers matched by name.
   does. The block wake register is taken as changed too, because its new
   term only shows in states where the sequencer is busy anyway, and the
   equivalence check compares next states from free register values.
-* The new and changed registers get the fan-in cones of the new netlist. A
-  placed net is offered for a new net where it has the same signature and
-  reads the same cut values, or the complement through one inverter.
+* A changed register whose new data is its placed data ORed or ANDed with
+  one net of the new netlist keeps its placed cone, with the sizes and
+  buffers that layout gave it, and takes one gate in front of D. The
+  candidates read only cut values of the new cone and fit every signature,
+  the data nets of new registers first, then the nets that would copy the
+  fewest gates. Each is proved as below, and the first proved one is used.
+* The other new and changed registers get the fan-in cones of the new
+  netlist. A placed net is offered for a new net where it has the same
+  signature and reads the same cut values, or the complement through one
+  inverter.
 * Every offered pair is proved before it is taken: a SAT miter of the two
   cones over the cut values they share (scan enable held low), one output a
   pair, each output proved on its own by ABC. A pair that is satisfiable or
@@ -1142,8 +1149,10 @@ with registers matched by name.
 The patch has 34 new registers, 91 changed ones (32 snapshot hold bits, 58
 ring node registers whose logic reads the counter address range, and the
 block wake register) and one changed clock gate enable (the counters' gate).
-It copies 597 gates and removes 407, and takes 368 placed nets, each
-proved (``build/eco/flow/patch.log``).
+The wake register and six ring node registers take one gate each, the wake
+register an OR with the data of the DEMANDS event bit. The patch copies 546
+gates and removes 293, and takes 189 placed nets, each proved
+(``build/eco/flow/patch.log``).
 
 Physical steps
 ~~~~~~~~~~~~~~

@@ -6,8 +6,9 @@ output, input port and macro output, so that a net of the new netlist that has t
 of the placed one can be offered for it. A register whose next state differs, a new register and a named
 clock gate whose enable differs get the fan-in cone of the new netlist, copied down to nets that the
 placed netlist already has. An offered net is taken only once a SAT proof shows it equal to the new
-net over the cut values that both cones share; a refused one is copied instead. Gates of the placed
-netlist that then drive nothing are removed.
+net over the cut values that both cones share; a refused one is copied instead. A changed register whose
+new data is proved to be its placed data ORed or ANDed with one net of the new netlist keeps its placed
+cone and takes one gate in front of D. Gates of the placed netlist that then drive nothing are removed.
 """
 
 import argparse
@@ -67,12 +68,16 @@ STABLE_GATE = re.compile(r"\.u_icg$")
 
 INVERTER = "INVx1_ASAP7_75t_R"
 AND_CELL = "AND2x2_ASAP7_75t_R"
+OR_CELL = "OR2x2_ASAP7_75t_R"
 HOLD_MUX_CELL = "AO22x1_ASAP7_75t_R"
 
 # The new event bit reaches the block gate's enable register only in states where the demand
-# sequencer is busy anyway, so no cut value shows the change there. That register takes the new cone
-# all the same, because the equivalence check compares next states from free register values.
+# sequencer is busy anyway, so no cut value shows the change there. That register is patched all the
+# same, because the equivalence check compares next states from free register values.
 FORCED_CHANGES = [r"^block_enable\$"]
+
+# A changed register is offered this many candidate nets for a one-gate patch.
+GATE_CANDIDATES = 8
 
 SEQUENTIAL = ("DFF", "SDF", "DHL", "DLL", "ICG", "ASYNC")
 
@@ -283,6 +288,32 @@ def next_state(simulation, instance):
     return ((enable & ~data) | (~enable & state)) & MASK, gates, root
 
 
+def cone_nets(simulation, net):
+    """The nets of a cone above its cut values, the net itself included."""
+    found = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        while current in simulation.alias:
+            current = simulation.alias[current]
+        if current in found or current not in simulation.netlist.drivers or simulation.cut_label(current):
+            continue
+        found.add(current)
+        instance, _ = simulation.netlist.drivers[current]
+        master, pins = simulation.netlist.instances[instance]
+        stack.extend(nets[0] for input_pin, nets in pins.items() if input_pin not in simulation.functions[master] and nets)
+    return found
+
+
+def fits_gate(operation, new_value, placed_value, term_value):
+    """Whether the signatures allow new = placed OR term (or AND term)."""
+    if operation == "or":
+        return not (placed_value & ~new_value & MASK or term_value & ~new_value & MASK
+                    or new_value & ~placed_value & ~term_value & MASK)
+    return not (new_value & ~placed_value & MASK or new_value & ~term_value & MASK
+                or placed_value & ~new_value & term_value & MASK)
+
+
 def registers(netlist):
     return {name for name, (master, _) in netlist.instances.items() if is_flop(master)}
 
@@ -383,6 +414,19 @@ class Miter:
         self.lines.extend(["11 1", "00 1"] if inverted else ["10 1", "01 1"])
         self.outputs.append(output)
 
+    def add_gate(self, new_net, placed_net, term_net, operation):
+        """One output that is 1 where the new net differs from the placed net ORed or ANDed with a new net."""
+        new_signal = self.signal(0, new_net)
+        placed_signal = self.signal(1, placed_net)
+        term_signal = self.signal(0, term_net)
+        joined = f"j{len(self.outputs)}"
+        self.lines.append(f".names {placed_signal} {term_signal} {joined}")
+        self.lines.extend(["1- 1", "-1 1"] if operation == "or" else ["11 1"])
+        output = f"o{len(self.outputs)}"
+        self.lines.append(f".names {new_signal} {joined} {output}")
+        self.lines.extend(["10 1", "01 1"])
+        self.outputs.append(output)
+
     def prove(self, folder):
         """Proves every output constant 0; returns one of proved, differs or undecided for each."""
         if not self.outputs:
@@ -467,6 +511,46 @@ def main():
         ones = bin(signature).count("1")
         if MIN_ONES <= ones <= PATTERNS - MIN_ONES:
             known.setdefault(signature, []).append(net)
+
+    # ONE GATE IN FRONT OF A CHANGED REGISTER
+    # A register whose new data is its placed data ORed or ANDed with one net of the new netlist keeps
+    # the placed cone, with the timing that layout gave it, and takes one gate in front of D. A candidate
+    # reads only cut values of the new data's cone and fits every signature. The data nets of new
+    # registers come first, because their cones are copied anyway, then the nets of the new cone with
+    # the fewest gates that copying would add. Each register's candidates are proved, and the first
+    # proved one is used; a register without one takes its whole new cone.
+    proof_folder = args.proof or os.path.join(os.path.dirname(os.path.abspath(args.steps)), "proof")
+
+    def copy_cost(net):
+        return sum(1 for member in cone_nets(new_sim, net)
+                   if new_sim.value(member) not in known and (~new_sim.value(member) & MASK) not in known)
+
+    added_data = [new.net(name, "D") for name in added]
+    gate_miter = Miter([new_sim, placed_sim])
+    offers = []
+    for name in changed:
+        new_data = new.net(name, "D")
+        placed_data = placed.net(name, "D")
+        new_value = new_sim.value(new_data)
+        placed_value = placed_sim.value(placed_data)
+        support = new_sim.support(new_data)
+        fitting = []
+        for term in added_data + sorted(cone_nets(new_sim, new_data) - {new_data} - set(added_data)):
+            if not new_sim.support(term) <= support:
+                continue
+            for operation in ("or", "and"):
+                if fits_gate(operation, new_value, placed_value, new_sim.value(term)):
+                    fitting.append((term not in added_data, copy_cost(term), term, operation))
+        for _, _, term, operation in sorted(fitting)[:GATE_CANDIDATES]:
+            gate_miter.add_gate(new_data, placed_data, term, operation)
+            offers.append((name, term, operation))
+    gate_patch = {}
+    for (name, term, operation), answer in zip(offers, gate_miter.prove(os.path.join(proof_folder, "gates"))):
+        if answer == "proved" and name not in gate_patch:
+            gate_patch[name] = (term, operation)
+    print(f"one-gate patches: {len(gate_patch)} of {len(changed)} changed registers, {len(offers)} candidates tried")
+    for name, (term, operation) in sorted(gate_patch.items()):
+        print(f"  {name}: placed data {operation.upper()} {term}")
 
     # PATCH PASSES
     # A pass copies the cones with the placed nets that signatures offer, less those refused so far.
@@ -623,7 +707,13 @@ def main():
 
         rewired = []
         for name in changed:
-            data = copy(new.net(name, "D"))
+            if name in gate_patch:
+                term, operation = gate_patch[name]
+                origin = re.sub(r"\.[^.]*$", "", name) if "." in name else "top"
+                data = add_cell(OR_CELL if operation == "or" else AND_CELL,
+                                {"A": placed.net(name, "D"), "B": copy(term)}, origin)
+            else:
+                data = copy(new.net(name, "D"))
             steps.append(f"reconnect {name} D {data}")
             rewired.append((name, "D", data))
         for name in gates_changed:
@@ -673,7 +763,6 @@ def main():
         return {"steps": steps, "cells": cells, "origins": origins, "new_nets": new_nets, "removed": removed,
                 "taken": taken}
 
-    proof_folder = args.proof or os.path.join(os.path.dirname(os.path.abspath(args.steps)), "proof")
     refused = defaultdict(set)
     proved = set()
     for attempt in range(1, MAX_PASSES + 1):
@@ -708,6 +797,7 @@ def main():
         "registers_added": added,
         "registers_changed": changed,
         "gates_changed": gates_changed,
+        "one_gate_patches": {name: f"{operation} {term}" for name, (term, operation) in sorted(gate_patch.items())},
         "cells_added": sum(cells.values()),
         "cells_added_by_master": dict(cells.most_common()),
         "cells_added_by_module": dict(origins.most_common()),

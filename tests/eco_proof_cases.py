@@ -2,7 +2,9 @@
 """Cases of the functional patch's proof of taken nets, on two netlists of three registers.
 
 The proof must find a three-input AND equal to two two-input ANDs, refuse a net that differs from
-it on one of eight input values, and find a NAND the complement of an AND of the same inputs.
+it on one of eight input values, and find a NAND the complement of an AND of the same inputs. For a
+one-gate patch it must find a AND b AND c equal to the placed a AND b ANDed with c, and a AND (b OR c)
+equal to that net ORed with a AND c, and refuse the same nets joined by the other gate.
 """
 
 import glob
@@ -32,6 +34,10 @@ def main():
     miter = Miter([new, placed])
     for new_net, placed_net, inverted, _ in pairs:
         miter.add(new_net, placed_net, inverted)
+    gates = [("w_eq", "ab", "rc", "and", "proved"), ("w_eq", "ab", "rc", "or", "differs"),
+             ("w_ne", "ab", "w_ac", "or", "proved"), ("w_ne", "ab", "w_ac", "and", "differs")]
+    for new_net, placed_net, term_net, operation, _ in gates:
+        miter.add_gate(new_net, placed_net, term_net, operation)
     with tempfile.TemporaryDirectory() as folder:
         answers = miter.prove(folder)
     failures = 0
@@ -39,8 +45,11 @@ def main():
         relation = "complement of" if inverted else "equal to"
         print(f"{new_net} {relation} {placed_net}: {answer} (expected {expected})")
         failures += answer != expected
-    if len(answers) != len(pairs):
-        print(f"ERROR: {len(answers)} answers for {len(pairs)} pairs")
+    for (new_net, placed_net, term_net, operation, expected), answer in zip(gates, answers[len(pairs):]):
+        print(f"{new_net} equal to {placed_net} {operation.upper()} {term_net}: {answer} (expected {expected})")
+        failures += answer != expected
+    if len(answers) != len(pairs) + len(gates):
+        print(f"ERROR: {len(answers)} answers for {len(pairs) + len(gates)} outputs")
         return 1
     return 1 if failures else 0
 
