@@ -289,8 +289,8 @@ was changed.
      - high
      - The new flops join the chains of their bands, then the surplus moves
        band by band: at each boundary a few flops move from the tail of one
-       chain to the head of the next, or back. The 34 new flops give 5 x
-       2,737 and 3 x 2,736.
+       chain to the head of the next, or back. The 34 new flops give 4 x
+       2,746 and 4 x 2,745.
      - the scan chain length check and scan shift through every chain on
        the ECO layout
    * - E5

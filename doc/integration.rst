@@ -32,9 +32,9 @@ Open items
   failed because the bench drew its random numbers in an order that differed between the two simulators,
   which is mended (``runs/demand_mend.rst``). The whole sign-off run and the release run on a clean
   checkout are still to come.
-- At 1.052 ns synthesis leaves 940 register bits ungated (95.9% of flops gated against 98.8% at 850 MHz),
-  which holds the grade's partial load at 44.6% of full load, 0.4 points under its limit
-  (``runs/grade_layout.rst``).
+- At 1.052 ns synthesis leaves 933 flops ungated (95.75% gated against 98.7% at 850 MHz), which holds the
+  grade's partial load at 42.9% of full load, 2.1 points under its limit (``signoff-12``,
+  ``runs/demand_mend.rst``).
 - The cell count of every level is about 1.9 (6 entries) and 3.3 (12 entries) times the mission's
   estimate of 49,500 (``runs/synth_entries.rst``, ``runs/deep_trial.rst``).
 - Hold keeps 5.9 to 6.2 ps at FF, the repair's own margin.
@@ -85,8 +85,8 @@ changes:
   at 950 MHz. The 68 core cycles of release 1.1 would be only 71.5 ns, under
   8 ring cycles.
 * The 8 scan chains use the same scan ports and are balanced within one flop
-  over the grade's own flops: five of 2,737 flops and three of 2,736, as in
-  release 1.2, where release 1.1 had 2,733 and 2,732.
+  over the grade's own flops: four of 2,746 flops and four of 2,745, as in
+  release 1.2, where release 1.1 has 2,742 and 2,741.
 
 .. list-table::
    :header-rows: 1
@@ -750,11 +750,11 @@ Scan
 
 Full scan runs in 8 chains, scan_in[c] to scan_out[c], stitched in layout
 by clusters of the flops under one clock gate, walked by location. The
-lengths below are traced from the final netlist of release 1.2, where the
-34 new flops joined the chains of their bands and the chains were balanced
-again at the band boundaries. Release 1.1's level has 2 x 2,742 and 6 x 2,741 flops
-(``mend-2``). Every scan flop has only a QN output, so a chain of odd
-length delivers its data inverted at scan_out.
+lengths below are traced from the final netlist of release 1.2 (``mend-eco-3``),
+where the 34 new flops joined the chains of their bands and the chains were
+balanced again at the band boundaries. Release 1.1's level has 2 x 2,742 and
+6 x 2,741 flops (``mend-2``). Every scan flop has only a QN output, so a chain
+of odd length delivers its data inverted at scan_out.
 
 .. list-table::
    :header-rows: 1
@@ -769,23 +769,23 @@ length delivers its data inverted at scan_out.
    * - 0
      - scan_in[0]
      - scan_out[0]
-     - 2,737
-     - yes
+     - 2,746
+     - no
      - 156 ring_clk flops, then the lockup latch
-   * - 1 to 4
-     - scan_in[1] to [4]
-     - scan_out[1] to [4]
-     - 2,737
-     - yes
-     - core_clk flops
-   * - 5 to 7
-     - scan_in[5] to [7]
-     - scan_out[5] to [7]
-     - 2,736
+   * - 1 to 3
+     - scan_in[1] to [3]
+     - scan_out[1] to [3]
+     - 2,746
      - no
      - core_clk flops
+   * - 4 to 7
+     - scan_in[4] to [7]
+     - scan_out[4] to [7]
+     - 2,745
+     - yes
+     - core_clk flops
 
-The chains hold 21,893 flops, each in exactly one chain. The order of each
+The chains hold 21,964 flops, each in exactly one chain. The order of each
 chain can be traced in the hand-off netlist from scan_out back to scan_in.
 
 In shift, scan_en is high and both clock pins are driven in phase from one

@@ -1173,7 +1173,7 @@ Each step is a script in ``flow/eco/`` on the database of the step before.
   that chain. The chains are then balanced band by band: at each boundary a
   few flops move between the tail of one chain and the head of the next,
   beside the scan pins, and the scan output keeps its port buffer. The
-  chains go from 3 x 2,733 and 5 x 2,732 flops to 5 x 2,737 and 3 x 2,736.
+  chains go from 2 x 2,742 and 6 x 2,741 flops to 4 x 2,746 and 4 x 2,745.
 * Setup repair, at global route and again on the routed patch with
   sign-off's extraction: the new cells are sized and buffered, and the start
   cells on short paths only change threshold, LVT first. SLVT comes in only
@@ -1315,12 +1315,12 @@ Synthesis
 ~~~~~~~~~
 
 At 1.052 ns synthesis estimates that the clock is missed, and it leaves the
-enables that it judges late as multiplexers. In the top module 940 register
-bits get no clock gate (the clock gating summary of the synthesis log). Most
-of them are the data registers of the fill receiver and the host response,
-whose enables come from fill_tvalid and host_rsp_ready. 95.9% of the flops
-are behind clock gates, against 98.8% in release 1.2 and the limit of 92%.
-The ungated flops raise idle and partial power.
+enables that it judges late as multiplexers. Most of the ungated register
+bits are the data registers of the fill receiver and the host response,
+whose enables come from fill_tvalid and host_rsp_ready. The own gating check
+counts 933 flops without a gate, so 95.75% are behind clock gates
+(``signoff-12``), against 98.7% in release 1.2 and the limit of 92%. The
+ungated flops raise idle and partial power.
 
 Floorplan and placement
 ~~~~~~~~~~~~~~~~~~~~~~~

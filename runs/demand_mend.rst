@@ -101,7 +101,25 @@ signals that the cone gathers::
   block_enable$_SDFF_PP1_/D                      -32.52   slack (VIOLATED)
 
 Release 1.2's ECO met +25 ps on the same cone of the earlier layout. A trial that let the ECO's first repair
-pass move the new cells ended the same (-32.8 ps) and was not kept. Not fixed here.
+pass move the new cells ended the same (-32.8 ps) and was not kept.
+
+The cone need not be copied at all. The wake register's new data is its placed data ORed with the new event
+bit, because the counters need the block clock in the cycle after every event. The patch now proves such a
+relation (placed data ORed or ANDed with one net of the new netlist, candidates taken from the new registers'
+data first) and then keeps the placed cone and puts one gate in front of D. ``mend-eco-3``: seven registers
+take one gate, the wake register an OR with the data of ``u_regs.events[20]`` and six ring node registers;
+546 gates copied, 293 removed, 189 placed nets taken and proved.
+
+========================================  ==============================  ==============================
+patch's worst end                         ``mend-eco-2``                  ``mend-eco-3``
+========================================  ==============================  ==============================
+global route, before repair               -1,452.5 ps (wake register)     -293.8 ps (DEMANDS bit 31)
+global route, after the ECO's repair      -130.8 ps (wake register)       +1.0 ps (demand accepted flag)
+routed, sign-off's extraction in flow     -32.8 ps (wake register)        +28.4 ps (wake register)
+hold after the repair over every end      +6.2 ps                         +6.1 ps (4 cells)
+nets routed again                         1,841                           1,543
+========================================  ==============================  ==============================
+
 
 Scan enable
 -----------
@@ -146,3 +164,18 @@ fails as it must.
 
 The layout leaks more than ``route-10`` (0.911 against 0.662 mW in ``signoff-5``), because the repairs now aim 5 ps above the
 goal and the recovery keeps 25 ps, so more cells stay LVT. Idle rose from 7.1% to 8.6% of full load.
+
+Sign-off of the grade
+---------------------
+
+``signoff-12``: the whole sign-off run of ``frs_950`` on ``mend-950-1`` in the working build (commit 1165af8, 7
+jobs, --record): **SIGNOFF PASS frs_950, 28 passed**, in 64 minutes (``runs/excerpts/signoff-12.txt``). Setup in
+func +17.0 ps at SS (goal 10), +138.4 ps at TT and +202.8 ps at FF; hold +6.0 ps at FF in both modes (goal 5);
+shift setup +584 ps at SS; IR drop 1.88% on VSS and 1.43% on VDD at 74.5 mW of full load; mutants 96.7% of all and
+90% of control; coverage 99.7% of lines and 98.9% of branches; 0 DRC markers. From scan_en, +3,649.3 ps of setup and
++26.4 ps of hold (``so-mend-950``'s extraction of the same layout). The own checks on the same extraction
+(``runs/excerpts/own-checks-signoff-12.txt``) meet the ten mission targets: 95.75% of flops gated, 1.25% SLVT,
+chains 4 x 2,746 and 4 x 2,745 shifting, idle 9.2% and partial 42.9% of full load, no SRAM enabled in idle, pins and
+order equal to release 1.1's; 979 hold buffers and 0.826 mW of leakage are reported. The bad cases of gating,
+thresholds, outline, pins, scan, chain lengths and reset failed as they must. The power bad case was stopped to leave
+memory to the derivative's run beside it, and is not counted.

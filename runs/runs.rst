@@ -82,6 +82,8 @@ mend-deep-1  GDS             +15.1 (o)    0            +6.1   108 (c)   0    56,
 so-deep-2    timing checks   +16.0 (d)    0 (d)        +6.1   0         0    same layout, four checks (p)
 mend-eco-1   ECO patch       -            -            -                       stopped: gated new register
 mend-eco-2   ECO, GDS        -32.8 (h)    -0.03 (h)    +6.2   0 (c)     0    586 gates copied
+mend-eco-3   ECO, GDS        +28.4 (h)    0 (h)        +6.1   0 (c)     0    546 gates copied, 7 one-gate patches
+signoff-12   full sign-off   +17.0 (d)    0 (d)        +6.0   0         0    same layout as mend-950-1, PASS
 ===========  ==============  ===========  ===========  =====  ========  ===  ==================================
 
 (a) Synthesis timing by ideal clocks and wires by fan-out, before any buffering; one unbuffered
@@ -154,5 +156,5 @@ so-route-10) and ``release_1_1.rst`` (signoff-5, the release run of 1.1), ``eco_
 ``release_1_2.rst`` (signoff-7, the release run of 1.2, and signoff-6 before it), ``grade_start.rst``
 (grade-start), ``grade_layout.rst`` (grade-1 to grade-6) and ``release_1_3.rst`` (so-equiv-1,
 signoff-8, and signoff-9, the release run of 1.3), ``deep_trial.rst`` (deep-syn-1 to deep-syn-3, deep-pl-1
-to deep-pl-4) and ``deep_layout.rst`` (deep-syn-4 to so-deep-1), ``demand_mend.rst`` (mend-1 to mend-eco-2, so-mend-1,
-so-mend-950, so-deep-2 and signoff-11).
+to deep-pl-4) and ``deep_layout.rst`` (deep-syn-4 to so-deep-1), ``demand_mend.rst`` (mend-1 to mend-eco-3, so-mend-1,
+so-mend-950, so-deep-2, signoff-11 and signoff-12).

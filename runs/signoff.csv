@@ -30,19 +30,19 @@ frs_950,bench_idle_end_ns,9064
 frs_950,bench_idle_start_ns,648
 frs_950,bench_load_end_ns,8229
 frs_950,bench_load_start_ns,1917
-frs_950,cell_area_um2,18671.5
+frs_950,cell_area_um2,18628.7
 frs_950,core_area_um2,76240.1
 frs_950,die_area_um2,78907.7
 frs_950,excepted_endpoints,454
-frs_950,exceptions,16
-frs_950,hold_slack_ns,0.00616
+frs_950,exceptions,15
+frs_950,hold_slack_ns,0.006019
 frs_950,max_delays_ns,1.176
 frs_950,period_ns,1.052
-frs_950,power_mw,73.3415
-frs_950,setup_slack_ns,0.018017
-frs_950,synth_cells,96820
-frs_950,timed_endpoints,99422
-frs_950,wire_length_um,1.35413e+06
+frs_950,power_mw,74.4802
+frs_950,setup_slack_ns,0.016985
+frs_950,synth_cells,97360
+frs_950,timed_endpoints,125044
+frs_950,wire_length_um,1.38094e+06
 frs_eco,bench_fill_bytes_per_cycle,32
 frs_eco,bench_hint_interval_cycles,2
 frs_eco,bench_hit_bytes_per_cycle,32
