@@ -77,7 +77,7 @@ changes:
   grade's final database and sign-off run, with the grade's func
   constraints.
 * The clock insertion delay at the port registers follows the grade's own
-  tree (``make grade-clock-insertion``, ``signoff-9``'s extraction), in the
+  tree (``make grade-clock-insertion``, ``signoff-12``'s extraction), in the
   table below, and no longer the figures under Clock insertion delay.
 * A lifetime unit of 64 core cycles is 67.4 ns instead of 75.3 ns, so the
   same predictor settings expire more prefetches.
@@ -104,42 +104,42 @@ changes:
      - SS
      - port registers
      - 706
-     - 416.8
-     - 421.5
-     - 428.4
-     - 11.7
+     - 379.9
+     - 387.0
+     - 393.2
+     - 13.3
    * - core_clk
      - SS
      - all flops
-     - 21,737
-     - 406.5
-     - 427.6
-     - 443.6
-     - 37.2
+     - 21,808
+     - 369.5
+     - 388.3
+     - 408.4
+     - 39.0
    * - core_clk
      - FF
      - port registers
      - 706
-     - 260.4
-     - 265.7
-     - 270.7
-     - 10.3
+     - 241.7
+     - 248.9
+     - 254.2
+     - 12.5
    * - ring_clk
      - SS
      - port registers
      - 94
-     - 87.7
-     - 88.9
-     - 93.6
-     - 5.9
+     - 86.6
+     - 87.6
+     - 94.6
+     - 7.9
    * - ring_clk
      - FF
      - port registers
      - 94
-     - 50.5
-     - 52.0
-     - 53.0
-     - 2.5
+     - 50.0
+     - 51.1
+     - 52.3
+     - 2.3
 
 Release 1.4
 -----------

@@ -178,4 +178,5 @@ shift setup +584 ps at SS; IR drop 1.88% on VSS and 1.43% on VDD at 74.5 mW of f
 chains 4 x 2,746 and 4 x 2,745 shifting, idle 9.2% and partial 42.9% of full load, no SRAM enabled in idle, pins and
 order equal to release 1.1's; 979 hold buffers and 0.826 mW of leakage are reported. The bad cases of gating,
 thresholds, outline, pins, scan, chain lengths and reset failed as they must. The power bad case was stopped to leave
-memory to the derivative's run beside it, and is not counted.
+memory to the derivative's run beside it and run again on its own with the grade's settings; it failed as it must
+(idle 56.3% of full load on the SLVT netlist with the partial workload, 4,669 SRAM enable cycles).
