@@ -17,13 +17,14 @@ Open items
 
 - The scheduler RTL of every level was mended after releases 1.1 to 1.4 were laid out: a demand read is no
   longer held or cancelled behind a prefetch read (interface specification, Flash command link and
-  Configuration effects), and mode shift now times scan_en. Release 1.1's level was laid out again and signed
-  off (``mend-2``, ``signoff-11``), and its figures below are of that layout. The figures of releases 1.2 to
-  1.4 below are of their layouts before the mend, whose RTL has the faults (``runs/demand_mend.rst``).
-- The grade and the derivative were laid out again from the mended RTL (``mend-950-1``, ``mend-deep-1``).
-  The grade's timing checks pass (``so-mend-950``), the derivative's slack checks and own checks pass
-  (``so-deep-2``), and their whole sign-off runs are still to come. The ECO of release 1.2 on the new release 1.1 layout misses setup
-  at the block wake register by 32.8 ps (``mend-eco-2``), against a goal of +20 ps.
+  Configuration effects), and mode shift now times scan_en. Release 1.1's level and the grade were laid out
+  again and signed off (``mend-2`` with ``signoff-11``, ``mend-950-1`` with ``signoff-12``), and their figures
+  below are of those layouts. The figures of release 1.4 below are of its layout before the mend, whose RTL
+  has the faults (``runs/demand_mend.rst``).
+- The ECO of release 1.2 was run again on the new release 1.1 layout (``mend-eco-3``). It passes sign-off's
+  timing checks (``so-mend-eco``, setup +28.2 ps at SS) and the 13 own checks; its whole sign-off run is still
+  to come. The derivative was laid out again from the mended RTL (``mend-deep-1``); its slack checks and own
+  checks pass (``so-deep-2``), and its whole sign-off run is still to come.
 - Release 1.2 is not signed off: ``signoff-7`` ends SIGNOFF OPEN on one tool row of ``signoff/pending``,
   eight registers of the in-flight table that the equivalence check leaves undecided. It gave the same
   answer when tried again (``so-equiv-1``), and own proofs stand in (``runs/release_1_2.rst``).

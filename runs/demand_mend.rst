@@ -120,6 +120,15 @@ hold after the repair over every end      +6.2 ps                         +6.1 p
 nets routed again                         1,841                           1,543
 ========================================  ==============================  ==============================
 
+``so-mend-eco`` (sign-off's timing checks on ``mend-eco-3``, 2 jobs, ``runs/excerpts/so-mend-eco.txt``): all eight
+pass. Setup in func +28.2 ps at SS (goal 20), still at the wake register, now from flash_cmd_credit[5] as in
+``mend-2``; +185.5 ps at TT and +274.3 ps at FF; hold +6.2 ps at FF in both modes; shift setup +380 ps at SS. From
+scan_en, +5,392.1 ps of setup and +30.8 ps of hold. The own checks on that extraction
+(``runs/excerpts/own-checks-mend-eco-3.txt``) meet all 13 targets: 98.68% of flops gated, 109 SLVT cells (0.09%),
+852 hold buffers, chains 4 x 2,746 and 4 x 2,745 shifting, no unknown control output after reset, idle 8.6% and
+partial 41.2% of full load, 0.920 mW of leakage against 0.974 mW, no SRAM enabled in idle. Their bad cases and the
+level's whole sign-off run were not run on this layout.
+
 
 Scan enable
 -----------
