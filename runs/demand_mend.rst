@@ -126,8 +126,15 @@ pass. Setup in func +28.2 ps at SS (goal 20), still at the wake register, now fr
 scan_en, +5,392.1 ps of setup and +30.8 ps of hold. The own checks on that extraction
 (``runs/excerpts/own-checks-mend-eco-3.txt``) meet all 13 targets: 98.68% of flops gated, 109 SLVT cells (0.09%),
 852 hold buffers, chains 4 x 2,746 and 4 x 2,745 shifting, no unknown control output after reset, idle 8.6% and
-partial 41.2% of full load, 0.920 mW of leakage against 0.974 mW, no SRAM enabled in idle. Their bad cases and the
-level's whole sign-off run were not run on this layout.
+partial 41.2% of full load, 0.920 mW of leakage against 0.974 mW, no SRAM enabled in idle. Every bad case fails as
+it must (nine cases, the release 1.1 power targets among them). The level's whole sign-off run is still to come.
+
+Sign-off's equivalence check alone on the same layout (``so-eco-equiv``, sign-off 1.6d, 2 jobs, 571 s) proves ports,
+359 outputs, clocks, resets and 2,286 macro inputs equal to the resynthesized netlist, and leaves the same eight
+registers undecided as on the earlier layout (``u_sched.u_inflight.expected[0]`` to ``[7]``), so the tool row of
+``signoff/pending`` stays. Its stand-ins pass on this layout: ``make eco-prove-undecided`` proves the eight equal
+between the ECO netlist and the start netlist (470 cut points) and refuses the bad pair, and ``make
+eco-equivalence-synth`` finds the resynthesized netlist equivalent to the patched RTL.
 
 
 Scan enable
