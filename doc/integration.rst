@@ -27,7 +27,7 @@ Open items
   checks pass (``so-deep-2``), and its whole sign-off run is still to come.
 - Release 1.2 is not signed off: ``signoff-7`` ends SIGNOFF OPEN on one tool row of ``signoff/pending``,
   eight registers of the in-flight table that the equivalence check leaves undecided. It gave the same
-  answer when tried again (``so-equiv-1``) and on the ECO of the mended layout (``so-eco-equiv``), and own
+  answer when tried again (``so-equiv-1``) and on the ECO of the mended layout (``so-equiv-2``), and own
   proofs stand in (``runs/release_1_2.rst``, ``runs/demand_mend.rst``).
 - Release 1.4 is not signed off yet. Its layout ``deep-rt-1`` passed sign-off's timing checks
   (``so-deep-1``) and ten of its eleven own checks (``runs/deep_layout.rst``). The partial-load check had

@@ -129,7 +129,7 @@ scan_en, +5,392.1 ps of setup and +30.8 ps of hold. The own checks on that extra
 partial 41.2% of full load, 0.920 mW of leakage against 0.974 mW, no SRAM enabled in idle. Every bad case fails as
 it must (nine cases, the release 1.1 power targets among them). The level's whole sign-off run is still to come.
 
-Sign-off's equivalence check alone on the same layout (``so-eco-equiv``, sign-off 1.6d, 2 jobs, 571 s) proves ports,
+Sign-off's equivalence check alone on the same layout (``so-equiv-2``, sign-off 1.6d, 2 jobs, 571 s) proves ports,
 359 outputs, clocks, resets and 2,286 macro inputs equal to the resynthesized netlist, and leaves the same eight
 registers undecided as on the earlier layout (``u_sched.u_inflight.expected[0]`` to ``[7]``), so the tool row of
 ``signoff/pending`` stays. Its stand-ins pass on this layout: ``make eco-prove-undecided`` proves the eight equal
