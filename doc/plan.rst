@@ -1456,9 +1456,11 @@ netlist, whose 27,087 um2 of cells the floorplan reads after the scan swap.
 
 The die is 1.35n x 0.54n um with a 2.16 um core margin for the least whole n
 that reaches the core area, n = 371: 500.85 x 200.34 um (100,340 um2), a
-core of 97,330 um2, filled to 53.4% at the floorplan. The outline joins the
-derivative's limits at its RTL freeze. Until then the floorplan check holds
-it.
+core of 97,330 um2, filled to 53.4% at the floorplan. The outline is fixed
+at the derivative's RTL freeze, which is its RTL after the mend of the demand
+reads. It stands as a goal of the derivative's sign-off configuration (die
+area at most 100,341 um2), because the locked limits file is the
+specification's and carries none, and the floorplan check holds it as well.
 
 Floorplan
 ~~~~~~~~~

@@ -1,7 +1,10 @@
 include = ["signoff/frs_deep.limits.toml", "signoff/frs_deep_power_sources.toml"]
 name = "frs_deep"
 design = "signoff/frs_deep_design.json"
-patience = 3
+# The constraint audit of each mode searches the paths from every port in turn, before and after the
+# exceptions, and then lists every timed end. At 12 entries a port takes about 10 s (6.3 ports a minute
+# in signoff-13), so the 1,652 searches alone take about 4.5 hours, and each tool gets 480 minutes.
+patience = 8
 
 [files]
 synth = "build/frs_deep/synth/frs.v"
@@ -89,3 +92,8 @@ min = 0.005
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
 min = 0.005
+
+# Fixed at the derivative's RTL freeze: 500.85 x 200.34 um, 5:2 at 53% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 100341.0
