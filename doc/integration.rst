@@ -23,17 +23,16 @@ Open items
   has the faults (``runs/demand_mend.rst``).
 - The ECO of release 1.2 was run again on the new release 1.1 layout (``mend-eco-3``). It passes sign-off's
   timing checks (``so-mend-eco``, setup +28.2 ps at SS) and the 13 own checks; its whole sign-off run is still
-  to come. The derivative was laid out again from the mended RTL (``mend-deep-1``); its slack checks and own
-  checks pass (``so-deep-2``), and its whole sign-off run is still to come.
+  to come. The derivative was laid out again from the mended RTL (``mend-deep-1``); its timing checks and own
+  checks pass (``so-deep-2``).
 - Release 1.2 is not signed off: ``signoff-7`` ends SIGNOFF OPEN on one tool row of ``signoff/pending``,
   eight registers of the in-flight table that the equivalence check leaves undecided. It gave the same
   answer when tried again (``so-equiv-1``) and on the ECO of the mended layout (``so-equiv-2``), and own
   proofs stand in (``runs/release_1_2.rst``, ``runs/demand_mend.rst``).
-- Release 1.4 is not signed off yet. Its layout ``deep-rt-1`` passed sign-off's timing checks
-  (``so-deep-1``) and ten of its eleven own checks (``runs/deep_layout.rst``). The partial-load check had
-  failed because the bench drew its random numbers in an order that differed between the two simulators,
-  which is mended (``runs/demand_mend.rst``). The whole sign-off run and the release run on a clean
-  checkout are still to come.
+- Release 1.4 is not signed off yet. A whole run on ``mend-deep-1`` (``signoff-13``) passed 20 checks and
+  was stopped, because sign-off's constraint audit of the 12-entry design needs about 4.5 hours a mode,
+  beyond the time-out that its tools had; they now get 480 minutes. The whole sign-off run, about six
+  hours, and the release run on a clean checkout are still to come (``runs/demand_mend.rst``).
 - At 1.052 ns synthesis leaves 933 flops ungated (95.75% gated against 98.7% at 850 MHz), which holds the
   grade's partial load at 42.9% of full load, 2.1 points under its limit (``signoff-12``,
   ``runs/demand_mend.rst``).
@@ -168,8 +167,8 @@ pin names, pin order and sides, clocks, modes, budgets and resets are release
   than release 1.1's (table below, from the derivative's final netlist and
   sign-off's extraction of run ``so-deep-1``). Port registers stay within
   29.2 ps of each other at SS.
-* The 8 scan chains use the same scan ports and hold one flop of 4,717 and
-  seven of 4,716.
+* The 8 scan chains use the same scan ports and hold 4,725 flops each
+  (``mend-deep-1``).
 
 .. list-table::
    :header-rows: 1

@@ -196,3 +196,19 @@ order equal to release 1.1's; 979 hold buffers and 0.826 mW of leakage are repor
 thresholds, outline, pins, scan, chain lengths and reset failed as they must. The power bad case was stopped to leave
 memory to the derivative's run beside it and run again on its own with the grade's settings; it failed as it must
 (idle 56.3% of full load on the SLVT netlist with the partial workload, 4,669 SRAM enable cycles).
+
+Sign-off run of the derivative
+------------------------------
+
+``signoff-13``: the whole sign-off run of ``frs_deep`` on ``mend-deep-1`` in the working build (commit af0073c, 4
+jobs, --record, ``runs/excerpts/signoff-13.txt``). In its first 93 minutes 20 checks passed, among them bench (16
+of 16), equiv, rtl, gatesim, coverage, power, ir (1.09% on VDD, 0.95% on VSS), lvs, macros, slack (36 of 36; its
+reports read setup +16.0 ps in func and +494 ps in shift at SS, and hold +6.1 ps at FF), corners and electrical. The constraint audit of each mode (which the clocks, sdc, constrained and exceptions checks
+read) searches the paths from every port in turn, before and after the exceptions. In shift it had covered 119
+ports of its first pass after 47 minutes, about 6.3 ports a minute, so the two passes of about 825 ports need some
+4.5 hours, beyond the 180 minutes that patience 3 gives each tool; the audit of release 1.1's level takes 45
+minutes for both. Both audits were stopped, and the four checks ended in ERROR. The run itself was then stopped
+with its DRC at 150 of 215 windows and its mutants and routing checks unfinished, to free the machine for the
+ECO's whole run; no report was written. The derivative's configuration now gives its tools patience 8 (480
+minutes), and its outline joins the configuration's goals at RTL freeze. Its next whole run needs about six hours
+on its own.
