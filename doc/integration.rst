@@ -165,8 +165,8 @@ pin names, pin order and sides, clocks, modes, budgets and resets are release
   checkerboard, fed as for release 1.1.
 * The clock tree is built of RVT buffers, so the insertion delay is longer
   than release 1.1's (table below, from the derivative's final netlist and
-  sign-off's extraction of run ``so-deep-1``). Port registers stay within
-  29.2 ps of each other at SS.
+  sign-off's extraction of run ``signoff-13``). Port registers stay within
+  25.3 ps of each other at SS.
 * The 8 scan chains use the same scan ports and hold 4,725 flops each
   (``mend-deep-1``).
 
@@ -186,42 +186,42 @@ pin names, pin order and sides, clocks, modes, budgets and resets are release
      - SS
      - port registers
      - 706
-     - 643.0
-     - 652.3
-     - 672.2
-     - 29.2
+     - 615.5
+     - 626.4
+     - 640.8
+     - 25.3
    * - core_clk
      - SS
      - all flops
-     - 37,573
-     - 637.3
-     - 653.2
-     - 677.2
-     - 39.9
+     - 37,644
+     - 612.3
+     - 632.8
+     - 651.0
+     - 38.7
    * - core_clk
      - FF
      - port registers
      - 706
-     - 355.8
-     - 371.0
-     - 382.4
-     - 26.5
+     - 346.6
+     - 357.2
+     - 364.7
+     - 18.1
    * - ring_clk
      - SS
      - port registers
      - 99
-     - 144.5
-     - 148.2
-     - 150.3
-     - 5.8
+     - 159.1
+     - 163.8
+     - 166.3
+     - 7.2
    * - ring_clk
      - FF
      - port registers
      - 99
-     - 73.5
-     - 77.8
-     - 80.5
-     - 7.0
+     - 84.1
+     - 88.0
+     - 90.7
+     - 6.5
 
 Pins
 ----
