@@ -127,7 +127,14 @@ scan_en, +5,392.1 ps of setup and +30.8 ps of hold. The own checks on that extra
 (``runs/excerpts/own-checks-mend-eco-3.txt``) meet all 13 targets: 98.68% of flops gated, 109 SLVT cells (0.09%),
 852 hold buffers, chains 4 x 2,746 and 4 x 2,745 shifting, no unknown control output after reset, idle 8.6% and
 partial 41.2% of full load, 0.920 mW of leakage against 0.974 mW, no SRAM enabled in idle. Every bad case fails as
-it must (nine cases, the release 1.1 power targets among them). The level's whole sign-off run is still to come.
+it must (nine cases, the release 1.1 power targets among them).
+
+``signoff-14``: the whole sign-off run of ``frs_eco`` on ``mend-eco-3`` in the working build (commit 8b6d077, 8
+jobs, --record, 76 minutes, ``runs/excerpts/signoff-14.txt``): **SIGNOFF OPEN frs_eco, 28 passed, open: equiv**, the
+tool row below. Frozen passes (7 of 7) and the ECO's goals pass: 651 cells added of at most 1,150 and 1,843 nets
+routed again of at most 2,361. Setup in func +28.2 ps at SS (goal 20), hold +6.2 ps at FF in both modes (goal 5),
+shift setup +380 ps; IR drop 1.69% on VSS and 1.28% on VDD at 66.4 mW of full load; mutants 29 of 30 and 19 of 20;
+coverage 99.7% of lines and 98.9% of branches; 0 DRC markers.
 
 Sign-off's equivalence check alone on the same layout (``so-equiv-2``, sign-off 1.6d, 2 jobs, 571 s) proves ports,
 359 outputs, clocks, resets and 2,286 macro inputs equal to the resynthesized netlist, and leaves the same eight

@@ -52,16 +52,16 @@ frs_eco,bench_idle_end_ns,10068
 frs_eco,bench_idle_start_ns,660
 frs_eco,bench_load_end_ns,9159
 frs_eco,bench_load_start_ns,2103
-frs_eco,cell_area_um2,19016.3
+frs_eco,cell_area_um2,18993.1
 frs_eco,core_area_um2,76240.1
 frs_eco,die_area_um2,78907.7
 frs_eco,excepted_endpoints,454
-frs_eco,exceptions,16
-frs_eco,hold_slack_ns,0.006006
+frs_eco,exceptions,15
+frs_eco,hold_slack_ns,0.006153
 frs_eco,max_delays_ns,1.176
 frs_eco,period_ns,1.176
-frs_eco,power_mw,66.0685
-frs_eco,setup_slack_ns,0.025399
-frs_eco,synth_cells,95897
-frs_eco,timed_endpoints,99852
-frs_eco,wire_length_um,1.29972e+06
+frs_eco,power_mw,66.3722
+frs_eco,setup_slack_ns,0.028223
+frs_eco,synth_cells,96088
+frs_eco,timed_endpoints,125563
+frs_eco,wire_length_um,1.33966e+06
