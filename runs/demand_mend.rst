@@ -219,3 +219,7 @@ with its DRC at 150 of 215 windows and its mutants and routing checks unfinished
 ECO's whole run; no report was written. The derivative's configuration now gives its tools patience 8 (480
 minutes), and its outline joins the configuration's goals at RTL freeze. Its next whole run needs about six hours
 on its own.
+
+``so-deep-dk`` (``--only drc,routing`` on the same layout, 8 jobs, 28 minutes): both pass, the first time these
+two checks ended on a layout of the derivative. DRC: 0 markers in the judged rules over the deck's 215 windows of
+1,071; routing 6 of 6.
