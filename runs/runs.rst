@@ -86,7 +86,7 @@ mend-eco-3   ECO, GDS        +28.4 (h)    0 (h)        +6.1   0 (c)     0    546
 so-mend-eco  timing checks   +28.2 (d)    0 (d)        +6.2   0         0    same layout as mend-eco-3
 so-equiv-2   equivalence                                                     same layout, 8 registers undecided
 signoff-14   full sign-off   +28.2 (d)    0 (d)        +6.2   0         0    same layout as mend-eco-3, OPEN (r)
-so-deep-dk   DRC, routing                                         0         0    mend-deep-1, both pass
+so-deep-dk   DRC, routing                                               0    mend-deep-1, both pass
 signoff-12   full sign-off   +17.0 (d)    0 (d)        +6.0   0         0    same layout as mend-950-1, PASS
 signoff-13   stopped         +16.0 (d)    0 (d)        +6.1   0              mend-deep-1, audits too slow (q)
 ===========  ==============  ===========  ===========  =====  ========  ===  ==================================
