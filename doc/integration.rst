@@ -19,15 +19,15 @@ Open items
   longer held or cancelled behind a prefetch read (interface specification, Flash command link and
   Configuration effects), and mode shift now times scan_en. Release 1.1's level and the grade were laid out
   again and signed off (``mend-2`` with ``signoff-11``, ``mend-950-1`` with ``signoff-12``), and their figures
-  below are of those layouts. The figures of release 1.4 below are of its layout before the mend, whose RTL
-  has the faults (``runs/demand_mend.rst``).
+  below are of those layouts. The figures of release 1.4 below are of its mended layout ``mend-deep-1``
+  (``runs/demand_mend.rst``).
 - The ECO of release 1.2 was run again on the new release 1.1 layout (``mend-eco-3``). Its whole sign-off
   run (``signoff-14``) passes 28 checks, setup +28.2 ps at SS among them, and the 13 own checks pass; it ends
   SIGNOFF OPEN on the tool row below. The derivative was laid out again from the mended RTL (``mend-deep-1``); its timing checks and own
   checks pass (``so-deep-2``).
 - Release 1.2 is not signed off: ``signoff-7`` and, on the mended layout, ``signoff-14`` end SIGNOFF OPEN on
   one tool row of ``signoff/pending``, eight registers of the in-flight table that the equivalence check leaves
-  undecided. It gave the same answer when tried again (``so-equiv-1``, ``so-equiv-2``), and own proofs stand
+  undecided. It gave the same answer when tried again (``so-equiv-1`` to ``so-equiv-3``), and own proofs stand
   in (``runs/release_1_2.rst``, ``runs/demand_mend.rst``).
 - Release 1.4 is not signed off yet. A whole run on ``mend-deep-1`` (``signoff-13``) passed 20 checks and
   was stopped, because sign-off's constraint audit of the 12-entry design needs about 4.5 hours a mode,
