@@ -151,6 +151,12 @@ pin names, pin order and sides, clocks, modes, budgets and resets are release
 1.2's, and the interface specification lists what changes at the ports (The
 12-entry derivative). For an integrator the following changes:
 
+.. image:: images/frs_deep_final.png
+   :width: 800
+   :alt: frs_deep after routing (mend-deep-1): the eight banks along the north edge from the east end, the hint
+         table and both payload stores at the west end of the north edge, and the pin groups of the south and
+         west edges
+
 * The outline is 500.85 x 200.34 um (100,340 um2), 5:2, from the derivative's
   own trial scan netlist at 53%.
 * The south edge carries the same 710 pins in the same order from
