@@ -23,16 +23,15 @@ Open items
   (``runs/demand_mend.rst``).
 - The ECO of release 1.2 was run again on the new release 1.1 layout (``mend-eco-3``). Its whole sign-off
   run (``signoff-14``) passes 28 checks, setup +28.2 ps at SS among them, and the 13 own checks pass; it ends
-  SIGNOFF OPEN on the tool row below. The derivative was laid out again from the mended RTL (``mend-deep-1``); its timing checks and own
-  checks pass (``so-deep-2``).
+  SIGNOFF OPEN on the tool row below. The derivative was laid out again from the mended RTL (``mend-deep-1``)
+  and signed off (``signoff-15``).
 - Release 1.2 is not signed off: ``signoff-7`` and, on the mended layout, ``signoff-14`` end SIGNOFF OPEN on
   one tool row of ``signoff/pending``, eight registers of the in-flight table that the equivalence check leaves
   undecided. It gave the same answer when tried again (``so-equiv-1`` to ``so-equiv-3``), and own proofs stand
   in (``runs/release_1_2.rst``, ``runs/demand_mend.rst``).
-- Release 1.4 is not signed off yet. A whole run on ``mend-deep-1`` (``signoff-13``) passed 20 checks and
-  was stopped, because sign-off's constraint audit of the 12-entry design needs about 4.5 hours a mode,
-  beyond the time-out that its tools had; they now get 480 minutes. The whole sign-off run, about six
-  hours, and the release run on a clean checkout are still to come (``runs/demand_mend.rst``).
+- Release 1.4's whole sign-off run takes about five hours at 4 jobs and 35 GB, most of it in the constraint
+  audits of its two modes, so its tools get 480 minutes (``signoff-15``). Its release run on a clean checkout
+  is still to come.
 - At 1.052 ns synthesis leaves 933 flops ungated (95.75% gated against 98.7% at 850 MHz), which holds the
   grade's partial load at 42.9% of full load, 2.1 points under its limit (``signoff-12``,
   ``runs/demand_mend.rst``).

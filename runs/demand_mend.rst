@@ -219,9 +219,29 @@ ports of its first pass after 47 minutes, about 6.3 ports a minute, so the two p
 minutes for both. Both audits were stopped, and the four checks ended in ERROR. The run itself was then stopped
 with its DRC at 150 of 215 windows and its mutants and routing checks unfinished, to free the machine for the
 ECO's whole run; no report was written. The derivative's configuration now gives its tools patience 8 (480
-minutes), and its outline joins the configuration's goals at RTL freeze. Its next whole run needs about six hours
-on its own.
+minutes), and its outline joins the configuration's goals at RTL freeze.
 
 ``so-deep-dk`` (``--only drc,routing`` on the same layout, 8 jobs, 28 minutes): both pass, the first time these
 two checks ended on a layout of the derivative. DRC: 0 markers in the judged rules over the deck's 215 windows of
 1,071; routing 6 of 6.
+
+``signoff-15``: the whole sign-off run of ``frs_deep`` on ``mend-deep-1`` in the working build (commit 62ee3a5, 4
+jobs, patience 8, --record, 5 hours 3 minutes, ``runs/excerpts/signoff-15.txt``): **SIGNOFF PASS frs_deep, 28
+passed**. Setup in func +16.0 ps at SS (goal 10), hold +6.1 ps at FF in both modes (goal 5), shift setup +494 ps;
+IR drop 1.09% on VDD and 0.95% on VSS at 82.8 mW of full load; mutants 28 of 30 (93.3%) and 19 of 20 (95%);
+coverage 99.7% of lines and 99.1% of branches; 0 DRC markers over 215 windows; the outline goal of 100,341 um2
+met at 100,340 um2. The constraint audits of the two modes ran side by side for about 3 hours 40 minutes each,
+less than the 4.5 hours that the first ports of ``signoff-13`` had suggested, and the exceptions, clocks,
+constrained and sdc checks ended after 4 hours 51 minutes. The run itself held about 35 GB at its peak.
+
+The own checks ran beside it on its SS extraction, once that was written, with their bad cases
+(``runs/excerpts/own-checks-signoff-15.txt``, 52 minutes): all eleven targets are met with the figures of
+``mend-deep-1`` above, and every bad case fails as it must. The own checks that ``make deep-signoff`` starts
+after the command were stopped, because they would have repeated these on the same netlist, layout and
+extraction.
+
+The mutant check drew other mutants than in release 1.3's run, and three survived. Survivor 29 sets entry 5's
+demand bit of die 20 out of reset; survivor 105 drops the hint intake's allocation write from its busy term;
+survivor 31 stops die 8's age matrix, so that its picker and victim search no longer take the oldest entry of
+equal rank.
+
