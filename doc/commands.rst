@@ -55,5 +55,9 @@ command                           what it does
 ``make deep-place``               the derivative's floorplan, scan, grid and placement (``build/frs_deep``)
 ``make deep-final``               the derivative's layout to GDS
 ``make deep-check-floorplan``     the floorplan and scan targets on the derivative, with a bad case
+``make deep-signoff``             the derivative's sign-off run and own checks with their bad cases
+``make deep-handoff``             the derivative's hand-off views in ``build/handoff_deep``
+``make deep-clock-insertion``     clock arrival at the derivative's port registers
+``make deep-picture``             the picture of the derivative's layout, from its final DEF
 ================================  ==================================================================
 

@@ -174,6 +174,11 @@ pin names, pin order and sides, clocks, modes, budgets and resets are release
   25.3 ps of each other at SS.
 * The 8 scan chains use the same scan ports and hold 4,725 flops each
   (``mend-deep-1``).
+* ``make deep-handoff`` writes the views into ``build/handoff_deep`` from the
+  derivative's final database and the folder of ``signoff-15``, with release
+  1.1's func constraints. Its check finds the LEF's 829 pins equal to the
+  netlist's ports on the 500.85 x 200.34 um outline, and no clock-to-output
+  arc of the fast view slower than the slow one.
 
 .. list-table::
    :header-rows: 1
