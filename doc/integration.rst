@@ -41,7 +41,9 @@ Open items
 - Release 1.1's clock tree of LVT buffers holds about 40% of its standard-cell leakage. The derivative's RVT
   tree leaks a fifth of an LVT one (``runs/deep_layout.rst``); the released levels keep theirs.
 - Mutants survive: two in release 1.2's run, which no port can show, and three in the grade's. The locked
-  bench takes no new test (``runs/release_1_2.rst``, ``runs/release_1_3.rst``).
+  bench takes no new test (``runs/release_1_2.rst``, ``runs/release_1_3.rst``). Of the derivative's three
+  survivors in ``signoff-15``, two cannot be seen at the ports, and its bench now catches the third, a bit of
+  the age matrix (``runs/demand_mend.rst``).
 
 Release 1.2
 -----------

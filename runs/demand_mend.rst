@@ -242,6 +242,26 @@ extraction.
 
 The mutant check drew other mutants than in release 1.3's run, and three survived. Survivor 29 sets entry 5's
 demand bit of die 20 out of reset; survivor 105 drops the hint intake's allocation write from its busy term;
-survivor 31 stops die 8's age matrix, so that its picker and victim search no longer take the oldest entry of
-equal rank.
+survivor 31 holds one bit of die 8's age matrix, the pair of entries 3 and 8, at the value that the mutant runs
+give it at start (they start every register at 1), so that the picker can take the younger of the two.
+
+The derivative's bench now checks the age order on every die (test ``age_order``, run at the end of
+``deep_queue``, so the bench keeps its 12 runs). Each die holds its first read in the array stage and queues
+eleven prefetch pages of one priority behind it; some of them expire one at a time and their entries are
+taken again at once, in two variants, so that every pair of entries 2 to 11 must be read in both orders. The
+READ order at the flash command port must be the order in which the entries were taken. Entries 0 and 1 hold
+the first two pages in both variants, so their pairs are not covered. With survivor 31 injected into a copy
+of the sources, on die 8 and on dies 0 and 31 as well, the run fails; on die 8 the picker finds no oldest
+entry and sends a READ with an empty mask. A whole matrix held and other single pairs (2 and 9 of die 31, 10
+and 11 of die 20) also fail, with the order message. Without the mutant, sign-off's bench and coverage checks
+pass on the new bench (``so-deep-age``, ``make deep-bench``: bench 16 of 16, coverage 99.7% of lines and 99.1%
+of branches), and ``make deep-check-trace`` accepts every log. The run that carries the test takes about 1 s
+more. Run one after another with the simulator once ``signoff-15`` had ended, the 12 runs took 32.1 s, within
+the 40 s, and those of the bench before the test 32.2 s, so the 21.2 s above was measured on a quieter machine. ``signoff-15`` ran the
+bench before this test.
+
+Survivors 29 and 105 cannot be seen at the ports. A free entry's demand bit is read only through a QUEUED,
+ISSUED or SUSPENDED entry or the pick register, and allocation writes it first. The allocation write is the last
+cycle of a hint's work, and the queue clock's enable registers the busy term one cycle late, so the mutant
+only removes one clock edge after that work, a difference in power alone.
 
