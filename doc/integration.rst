@@ -43,7 +43,7 @@ Open items
 - Mutants survive: two in release 1.2's run, which no port can show, and three in the grade's. The locked
   bench takes no new test (``runs/release_1_2.rst``, ``runs/release_1_3.rst``). Of the derivative's three
   survivors in ``signoff-15``, two cannot be seen at the ports, and its bench now catches the third, a bit of
-  the age matrix (``runs/demand_mend.rst``).
+  the age matrix (``so-deep-mut``: 29 of 30 and 19 of 20, ``runs/demand_mend.rst``).
 
 Release 1.2
 -----------

@@ -260,6 +260,10 @@ more. Run one after another with the simulator once ``signoff-15`` had ended, th
 the 40 s, and those of the bench before the test 32.2 s, so the 21.2 s above was measured on a quieter machine. ``signoff-15`` ran the
 bench before this test.
 
+``so-deep-mut`` (``--only mutants`` of ``frs_deep`` with the new bench, 8 jobs, 14 minutes) drew the mutants of
+``signoff-15`` again: 29 of 30 caught (96.7%) and 19 of 20 (95%). Survivor 31 is caught by the run
+``test=rates,then=deep_queue``, and 29 and 105 still survive.
+
 Survivors 29 and 105 cannot be seen at the ports. A free entry's demand bit is read only through a QUEUED,
 ISSUED or SUSPENDED entry or the pick register, and allocation writes it first. The allocation write is the last
 cycle of a hint's work, and the queue clock's enable registers the busy term one cycle late, so the mutant
