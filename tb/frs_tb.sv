@@ -3109,7 +3109,7 @@ module frs_tb;
   endtask
 
   // VICTIMS
-  // Slot victim in its two-cycle window (interface.rst, Decoder fill: the ranking is two cycles old). Sixteen
+  // Slot victim in its two-cycle window (interface specification, Decoder fill: the ranking is two cycles old). Sixteen
   // demand reads fill slots 0 to 15 in turn while host_rsp_ready is low. Their waiters replay and lock their
   // slots, except slot 0, whose line is read out in full into the output register and buffer; the line of
   // slot 1 is read half (beat 2L only), so slot 1 stays locked. Sector A (die 16, a demand, so fresh) then
@@ -3188,13 +3188,13 @@ module frs_tb;
     end
   endtask
 
-  // Demand victim that the die picks while the enqueue waits (plan.rst, demand enqueue rules 5 to 7). Channel 3
+  // Demand victim that the die picks while the enqueue waits (specification, Die queues and pickers, demand rules 5 to 7). Channel 3
   // has no command credit left (a READ and an expiry CANCEL of dies 3 and 11 wait in its held FIFO), so die 19
   // holds six prefetch entries of one priority, the oldest of them picked and offered. A miss on die 19 searches
   // for a victim, the oldest open entry, and a hint for die 5 in H2 holds the apply back one cycle. The FIFO is
   // released hold_offset cycles after the request is offered, so the picked READ leaves, and at offsets -1 and 0
   // the die picks the searched victim in the held cycle: the apply finds it closed and searches again. Open
-  // prefetch entries remain at every offset, so the miss must replace one of them (interface.rst, a miss on a
+  // prefetch entries remain at every offset, so the miss must replace one of them (interface specification, a miss on a
   // full die queue), which counts its one hint in HINTS_DROPPED_PRESSURE, and must not be refused to wait for
   // the die's read to end. No sector fills while the counter is read, so no slot eviction adds to it.
   task automatic demand_victim_retry(input int hold_offset, input int hint_offset, input int round);
