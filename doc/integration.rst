@@ -27,7 +27,7 @@ Open items
   and signed off (``signoff-15``).
 - Release 1.2 is not signed off: ``signoff-7`` and, on the mended layout, ``signoff-14`` end SIGNOFF OPEN on
   one tool row of ``signoff/pending``, eight registers of the in-flight table that the equivalence check leaves
-  undecided. It gave the same answer when tried again (``so-equiv-1`` to ``so-equiv-3``), and own proofs stand
+  undecided. It gave the same answer when tried again (``so-equiv-1`` to ``so-equiv-4``), and own proofs stand
   in (``runs/release_1_2.rst``, ``runs/demand_mend.rst``).
 - Release 1.4's whole sign-off run takes about five hours at 4 jobs and 35 GB, most of it in the constraint
   audits of its two modes, so its tools get 480 minutes (``signoff-15``). Its release run on a clean checkout

@@ -142,8 +142,8 @@ registers undecided as on the earlier layout (``u_sched.u_inflight.expected[0]``
 ``signoff/pending`` stays. Its stand-ins pass on this layout: ``make eco-prove-undecided`` proves the eight equal
 between the ECO netlist and the start netlist (470 cut points) and refuses the bad pair, and ``make
 eco-equivalence-synth`` finds the resynthesized netlist equivalent to the patched RTL. Tried once more on the same
-layout with the same sign-off version (``so-equiv-3``, 1 job, 663 s), the check left the same eight registers
-undecided.
+layout with the same sign-off version (``so-equiv-3``, 1 job, 663 s, and ``so-equiv-4``, 4 jobs, 795 s, in a later
+session), the check left the same eight registers undecided.
 
 
 Scan enable
