@@ -30,8 +30,10 @@ Open items
   undecided. It gave the same answer when tried again (``so-equiv-1`` to ``so-equiv-4``), and own proofs stand
   in (``runs/release_1_2.rst``, ``runs/demand_mend.rst``).
 - Release 1.4's whole sign-off run takes about five hours at 4 jobs and 35 GB, most of it in the constraint
-  audits of its two modes, so its tools get 480 minutes (``signoff-15``). Its release run on a clean checkout
-  is still to come.
+  audits of its two modes, so its tools get 480 minutes (``signoff-15``). A clean checkout rebuilt its layout
+  to the DEF that ``signoff-15`` signed off, but its whole run has not been repeated there. The other three
+  levels were signed off again in that checkout with the same figures (``signoff-16`` to ``signoff-18``,
+  ``runs/release_mend.rst``).
 - At 1.052 ns synthesis leaves 933 flops ungated (95.75% gated against 98.7% at 850 MHz), which holds the
   grade's partial load at 42.9% of full load, 2.1 points under its limit (``signoff-12``,
   ``runs/demand_mend.rst``).

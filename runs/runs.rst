@@ -94,6 +94,9 @@ signoff-15   full sign-off   +16.0 (d)    0 (d)        +6.1   0         0    sam
 so-deep-age  bench                                                           bench with age order, 16 of 16
 so-deep-mut  mutants                                                         same bench, 29 of 30 and 19 of 20
 so-equiv-4   equivalence                                                     mend-eco-3, 8 registers undecided
+signoff-16   full sign-off   +29.8 (d)    0 (d)        +6.1   0         0    mend-2 from a clean checkout, PASS
+signoff-17   full sign-off   +28.2 (d)    0 (d)        +6.2   0         0    mend-eco-3 from it, OPEN (r)
+signoff-18   full sign-off   +17.0 (d)    0 (d)        +6.0   0         0    mend-950-1 from it, PASS
 ===========  ==============  ===========  ===========  =====  ========  ===  ==================================
 
 (a) Synthesis timing by ideal clocks and wires by fan-out, before any buffering; one unbuffered
@@ -173,4 +176,5 @@ so-route-10) and ``release_1_1.rst`` (signoff-5, the release run of 1.1), ``eco_
 (grade-start), ``grade_layout.rst`` (grade-1 to grade-6) and ``release_1_3.rst`` (so-equiv-1,
 signoff-8, and signoff-9, the release run of 1.3), ``deep_trial.rst`` (deep-syn-1 to deep-syn-3, deep-pl-1
 to deep-pl-4) and ``deep_layout.rst`` (deep-syn-4 to so-deep-1), ``demand_mend.rst`` (mend-1 to mend-eco-3, so-mend-1,
-so-mend-950, so-mend-eco, so-equiv-2 to so-equiv-4, so-deep-2, so-deep-dk, so-deep-age, so-deep-mut, signoff-11 to signoff-15).
+so-mend-950, so-mend-eco, so-equiv-2 to so-equiv-4, so-deep-2, so-deep-dk, so-deep-age, so-deep-mut, signoff-11 to signoff-15) and
+``release_mend.rst`` (signoff-16 to signoff-18, the release runs of the mended levels).
